@@ -1,0 +1,265 @@
+Mohaka-BFS tile interface
+=========================
+
+The tile ``bfs_tile`` runs breadth-first search over its shard of 131,072
+vertices, one level at a time, under software control through an AXI4-Lite
+register port. It reads its graph through the edge-page read port, writes one
+record for each vertex that it reaches through the record write port, and
+exchanges VISIT messages with other tiles through the remote ports. This note
+gives what is seen at those ports and registers, fully enough to verify the
+tile from.
+
+Vertices, records and messages
+------------------------------
+
+A vertex ID is a 32-bit word. Bits [22:17] are the tile and bits [16:0] the
+shard index. A word with any of bits [31:23] set is an empty slot, and pages
+are padded with 0xFFFFFFFF. Shard index bits [2:0] select the bank and bits
+[16:3] are the bank-local index.
+
+A record and a remote message are both 64 bits:
+
+======= ======== =============================================
+bits    field    meaning
+======= ======== =============================================
+[22:0]  vertex   the vertex reached (record) or target (message)
+[45:23] parent   its parent, one level nearer the root
+[61:46] depth    the depth of the vertex
+[62]    valid    records only: 1 in a used slot
+[63]    zero
+======= ======== =============================================
+
+A record beat carries four records, slot 0 in bits [63:0]. Unused slots of
+a beat are all zero, so their valid bit is 0. A remote message keeps bits
+[63:62] at zero, and a receiver ignores them.
+
+Graph in memory
+---------------
+
+Software lays out three graphs of the shard in the memory behind the router,
+each at base addresses held in registers. Addresses on the request channel
+are beat addresses (byte address bits [36:5]), and every array starts on a
+beat.
+
+=============== ===================================================================
+array           contents
+=============== ===================================================================
+out head        one beat for each shard index v: the first eight local out-neighbors
+                of v, in order, and 0xFFFFFFFF in the slots beyond its degree
+out offset      VERTEX_COUNT + 1 words, word v at beat base + v/8, slot v mod 8:
+                the index in the out edge array of v's first local out-neighbor
+out edge        every local out-neighbor of every vertex, the first eight included,
+                word i at beat base + i/8, slot i mod 8
+in head, offset, the same three arrays for local in-neighbors, used by bottom-up levels
+edge
+remote offset,  a plain CSR of the neighbors in other tiles (no head array), used in
+edge            both directions
+=============== ===================================================================
+
+For an undirected graph software points the in registers at the out arrays.
+Every vertex in a local array lies in this tile, and every vertex in the
+remote array lies in another tile. Neighbors of shard indices at or above
+VERTEX_COUNT are never read.
+
+Levels and directions
+---------------------
+
+Level L has frontier F(L), the vertices at depth L. Running it finds the
+unvisited vertices that have an edge from F(L) and gives each depth L + 1 and
+a parent in F(L). A level runs two streams at the same time:
+
+* Local stream, top-down: for each v in F(L), send VISIT(u, v) for every local
+  out-neighbor u. Bottom-up: for each unvisited local vertex u, read its local
+  in-neighbors v in order, head beat first, and stop reading once u has been
+  claimed. u is claimed by the first neighbor found in F(L).
+* Remote stream, both directions: for each v in F(L), send the message
+  (u, v, L + 1) on ``rout_`` for every remote neighbor u.
+
+Incoming remote messages of depth L + 1 are VISITs like local ones.
+
+The direction of level L + 1 is chosen at the swap that ends level L. Let n
+be the number of vertices found in level L, E the LOCAL_EDGES register, N the
+VERTEX_COUNT register and d = E / N the mean local degree, computed by the
+tile in 8.8 fixed point. The frontier edges are estimated as f = n x d. The
+unvisited edges are U = E - S - f, where S is the sum of the exact out-degrees
+of all frontiers expanded top-down so far plus the estimates f of the
+frontiers that were not (the root counts as expanded when level 0 runs
+top-down). With ALPHA and BETA from their registers:
+
+* top-down to bottom-up when f x ALPHA > U;
+* bottom-up to top-down when n x BETA < N.
+
+DIR_CTRL can force either direction. Level 0 after CLEAR is top-down unless
+forced.
+
+Ports
+-----
+
+All ports but the clocks and resets are synchronous to ``clk`` unless the
+table says ``axi_clk``. Every valid/ready channel follows the AXI rule: a
+beat moves in a cycle where both are 1, valid does not wait for ready, and
+once valid is 1 the data holds until the beat moves.
+
+============================ ===== ==== ========================================================
+port                         dir   bits meaning
+============================ ===== ==== ========================================================
+``clk``                      in    1    core clock, 943 ps
+``axi_clk``                  in    1    ``clk`` divided by two outside the tile, rising edges on
+                                        rising edges of ``clk``
+``rst_n``                    in    1    synchronous reset of the ``clk`` domain, active low
+``axi_rst_n``                in    1    synchronous reset of the ``axi_clk`` domain, active low
+``page_req_valid``/``ready`` out/in 1   edge-page request handshake
+``page_req_data``            out   64   [31:0] beat address, [37:32] beats minus one (1 to 64),
+                                        [63:38] zero
+``page_rsp_valid``/``ready`` in/out 1   response handshake
+``page_rsp_data``            in    256  one beat, slot k in bits [32k+31:32k]
+``page_rsp_last``            in    1    last beat of a request
+``rec_valid``/``ready``      out/in 1   record write handshake
+``rec_data``                 out   256  four records
+``rin_valid``/``ready``      in/out 1   remote message in
+``rin_data``                 in    64   message
+``rout_valid``/``ready``     out/in 1   remote message out
+``rout_data``                out   64   message
+``axi_aw*``, ``axi_w*``,     —     —    AXI4-Lite slave on ``axi_clk``: awaddr[11:0], awprot,
+``axi_b*``, ``axi_ar*``,                wdata[31:0], wstrb[3:0], bresp, araddr[11:0], arprot,
+``axi_r*``                              rdata[31:0], rresp, with their valid and ready
+``scan_en``                  in    1    scan shift enable
+``scan_in``/``scan_out``     in/out 36  scan chains, 32 in the banks and 4 in the top
+============================ ===== ==== ========================================================
+
+Page requests are answered in order, each with exactly its number of beats,
+the last one marked by ``page_rsp_last``. The tile holds ``page_rsp_ready``
+low only while it has no room, and never asks for a request that it cannot
+take whole within its buffers. The tile raises ``page_req_valid`` only for a
+request whose beats it has room for.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses of the AXI4-Lite port. Writes
+take the bytes that ``wstrb`` enables. Reads and writes of an unmapped address
+answer SLVERR, and a read of one returns zero. A write to a configuration
+register (RW in the table) while the tile is busy is ignored and answers
+SLVERR. Every other access answers OKAY.
+
+====== ============== ===== ===========================================================
+offset name           type  contents
+====== ============== ===== ===========================================================
+0x000  ID             RO    0x4D420001
+0x004  TILE_ID        RW    [5:0] this tile's number
+0x008  COMMAND        WO    [2:0] 1 CLEAR, 2 SEED, 3 START, 4 SWAP, 5 DRAIN
+0x00C  STATUS         RO    [0] busy, [1] clear done, [2] seed done, [3] level done,
+                            [4] swap done, [5] drain done, [6] depth error,
+                            [7] command error, [8] remote error, [9] direction of the
+                            current level (1 bottom-up)
+0x010  LEVEL          RW    [15:0] depth of the current frontier
+0x014  ROOT           RW    [22:0] root vertex of SEED
+0x018  ALPHA          RW    [15:0] top-down to bottom-up ratio, reset value 14
+0x01C  BETA           RW    [15:0] bottom-up to top-down ratio, reset value 24
+0x020  DIR_CTRL       RW    [1:0] 0 automatic, 1 always top-down, 2 always bottom-up
+0x024  VERTEX_COUNT   RW    [17:0] vertices in the shard, at most 131,072
+0x028  LOCAL_EDGES    RW    local edge total of the out graph
+0x040  OUT_HEAD       RW    beat address of the out head array
+0x044  OUT_OFFSET     RW    beat address of the out offset array
+0x048  OUT_EDGE       RW    beat address of the out edge array
+0x04C  IN_HEAD        RW    beat address of the in head array
+0x050  IN_OFFSET      RW    beat address of the in offset array
+0x054  IN_EDGE        RW    beat address of the in edge array
+0x058  REMOTE_OFFSET  RW    beat address of the remote offset array
+0x05C  REMOTE_EDGE    RW    beat address of the remote edge array
+0x080  REMOTE_SENT    RO    messages sent since the last START or CLEAR
+0x084  REMOTE_RECEIVED RO   messages accepted since the last START or CLEAR, drain included
+0x088  FOUND          RO    [17:0] vertices found since the last SWAP, SEED or CLEAR
+0x08C  VISITED        RO    [17:0] vertices visited since CLEAR
+0x090  LEVEL_CYCLES   RO    cycles from the last START to its level done
+0x094  PROBES         RO    probes issued to the banks since the last START
+====== ============== ===== ===========================================================
+
+The configuration registers reset to zero except ALPHA and BETA. All registers
+hold their values through ``axi_rst_n`` alone, and reset with ``rst_n``.
+
+Commands
+--------
+
+A write to COMMAND while busy is ignored, answers SLVERR and sets command
+error, except DRAIN, which is taken at any time. Writing a command clears the
+done bits and the command error bit, and sets busy until the command is done.
+
+======= ===================================================================================
+command effect
+======= ===================================================================================
+CLEAR   zeroes the visited, next-frontier and frontier bitmaps of every bank, sets LEVEL,
+        FOUND, VISITED and both remote counters to zero and the direction to top-down, and
+        clears the depth and remote error bits
+SEED    if ROOT's tile field equals TILE_ID, visits ROOT at depth 0 with itself as parent
+        and writes its record; otherwise does nothing. FOUND counts it.
+START   runs level LEVEL. Found vertices get depth LEVEL + 1. With LEVEL = 65,535 it runs
+        nothing, and sets depth error and level done. Level done is set when both streams
+        are finished, every probe and claim has been decided, every record has been
+        written (a partial beat included) and every remote message sent.
+SWAP    holds ``rin_ready`` low, waits until every message already accepted has been
+        decided and its records written, makes the next frontier the current one, clears
+        the next frontier, adds one to LEVEL, chooses the next direction and sets swap
+        done. FOUND is zero afterwards.
+DRAIN   stops new page requests, waits until every requested beat has arrived and no
+        output valid is open, and sets drain done. Meanwhile every remote message is
+        accepted, counted in REMOTE_RECEIVED and discarded. After DRAIN only CLEAR or a
+        reset starts a new search.
+======= ===================================================================================
+
+A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
+finds a vertex. Software starts level L in every tile before it waits on any,
+and issues SWAP only when every tile reports level done and the sums of
+REMOTE_SENT and REMOTE_RECEIVED over all tiles are equal.
+
+Requests that meet
+------------------
+
+============================================ ==================================================
+case                                         outcome
+============================================ ==================================================
+two VISITs to one vertex in one level         exactly one record; the VISIT decided first in
+                                             the vertex's bank wins, and which one that is
+                                             is free
+a VISIT and a claim to one word or vertex    as two VISITs: each sees the other's update
+two probes to one bitmap word                each sees every earlier update of the word
+a CHECK and a claim to one vertex            free: CHECKs read the frontier, which does not
+                                             change during a level
+two CHECKs that claim one vertex u           one record for u, with the parent of the claim
+                                             decided first
+a remote message of depth L + 1 in level L   accepted, treated as a VISIT, counted
+a remote message of a deeper level           held (``rin_ready`` low) until that level starts
+a remote message of depth at most L          accepted, counted, dropped, and sets remote error
+a remote message during SWAP                 held until swap done
+a remote message during DRAIN                accepted, counted and discarded
+a remote message while no level runs         held unless its depth is the next level's start:
+                                             only START opens the port
+records of one level                         any order
+AXI read and write in one cycle              both are done, in either order
+AXI write to a configuration register while  ignored, SLVERR
+busy
+COMMAND write while busy                     ignored, SLVERR, command error (DRAIN excepted)
+============================================ ==================================================
+
+Resets
+------
+
+Both resets are synchronous and active low. No port accepts a transfer while
+the logic behind it is in reset, and every output valid is 0 then.
+
+* ``rst_n`` alone resets the whole ``clk`` domain: registers, counters, queues
+  and the banks' pipelines. Bitmap contents are undefined after it, so a
+  CLEAR must follow. The AXI port accepts no address while ``rst_n`` is low,
+  and answers an access that it had accepted with SLVERR (a read returns
+  zero). Its minimum length
+  is 4 cycles of ``clk``.
+* ``axi_rst_n`` alone resets the AXI4-Lite slave. A transfer in flight is
+  dropped, its response never given, and the ``clk`` domain keeps running and
+  keeps its registers. A register write already passed to the ``clk`` domain
+  is done. Its minimum length is 2 cycles of ``axi_clk``.
+* Both together reset everything. The minimum length is 4 cycles of ``clk``
+  and 2 of ``axi_clk``.
+
+The first cycle after either reset ends may carry a transfer. Beats that the
+router holds for the tile are not the tile's: the router's tile-side ports
+reset with ``rst_n``, and software drains the tile before it resets it.
