@@ -1,0 +1,127 @@
+Mohaka-BFS microarchitecture
+============================
+
+This note fixes the units of the tile, their files and the signals between
+them. The ports of ``bfs_tile`` and ``bfs_bank`` are in ``rtl/bfs_tile.sv``
+and ``rtl/bfs_bank.sv``, the field positions in ``rtl/bfs_pkg.sv``, and what
+is seen at the tile's ports in the interface note. Every unit is one module in
+``rtl/NAME.sv``. All logic is on ``clk`` with synchronous active-low
+``rst_n``, except the AXI4-Lite slave on ``axi_clk``.
+
+Memories and cells behind wrappers
+----------------------------------
+
+=================== ====================== ================================================
+wrapper             macro                  ports of the wrapper
+=================== ====================== ================================================
+``sram_bitmap``     ``fakeregfile_128x64`` clk, read_enable, read_address[6:0],
+                                           read_data[63:0], write_enable,
+                                           write_address[6:0], write_data[63:0],
+                                           write_mask[63:0]
+``sram_record``     ``fakeregfile_64x64``  the same with 6-bit addresses
+``sram_frontier``   ``fakeram_256x64``     clk, enable, write_enable, address[7:0],
+                                           write_data[63:0], read_data[63:0]
+``sram_page``       ``fakeram7_64x256``    clk, enable, write_enable, address[5:0],
+                                           write_data[255:0], read_data[255:0]
+``clock_gate``      ``ICGx1_ASAP7_75t_R``  clk, enable, test_enable, gated_clk
+=================== ====================== ================================================
+
+Read data of every SRAM appears after the rising edge that samples the
+address and read enable, and holds until the next read. A read and a write of
+one address at one edge return the old word. The fakeregfiles write only the
+bits whose mask bit is 1. Behavioral models of the four macros with the
+kit's pin names are in ``tb/macros/``, because the kit's models have other
+ports, OR their writes or are empty. ``tb/cells/`` holds a behavioral model of
+the clock gate cell for the project's own simulations.
+
+Bank
+----
+
+``bfs_bank`` holds V0 and V1 (visited), N0 and N1 (next frontier), F
+(frontier) and R (records). Its pipeline is input register, issue, SRAM read,
+decide and output register, with one V read-modify-write (a VISIT or a claim)
+and one F read (a CHECK) each cycle.
+
+* ``prb_``: one probe a cycle, no ready. The bank has an input buffer of 8
+  probes and returns one ``prb_credit`` pulse for each probe that leaves it.
+  The crossbar starts with 8 credits after reset.
+* ``clm_in_``: one claim a cycle, valid and ready. A claim is VISIT(u,
+  parent) with u's local index. Claims and probes that both need V go claim
+  first.
+* ``clm_out_``: a CHECK(v, u) that finds v in F sends (u, v) here, with u's
+  shard index and v's local index. A CHECK issues only with a slot of the
+  claim output queue reserved.
+* ``rcd_``: one record a cycle, no ready, with credits from the record packer
+  (4 after reset). A VISIT or claim issues only with a slot of R reserved.
+* ``wrk_``: the scanner's words, one a cycle, with credits (4 after reset).
+  SCAN sends words 0 to 255 in order, each with F's word and the inverted V
+  word of the same 64 vertices.
+* ``ctl_cmd_valid`` pulses for one cycle with ``ctl_cmd`` and ``ctl_arg``.
+  ``ctl_depth`` holds the depth that a VISIT gives (LEVEL + 1) while a level
+  runs. SEED visits local index ``ctl_arg[16:3]`` with parent ``ctl_arg`` at
+  depth 0. CLEAR zeroes V, N, F and the pending table. SWAP is sent only
+  when the bank is idle: it writes the pending table back, copies N to F,
+  clears N and zeroes ``sts_found``. SCAN starts the scanner. ``sts_done``
+  pulses when CLEAR, SEED, SWAP or SCAN is finished. A command is sent only
+  after the previous one's ``sts_done``.
+* ``sts_idle`` is 1 when no probe or claim is in the input buffers or the
+  pipeline, R and the claim output queue are empty and no command runs.
+  ``sts_found`` counts the vertices that the bank has visited since the last
+  SWAP or CLEAR.
+
+Top units
+---------
+
+A slot is one neighbor that the streamer sends to the crossbar, 41 bits:
+kind [40] (``KIND_VISIT`` or ``KIND_CHECK``), the neighbor's shard index
+[39:23] (its bits [2:0] pick the bank) and the second vertex [22:0] (the
+source vertex, as a full ID). The crossbar turns it into a bank probe with
+the neighbor's local index as target.
+
+============== =================================================================================
+unit           signals to other units
+============== =================================================================================
+work_queue     takes ``wrk_`` of all eight banks; gives two lists of shard indices in increasing
+               order, the local list (frontier top-down, unvisited bottom-up) and the remote
+               list (frontier), each valid/ready with a last flag; drops indices at or above
+               VERTEX_COUNT
+offset_fetch   takes the two lists; sends offset and page requests to page_req; takes offset
+               beats; gives edge_stream the page and segment descriptors; sums the exact
+               out-degrees of a top-down frontier
+page_req       merges offset and page requests onto ``page_req_``; steers the in-order
+               ``page_rsp_`` beats to offset_fetch or a page buffer; counts outstanding beats
+               for drain
+edge_stream    two ``sram_page`` buffers; gives the feeder a beat of 8 slots a cycle
+               (``slot_valid[7:0]``, slot data, valid/ready for the whole beat) and remote
+               messages to remote_out (valid/ready, 64 bits); in bottom-up levels masks the
+               slots of vertices claimed, from ``claimed_valid[7:0]`` and
+               ``claimed_vertex[8][16:0]`` of the claim register
+probe_feeder   merges edge_stream's beats and remote_in's VISITs (valid/ready, target shard
+               index 17 bits, parent 23 bits) into the crossbar's 8 lanes (valid/ready for a
+               beat, ``lane_valid[7:0]``, 41-bit slots)
+probe_xbar     per-bank queues of 8 entries taking up to two slots a cycle from a two-beat
+               window, output registers to ``prb_`` with credits; the claim register, which
+               captures each bank's ``clm_out_`` and steers claims to ``clm_in_`` of u's bank
+               with the full parent ID, and gives the claimed u to edge_stream
+record_pack    takes ``rcd_`` of all banks with credits, adds bank and tile bits and the valid
+               bit, packs four records a beat onto ``rec_``, flushes a partial beat when no
+               record has arrived for 8 cycles or when asked
+remote_in      ``rin_`` port and its queue; accepts a message only while the level whose depth
+               it carries runs, holds deeper ones, drops shallower ones with an error, accepts
+               and discards during drain; counts accepted messages
+remote_out     queue of remote messages to ``rout_``; counts sent messages
+tile_ctrl      commands, level sequencing, bank commands, level done, swap and drain
+density_est    mean degree divider, frontier and unvisited edge estimates, next direction
+axi_regs       AXI4-Lite slave on ``axi_clk`` and its transfer of register accesses to the
+               ``clk`` domain
+bfs_tile       instances and wiring only
+============== =================================================================================
+
+Every unit reports whether it is empty, and tile_ctrl sets level done only when
+every unit is empty, every bank is idle and both streams are finished.
+
+Register accesses cross from ``axi_clk`` to ``clk`` by a toggle handshake:
+the slave toggles a request register in its own domain, the ``clk`` side
+compares it with its copy, does the access and toggles an acknowledge that
+the slave compares in turn. Both clocks come from one source, so these paths
+are timed as synchronous and no synchronizer is needed.
