@@ -42,6 +42,16 @@ Bank
 decide and output register, with one V read-modify-write (a VISIT or a claim)
 and one F read (a CHECK) each cycle.
 
+The pending table keeps two victim registers. A full table writes entries
+back in consecutive cycles, so two written-back words can need the compare at
+once, and one victim register was seen to give double records. V and N are
+both written at write-back with the same mask, which gives the same N at
+SWAP because SWAP flushes the table first. The read stage selects the probed
+bit from the SRAM word, so decide compares addresses and ORs one bit for each
+match. The probe buffer is in order, so a VISIT that waits for an R slot
+also holds the CHECKs behind it. The scanner takes a V or F read only in a
+cycle with no probe, claim or seed waiting.
+
 * ``prb_``: one probe a cycle, no ready. The bank has an input buffer of 8
   probes and returns one ``prb_credit`` pulse for each probe that leaves it.
   The crossbar starts with 8 credits after reset.
