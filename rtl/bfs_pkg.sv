@@ -23,6 +23,12 @@ package bfs_pkg;
   localparam logic KIND_VISIT = 1'b0;
   localparam logic KIND_CHECK = 1'b1;
 
+  // SLOT, streamer to crossbar
+  localparam int SLOT_W = 41;
+  localparam int SLOT_KIND = 40;
+  localparam int SLOT_NEIGHBOR_LSB = 23;  // shard index of the neighbor [39:23]
+  localparam int SLOT_SECOND_LSB = 0;     // source vertex [22:0]
+
   // CLAIM, bank output (clm_out_data): the unvisited vertex and the frontier vertex that claims it
   localparam int CLAIM_OUT_W = 31;
   localparam int CLAIM_OUT_U_LSB = 14;   // shard index of u [30:14]
