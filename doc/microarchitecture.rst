@@ -48,13 +48,16 @@ once, and one victim register was seen to give double records. V and N are
 both written at write-back with the same mask, which gives the same N at
 SWAP because SWAP flushes the table first. The read stage selects the probed
 bit from the SRAM word, so decide compares addresses and ORs one bit for each
-match. The probe buffer is in order, so a VISIT that waits for an R slot
-also holds the CHECKs behind it. The scanner takes a V or F read only in a
+match. VISITs and CHECKs wait in separate in-order queues of 8 probes each,
+so a CHECK may pass a VISIT that waits for an R slot. That is safe because F
+does not change during a level. The scanner takes a V or F read only in a
 cycle with no probe, claim or seed waiting.
 
 * ``prb_``: one probe a cycle, no ready. The bank has an input buffer of 8
   probes and returns one ``prb_credit`` pulse for each probe that leaves it.
-  The crossbar starts with 8 credits after reset.
+  The crossbar starts with 8 credits after reset. A VISIT and a CHECK can
+  leave the buffers in one cycle, and the second one's credit then follows a
+  cycle later.
 * ``clm_in_``: one claim a cycle, valid and ready. A claim is VISIT(u,
   parent) with u's local index. Claims and probes that both need V go claim
   first.

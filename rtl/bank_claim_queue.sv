@@ -29,18 +29,24 @@ module bank_claim_queue
   localparam int SLOTS = STORAGE + 1;
 
   // SLOT RESERVATION
+  // The reservation comes late in the cycle, so both counts are summed
+  // before it and the reservation only selects one.
   logic [2:0] slots_q;
+  logic [2:0] slots_returned;
+  logic [2:0] slots_reserved;
   logic       push;
   logic       sent;
 
   assign push = decide_check && hit;
   assign sent = clm_out_valid && clm_out_ready;
+  assign slots_returned = slots_q + 3'(decide_check && !hit) + 3'(sent);
+  assign slots_reserved = slots_returned - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_q <= 3'(SLOTS);
     end else begin
-      slots_q <= slots_q - 3'(reserve) + 3'(decide_check && !hit) + 3'(sent);
+      slots_q <= reserve ? slots_reserved : slots_returned;
     end
   end
 

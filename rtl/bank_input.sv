@@ -1,4 +1,4 @@
-// Probe and claim input registers of a bank, with the probe buffer and its credit return.
+// Probe and claim input registers of a bank, with the VISIT and CHECK queues and their credit return.
 module bank_input
   import bfs_pkg::*;
 (
@@ -17,9 +17,14 @@ module bank_input
   input  logic [CLAIM_IN_W-1:0] clm_in_data,
 
   // TO ISSUE
-  output logic                  probe_valid,
-  output logic [PROBE_W-1:0]    probe_data,
-  input  logic                  probe_take,
+  output logic                  visit_valid,
+  output logic [LOCAL_W-1:0]    visit_target,
+  output logic [VERTEX_W-1:0]   visit_parent,
+  input  logic                  visit_take,
+  output logic                  check_valid,
+  output logic [LOCAL_W-1:0]    check_target,
+  output logic [SHARD_W-1:0]    check_u,
+  input  logic                  check_take,
   output logic                  claim_valid,
   output logic [CLAIM_IN_W-1:0] claim_data,
   input  logic                  claim_take,
@@ -27,8 +32,9 @@ module bank_input
   output logic                  empty
 );
 
-  localparam int BUFFER_DEPTH = 8;
   localparam int CLAIM_DEPTH = 2;
+  localparam int VISIT_W = LOCAL_W + VERTEX_W;
+  localparam int CHECK_W = LOCAL_W + SHARD_W;
 
   // PROBE PORT REGISTER
   logic               port_valid_q;
@@ -54,68 +60,70 @@ module bank_input
     port_data_q <= prb_data;
   end
 
-  // PROBE BUFFER
-  // A probe waits here only when it cannot issue in the cycle after its port
-  // register. The port register is copied into the free entry at the write
-  // pointer in every cycle that it holds a probe, and the pointer moves only
-  // on a push, which keeps the arbitration off the gate enables.
-  logic [PROBE_W-1:0] buffer_data [BUFFER_DEPTH];
-  logic [2:0]         buffer_read_q;
-  logic [2:0]         buffer_write_q;
-  logic [3:0]         buffer_count_q;
-  logic               buffer_empty;
-  logic               buffer_push;
-  logic               buffer_pop;
+  // PROBE QUEUES
+  // VISITs and CHECKs wait in queues of their own, so a VISIT held for an R
+  // slot never holds a CHECK. A CHECK may pass a VISIT because it reads F,
+  // which does not change during a level.
+  logic               port_visit;
+  logic               port_check;
+  logic [VISIT_W-1:0] visit_data;
+  logic [CHECK_W-1:0] check_data;
+  logic               visit_empty;
+  logic               check_empty;
 
-  assign buffer_empty = buffer_count_q == 4'd0;
-  assign buffer_push = port_valid_q && !(buffer_empty && probe_take);
-  assign buffer_pop = !buffer_empty && probe_take;
+  assign port_visit = port_valid_q && port_data_q[PROBE_KIND] == KIND_VISIT;
+  assign port_check = port_valid_q && port_data_q[PROBE_KIND] == KIND_CHECK;
 
-  for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
-    logic               entry_clk;
-    logic [PROBE_W-1:0] entry_q;
+  bank_probe_queue #(
+    .WIDTH(VISIT_W)
+  ) u_visits (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .arrive     (port_visit),
+    .arrive_data({port_data_q[PROBE_TARGET_LSB +: LOCAL_W], port_data_q[PROBE_SECOND_LSB +: VERTEX_W]}),
+    .valid      (visit_valid),
+    .data       (visit_data),
+    .take       (visit_take),
+    .empty      (visit_empty)
+  );
 
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (port_valid_q && buffer_write_q == 3'(k)),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk)
-    );
+  bank_probe_queue #(
+    .WIDTH(CHECK_W)
+  ) u_checks (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .arrive     (port_check),
+    .arrive_data({port_data_q[PROBE_TARGET_LSB +: LOCAL_W], port_data_q[PROBE_SECOND_LSB +: SHARD_W]}),
+    .valid      (check_valid),
+    .data       (check_data),
+    .take       (check_take),
+    .empty      (check_empty)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry_q <= port_data_q;
-    end
-
-    assign buffer_data[k] = entry_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_read_q <= '0;
-      buffer_write_q <= '0;
-      buffer_count_q <= '0;
-    end else begin
-      if (buffer_push) begin
-        buffer_write_q <= buffer_write_q + 3'd1;
-      end
-      if (buffer_pop) begin
-        buffer_read_q <= buffer_read_q + 3'd1;
-      end
-      buffer_count_q <= buffer_count_q + 4'(buffer_push) - 4'(buffer_pop);
-    end
-  end
-
-  assign probe_valid = port_valid_q || !buffer_empty;
-  assign probe_data = buffer_empty ? port_data_q : buffer_data[buffer_read_q];
+  assign visit_target = visit_data[VERTEX_W +: LOCAL_W];
+  assign visit_parent = visit_data[VERTEX_W-1:0];
+  assign check_target = check_data[SHARD_W +: LOCAL_W];
+  assign check_u = check_data[SHARD_W-1:0];
 
   // PROBE CREDIT
-  logic credit_q;
+  // A VISIT and a CHECK can leave in one cycle, and the port returns one
+  // credit a cycle, so the second waits in a count. Probes in the bank and
+  // credits owed never exceed the crossbar's 8 credits together.
+  logic [3:0] owed_q;
+  logic [3:0] owed_total;
+  logic       credit_q;
+
+  assign owed_total = owed_q + 4'(visit_take) + 4'(check_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      owed_q <= '0;
       credit_q <= 1'b0;
     end else begin
-      credit_q <= probe_take;
+      owed_q <= owed_total - 4'(owed_total != 4'd0);
+      credit_q <= owed_total != 4'd0;
     end
   end
 
@@ -174,6 +182,6 @@ module bank_input
   assign claim_valid = claim_count_q != 2'd0;
   assign claim_data = claim_entry[claim_read_q];
 
-  assign empty = !port_valid_q && buffer_empty && !claim_valid;
+  assign empty = !port_valid_q && visit_empty && check_empty && !claim_valid && owed_q == 4'd0;
 
 endmodule

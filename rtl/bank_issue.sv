@@ -7,9 +7,14 @@ module bank_issue
   input  logic                    scan_en,
 
   // REQUESTS
-  input  logic                    probe_valid,
-  input  logic [PROBE_W-1:0]      probe_data,
-  output logic                    probe_take,
+  input  logic                    visit_valid,
+  input  logic [LOCAL_W-1:0]      visit_target,
+  input  logic [VERTEX_W-1:0]     visit_parent,
+  output logic                    visit_take,
+  input  logic                    check_valid,
+  input  logic [LOCAL_W-1:0]      check_target,
+  input  logic [SHARD_W-1:0]      check_u,
+  output logic                    check_take,
   input  logic                    claim_valid,
   input  logic [CLAIM_IN_W-1:0]   claim_data,
   output logic                    claim_take,
@@ -44,29 +49,26 @@ module bank_issue
 );
 
   // ARBITRATION
-  // A claim takes V ahead of a VISIT, and the seed goes last. The scanner
-  // takes a cycle only when no request waits, which keeps the probe kind
-  // and the reservations off its path.
-  logic               probe_is_check;
-  logic               probe_is_visit;
-  logic               claim_go;
-  logic               visit_go;
-  logic               check_go;
-  logic               seed_go;
-  logic               v_go;
-  logic               scan_go;
-
-  assign probe_is_check = probe_data[PROBE_KIND] == KIND_CHECK;
-  assign probe_is_visit = probe_valid && !probe_is_check;
+  // The oldest VISIT or claim takes V and the oldest CHECK takes F in the
+  // same cycle. A claim takes V ahead of a VISIT, and the seed goes last.
+  // The scanner takes a cycle only when no request waits, which keeps the
+  // reservations off its path.
+  logic claim_go;
+  logic visit_go;
+  logic check_go;
+  logic seed_go;
+  logic v_go;
+  logic scan_go;
 
   assign claim_go = claim_valid && record_slot_available && !block;
-  assign visit_go = probe_is_visit && !claim_valid && record_slot_available && !block;
-  assign check_go = probe_valid && probe_is_check && claim_slot_available && !block;
-  assign seed_go = seed_request && !claim_valid && !probe_is_visit && record_slot_available && !block;
+  assign visit_go = visit_valid && !claim_valid && record_slot_available && !block;
+  assign check_go = check_valid && claim_slot_available && !block;
+  assign seed_go = seed_request && !claim_valid && !visit_valid && record_slot_available && !block;
   assign v_go = claim_go || visit_go || seed_go;
-  assign scan_go = scan_request && !probe_valid && !claim_valid && !seed_request && !block;
+  assign scan_go = scan_request && !visit_valid && !check_valid && !claim_valid && !seed_request && !block;
 
-  assign probe_take = visit_go || check_go;
+  assign visit_take = visit_go;
+  assign check_take = check_go;
   assign claim_take = claim_go;
   assign seed_take = seed_go;
   assign scan_take = scan_go;
@@ -77,13 +79,15 @@ module bank_issue
   logic [LOCAL_W-1:0]  v_local;
   logic [VERTEX_W-1:0] v_second;
 
+  // The valids select, which keeps the reservations off the address path.
+  // They agree with the go signals in every cycle that V issues.
   always_comb begin
-    if (claim_go) begin
+    if (claim_valid) begin
       v_local = claim_data[CLAIM_IN_U_LSB +: LOCAL_W];
       v_second = claim_data[CLAIM_IN_PARENT_LSB +: VERTEX_W];
-    end else if (visit_go) begin
-      v_local = probe_data[PROBE_TARGET_LSB +: LOCAL_W];
-      v_second = probe_data[PROBE_SECOND_LSB +: VERTEX_W];
+    end else if (visit_valid) begin
+      v_local = visit_target;
+      v_second = visit_parent;
     end else begin
       v_local = seed_arg[BANK_W +: LOCAL_W];
       v_second = seed_arg;
@@ -130,9 +134,6 @@ module bank_issue
   logic [5:0]              f_bit_q;
   logic [SHARD_W-1:0]      f_u_q;
   logic                    f_clk;
-  logic [LOCAL_W-1:0]      check_target;
-
-  assign check_target = probe_data[PROBE_TARGET_LSB +: LOCAL_W];
 
   clock_gate u_f_gate (
     .clk        (clk),
@@ -154,7 +155,7 @@ module bank_issue
   always_ff @(posedge f_clk) begin
     f_word_q <= check_go ? check_target[LOCAL_W-1 -: WORD_INDEX_W] : scan_word;
     f_bit_q <= check_target[5:0];
-    f_u_q <= probe_data[PROBE_SECOND_LSB +: SHARD_W];
+    f_u_q <= check_u;
   end
 
   assign v_read = v_read_q;

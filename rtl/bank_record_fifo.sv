@@ -29,16 +29,23 @@ module bank_record_fifo
 
   // SLOT RESERVATION
   // A slot is taken at issue and given back when the VISIT is dropped or
-  // its record leaves the port.
+  // its record leaves the port. The reservation comes late in the cycle, so
+  // both counts are summed from registers and the reservation only selects
+  // one.
   logic [ADDRESS_W:0] slots_q;
+  logic [ADDRESS_W:0] slots_returned;
+  logic [ADDRESS_W:0] slots_reserved;
   logic               drop_q;
+
+  assign slots_returned = slots_q + (ADDRESS_W+1)'(drop_q) + (ADDRESS_W+1)'(rcd_valid);
+  assign slots_reserved = slots_returned - (ADDRESS_W+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_q <= (ADDRESS_W+1)'(SLOTS);
       drop_q <= 1'b0;
     end else begin
-      slots_q <= slots_q - (ADDRESS_W+1)'(reserve) + (ADDRESS_W+1)'(drop_q) + (ADDRESS_W+1)'(rcd_valid);
+      slots_q <= reserve ? slots_reserved : slots_returned;
       drop_q <= decide_visit && !push;
     end
   end

@@ -48,9 +48,14 @@ module bfs_bank
 );
 
   // INPUTS
-  logic                  probe_valid;
-  logic [PROBE_W-1:0]    probe_data;
-  logic                  probe_take;
+  logic                  visit_valid;
+  logic [LOCAL_W-1:0]    visit_target;
+  logic [VERTEX_W-1:0]   visit_parent;
+  logic                  visit_take;
+  logic                  check_valid;
+  logic [LOCAL_W-1:0]    check_target;
+  logic [SHARD_W-1:0]    check_u;
+  logic                  check_take;
   logic                  claim_valid;
   logic [CLAIM_IN_W-1:0] claim_data;
   logic                  claim_take;
@@ -66,9 +71,14 @@ module bfs_bank
     .clm_in_valid(clm_in_valid),
     .clm_in_ready(clm_in_ready),
     .clm_in_data (clm_in_data),
-    .probe_valid (probe_valid),
-    .probe_data  (probe_data),
-    .probe_take  (probe_take),
+    .visit_valid (visit_valid),
+    .visit_target(visit_target),
+    .visit_parent(visit_parent),
+    .visit_take  (visit_take),
+    .check_valid (check_valid),
+    .check_target(check_target),
+    .check_u     (check_u),
+    .check_take  (check_take),
     .claim_valid (claim_valid),
     .claim_data  (claim_data),
     .claim_take  (claim_take),
@@ -103,9 +113,14 @@ module bfs_bank
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .probe_valid          (probe_valid),
-    .probe_data           (probe_data),
-    .probe_take           (probe_take),
+    .visit_valid          (visit_valid),
+    .visit_target         (visit_target),
+    .visit_parent         (visit_parent),
+    .visit_take           (visit_take),
+    .check_valid          (check_valid),
+    .check_target         (check_target),
+    .check_u              (check_u),
+    .check_take           (check_take),
     .claim_valid          (claim_valid),
     .claim_data           (claim_data),
     .claim_take           (claim_take),
