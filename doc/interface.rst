@@ -75,7 +75,10 @@ a parent in F(L). A level runs two streams at the same time:
 * Remote stream, both directions: for each v in F(L), send the message
   (u, v, L + 1) on ``rout_`` for every remote neighbor u.
 
-Incoming remote messages of depth L + 1 are VISITs like local ones.
+Incoming remote messages of depth L + 1 are VISITs like local ones. A
+message is received at the port into a queue of two, and it is decided
+(counted, and then processed, dropped or discarded) when it reaches the
+queue's head while a level runs or a drain is in progress.
 
 The direction of level L + 1 is chosen at the swap that ends level L. Let n
 be the number of vertices found in level L, E the LOCAL_EDGES register, N the
@@ -168,7 +171,7 @@ offset name           type  contents
 0x058  REMOTE_OFFSET  RW    beat address of the remote offset array
 0x05C  REMOTE_EDGE    RW    beat address of the remote edge array
 0x080  REMOTE_SENT    RO    messages sent since the last START or CLEAR
-0x084  REMOTE_RECEIVED RO   messages accepted since the last START or CLEAR, drain included
+0x084  REMOTE_RECEIVED RO   messages decided since the last START or CLEAR, drain included
 0x088  FOUND          RO    [17:0] vertices found since the last SWAP, SEED or CLEAR
 0x08C  VISITED        RO    [17:0] vertices visited since CLEAR
 0x090  LEVEL_CYCLES   RO    cycles from the last START to its level done
@@ -182,7 +185,8 @@ Commands
 --------
 
 A write to COMMAND while busy is ignored, answers SLVERR and sets command
-error, except DRAIN, which is taken at any time. Writing a command clears the
+error, except DRAIN, which is taken at any time. A command code of 0, 6 or 7
+answers OKAY and does nothing. Writing a command clears the
 done bits and the command error bit, and sets busy until the command is done.
 
 ======= ===================================================================================
@@ -197,14 +201,15 @@ START   runs level LEVEL. Found vertices get depth LEVEL + 1. With LEVEL = 65,53
         nothing, and sets depth error and level done. Level done is set when both streams
         are finished, every probe and claim has been decided, every record has been
         written (a partial beat included) and every remote message sent.
-SWAP    holds ``rin_ready`` low, waits until every message already accepted has been
-        decided and its records written, makes the next frontier the current one, clears
-        the next frontier, adds one to LEVEL, chooses the next direction and sets swap
-        done. FOUND is zero afterwards.
+SWAP    holds ``rin_ready`` low, waits until every message already decided has been
+        processed and its records written, makes the next frontier the current one, clears
+        the next frontier, adds one to LEVEL if a level ran since the last SWAP or CLEAR
+        (so the SWAP after SEED leaves LEVEL at 0), chooses the next direction and sets
+        swap done. FOUND is zero afterwards. LEVEL stays at 65,535 once there.
 DRAIN   stops new page requests, waits until every requested beat has arrived and no
         output valid is open, and sets drain done. Meanwhile every remote message is
-        accepted, counted in REMOTE_RECEIVED and discarded. After DRAIN only CLEAR or a
-        reset starts a new search.
+        taken, counted in REMOTE_RECEIVED and discarded. After DRAIN, SEED, START and
+        SWAP answer SLVERR and set command error until a CLEAR or a reset.
 ======= ===================================================================================
 
 A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
@@ -227,13 +232,14 @@ a CHECK and a claim to one vertex            free: CHECKs read the frontier, whi
                                              change during a level
 two CHECKs that claim one vertex u           one record for u, with the parent of the claim
                                              decided first
-a remote message of depth L + 1 in level L   accepted, treated as a VISIT, counted
-a remote message of a deeper level           held (``rin_ready`` low) until that level starts
-a remote message of depth at most L          accepted, counted, dropped, and sets remote error
-a remote message during SWAP                 held until swap done
-a remote message during DRAIN                accepted, counted and discarded
-a remote message while no level runs         held unless its depth is the next level's start:
-                                             only START opens the port
+a remote message of depth L + 1 in level L   decided: treated as a VISIT and counted
+a remote message of a deeper level           waits at the head of the port's queue of two,
+                                             undecided and uncounted, until its level starts;
+                                             ``rin_ready`` is low while it waits
+a remote message of depth at most L          decided: counted, dropped, and sets remote error
+a remote message during SWAP                 waits undecided until the next START
+a remote message during DRAIN                decided: counted and discarded
+a remote message while no level runs         waits undecided: only START lets it be decided
 records of one level                         any order
 AXI read and write in one cycle              both are done, in either order
 AXI write to a configuration register while  ignored, SLVERR
@@ -245,7 +251,9 @@ Resets
 ------
 
 Both resets are synchronous and active low. No port accepts a transfer while
-the logic behind it is in reset, and every output valid is 0 then.
+the logic behind it is in reset: every ready and valid output of the ``clk``
+ports is 0 in every cycle in which ``rst_n`` is low, the first one included,
+and the same holds for the AXI4-Lite outputs while either reset is low.
 
 * ``rst_n`` alone resets the whole ``clk`` domain: registers, counters, queues
   and the banks' pipelines. Bitmap contents are undefined after it, so a
