@@ -1,0 +1,166 @@
+Mohaka-BFS design review
+========================
+
+The plan was reviewed twice by reviewers who had no part in it. Each reviewer
+worked concrete cases through it and reported only faults that a case could
+show. The first round covered the whole plan, and the second covered the plan
+after the first round's fixes. Every fault below is fixed in the plan unless
+the row gives a reason. The last column names the testbench run or project
+check that covers the case. "Planned" marks a case that is not yet in that
+run. The messages and bank pipeline models are the Murphi models that
+``make model`` runs, and "rule N" refers to the rule that ``make model-faults``
+breaks to show that the model catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 1
+     - The pending table is full. VISIT(x) decides and makes entry W. A later
+       VISIT to a new word evicts W, which is written to V in cycle t, while a
+       second VISIT(x) sampled its V read in cycle t - 1, before x's bit was
+       written. One cycle later it finds neither an entry nor the bit, so x
+       gets a second record and the count rises twice. An idle write-back
+       does the same.
+     - high
+     - A written-back entry stays in the compare until every VISIT whose read
+       was sampled at or before its write has decided, two cycles. The model
+       showed that this takes two victim entries.
+     - bank ``test=evict`` (planned, PENDING_DEPTH 4, 8 and 16); bank
+       pipeline model, rules 1, 2 and 6
+   * - 2
+     - A bottom-up level with a 39% frontier. Each CHECK hits with
+       probability 0.39, and every claim took the bank's only read-modify-write
+       slot, so the level ran at most 6.8 / 1.39 = 4.9 probes a cycle.
+     - high
+     - Each bank does one V read-modify-write (VISIT or claim) and one F read
+       (CHECK) a cycle, on different macros.
+     - tile ``test=workload``, bottom-up rate printed alone (planned)
+   * - 3
+     - Bottom-up early exit had no input. A claim returns about 11 cycles (88
+       slots) after its CHECK, so a vertex of degree 16 never saved a probe,
+       and bottom-up ran slower than top-down.
+     - medium
+     - Claimed vertices return from the top's claim register to the
+       streamer, which masks their remaining slots. Head beats are read
+       before any tail.
+     - tile ``test=workload``, CHECKs per unvisited vertex against the plan's
+       figure (planned)
+   * - 4
+     - At the end of a growing level the new frontier's degrees are not yet
+       known, so the estimator used the level before and switched direction
+       one level late.
+     - medium
+     - The frontier's edges are estimated as its vertex count times the mean
+       local degree. The unvisited edges are the exact degree sums seen so far
+       less that estimate.
+     - tile ``test=directed``, a graph whose switch level the reference model
+       gives, both directions (planned)
+   * - 5
+     - Software starts tile 0 at level k + 1 while tile 40 is still at level
+       k. Tile 0's remote VISIT reaches tile 40, which records it a level
+       early or loses it in its swap, and the message counts never balance.
+     - high
+     - A message carries its depth. remote_in holds ``rin_ready`` low for a
+       message of a level not yet started and during a swap. The message counts
+       and swap done are reported to software.
+     - tile ``test=remote``, next-level messages before START and during
+       SWAP (planned); messages model, rule 8
+   * - 6
+     - ``rst_n`` alone with two page requests outstanding. After the reset
+       the router delivers 128 old beats, which are steered to the new
+       search's requests, and open valids drop in the reset.
+     - high
+     - A DRAIN command empties the NoC channels first. The router's tile-side
+       ports reset with ``rst_n``, as the integration notes require.
+     - tile ``test=reset`` and ``test=drain``, reset in mid-traffic after a
+       drain and an access in the first cycle after it (planned)
+   * - 7
+     - A graph with a 300-vertex path. An 8-bit depth wraps at level 256, and
+       the new vertices are recorded at depth 0.
+     - medium
+     - Depth is 16 bits in messages, records and commands, and a level past
+       65,535 stops the search with an error.
+     - tile ``test=directed``, a level started at depth 255 and one at the last
+       depth (planned)
+   * - 8
+     - The remote pass ran after the local one at one message a cycle, so a
+       level with remote share r ran at most 1 / ((1 - r) / 6.8 + r), 4.3 at
+       r = 10%.
+     - high
+     - The local and remote streams run at the same time, and the plan states
+       the workload's remote share. The remote ports still bound the dense
+       bottom-up levels, and the whole-search estimate stays below target
+       (Mohaka-BFS plan, section Throughput). Open.
+     - tile ``test=workload`` with the stated remote share (planned)
+   * - 9
+     - A sparse top-down frontier of degree 32 costs 6.0 response beats for 32
+       probes, so the channel caps the rate at 5.33, and at 4.0 for degree
+       16. Records cap the levels where nearly every probe is new.
+     - medium
+     - The offset fetcher merges contiguous ranges into whole pages. The plan
+       states the bound, the workload's degree and that the rate is taken
+       over whole searches.
+     - tile ``test=workload``; Mohaka-BFS plan, section Throughput
+   * - 10
+     - The 45 um spine holds the page buffers only unrotated and stacked (93.6
+       um), which leaves an 11.75 um strip beside them for a crossbar of about
+       13,000 cells and 2,400 flops.
+     - medium
+     - The page buffers stand beside pairs 0 and 1 and the crossbar alone at
+       the center. The first synthesis corrects the top's cell estimate.
+     - top floorplan and placement run, with the crossbar's placed area and
+       the spine's congestion (planned)
+   * - 11
+     - A bottom-up level fetched the offset and every edge beat of each
+       unvisited vertex. With a large frontier most vertices are claimed by
+       their first few in-neighbors, so most fetched beats were wasted and the
+       level was capped near 3.8 probes a cycle.
+     - high
+     - Each vertex has a head beat with its first eight in-neighbors. A
+       bottom-up level reads head beats first and fetches the offsets and
+       tails only of vertices still unclaimed.
+     - tile ``test=workload``, bottom-up rate and CHECKs per unvisited vertex
+       (planned)
+   * - 12
+     - A level ends with one record in a bank's last beat. The three unused
+       slots are zero and read as vertex 0 of tile 0, parent 0, depth 0, a
+       second record of that vertex. Without a flush the partial beat also
+       stayed in the packer past level done.
+     - high
+     - Record bit 62 is a valid bit, 0 in unused slots, and a partial beat is
+       flushed before level done.
+     - tile ``test=smoke`` and ``test=directed``, partial beats of one to three
+       records (planned); messages model, rules 1 and 2
+   * - 13
+     - Software aborts a search with remote messages still in the network
+       toward the tile. They arrive after the reset and CLEAR and are taken as
+       VISITs of the next search.
+     - high
+     - During DRAIN every remote message is accepted, counted and discarded.
+       Software resets only when the sums of REMOTE_SENT and REMOTE_RECEIVED
+       over all tiles agree.
+     - tile ``test=drain`` (planned); messages model, rules 3 and 7
+   * - 14
+     - A remote VISIT of a new vertex is accepted just before SWAP and is still
+       in the feeder when N is copied to F. It is decided after the swap, so
+       the vertex misses the next frontier and its record gets depth L + 2.
+     - high
+     - SWAP holds ``rin_ready`` low and waits until every accepted message has
+       been decided and its records written.
+     - tile ``test=remote``, a message accepted after level done and just
+       before SWAP (planned); messages model, rules 4 and 6
+   * - 15
+     - A directed graph with an edge v -> u and none back. Bottom-up read u's
+       out-neighbors, so it claimed u from a frontier vertex with no edge to u,
+       or never found u.
+     - high
+     - Bottom-up levels read their own in-edge arrays (in head, in offset, in
+       edge). Software points them at the out arrays for an undirected graph.
+     - tile ``test=directed`` on a directed graph with bottom-up forced
+       (planned); messages model, rule 5

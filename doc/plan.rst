@@ -1,0 +1,561 @@
+Mohaka-BFS plan
+===============
+
+Mohaka-BFS is one tile of a 64-tile graph accelerator. The tile owns a shard
+of 131,072 vertices and runs breadth-first search over it one level at a time,
+top-down from the frontier or bottom-up over the unvisited vertices. It is
+built in ASAP7 for 1.06 GHz (943 ps) as a top level, ``bfs_tile``, holding
+eight copies of one hardened partition, ``bfs_bank``, along a vertical spine.
+We plan about 192,000 placed cells and 50 SRAM macros: 22,000 cells a
+partition, 16,000 at the top and 38,000 unique. What is seen at the ports and
+registers is specified in the Mohaka-BFS tile interface, and the units and
+the signals between them in the Mohaka-BFS microarchitecture. This note is
+the specification restated as our plan, with the floorplan, the clocking and
+the budgets derived from them.
+
+Function
+--------
+
+Each level runs two streams at the same time. The local stream walks the
+current frontier (top-down) or the unvisited vertices (bottom-up) and sends
+probes to the banks. The remote stream walks the frontier and sends a VISIT
+message to the other tiles for every neighbor there. The density estimator
+picks the local stream's direction for the next level at each swap.
+
+* The offset fetcher turns vertex IDs into offset and edge-page requests and
+  merges contiguous ranges of consecutive vertices into whole pages.
+* The edge-page streamer holds two 2 KB pages in ping-pong ``fakeram7_64x256``
+  macros and issues eight 32-bit neighbor probes a cycle into an 8x8 crossbar.
+* Each vertex has a head beat with its first eight neighbors. A bottom-up level
+  reads the head beats first and fetches the rest of a vertex's in-neighbors
+  only if it is still unclaimed. Bottom-up levels read their own in-edge
+  arrays, so directed graphs are searched correctly.
+* Eight banks, interleaved by the low three bits of the shard index, hold
+  16,384 vertices each. A bank does one read-modify-write of the visited bits
+  (a VISIT or a claim) and one frontier read (a CHECK) a cycle, resolves
+  probes that meet on one word through its pending-update table, and emits
+  parent and depth records.
+* Records are packed four to a 256-bit beat. Bit 62 of a record is its valid
+  bit, and a partial beat is flushed before level done.
+
+Memories of one bank:
+
+====================== ===== ========================= ==============
+macro                  count use                       size (um)
+====================== ===== ========================= ==============
+``fakeregfile_128x64`` 4     visited V0, V1, next N0,  8.36 x 33.6
+                             N1, two-clock 1R1W, mask
+``fakeram_256x64``     1     current frontier F        16.72 x 42.0
+``fakeregfile_64x64``  1     64 pending records R      8.36 x 28.0
+====================== ===== ========================= ==============
+
+The spine adds the two ``fakeram7_64x256`` page buffers (33.25 x 46.8 um),
+for 50 macros in the tile. The pending table holds PENDING_DEPTH entries, 8
+planned and 4 to 16 accepted, and moves the bank's size more than anything
+else.
+
+Clocks, modes and interfaces
+----------------------------
+
+There is one core clock, ``clk`` at 943 ps, on both levels. The AXI4-Lite
+port runs on ``axi_clk`` at 1,886 ps, which is divided by two from ``clk``
+outside the tile and declared as a generated clock on its port, so paths
+between the two are timed as synchronous. There are no asynchronous clocks.
+Setup uncertainty is 28 ps and hold 8 ps. The modes are functional (``func``)
+and scan shift (``shift``, both clocks at 10 ns with ``scan_en`` at 1), with
+full scan, clock gating and synchronous resets.
+
+====================== ============================================ ======= ===================
+interface              ports                                        edge    budget outside
+====================== ============================================ ======= ===================
+edge-page request      ``page_req_*``, 64 bits, valid/ready         north   330 ps
+edge-page response     ``page_rsp_*``, 256 bits, valid/ready, last  north   330 ps
+record write           ``rec_*``, 256 bits, valid/ready             north   330 ps
+AXI4-Lite              ``axi_*``, ``axi_rst_n``                     north   half of ``axi_clk``
+remote in and out      ``rin_*``, ``rout_*``, 64 bits, valid/ready  south   425 ps
+scan                   ``scan_en``, ``scan_in``/``scan_out[35:0]``  south   30% of 10 ns
+clocks, reset          ``clk``, ``axi_clk``, ``rst_n``              north
+====================== ============================================ ======= ===================
+
+Floorplan
+---------
+
+Bank outline
+~~~~~~~~~~~~
+
+The bank is a rectangle at 56% utilization (cells, taps and macros over the
+core) with a 1.5:1 aspect ratio, wide side across the tile. Its macro area
+from the kit's LEF sizes is:
+
+* V and N: 4 x 8.36 x 33.6 = 1,123.6 um²
+* F: 16.72 x 42.0 = 702.2 um²
+* R: 8.36 x 28.0 = 234.1 um²
+* total A_macro = 2,059.9 um²
+
+With A_cells the standard-cell and tap area, the core is
+
+    A_core = (A_macro + A_cells) / 0.56,  W = sqrt(1.5 A_core),  H = W / 1.5.
+
+A_cells is the figure that the first synthesis fills in. Until then we start
+from an outline of 112 x 75 um (8,400 um²), which holds
+0.56 x 8,400 - 2,060 = 2,644 um² of cells and taps, 0.12 um² a cell for
+22,000 cells. Macros take 24.5% of that core, so the cells must fit in the
+remaining 31.5% at that utilization.
+
+The SRAM pins are all on M4 along one side edge (x = 0 in the LEF), and M4 is
+horizontal. We therefore place every macro unrotated (R0 or MY) so that its
+pins stay reachable on M4.
+
+* V0 over V1 on the far (east) edge, pins facing the logic: 67.2 um of the
+  75 um edge, which leaves 3.9 um at each end.
+* N0 over N1 in a second column beside them, with a pin channel between the
+  columns. The macros block only M1 to M4, so V's pins leave the channel on
+  M5 and M6 over N.
+* The two columns use about 22 um of the bank's width (2 x 8.36 um and the
+  channel). F stands on the north edge beside the N column and R on the
+  south edge near the ports, both with their pins facing the logic.
+
+The ports sit at the middle of the spine-facing (west) edge. The bank routes
+on M1 to M6 and has its power pins on M6.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile holds four mirrored pairs along the spine: the right column in R0,
+the left column in MY, ports facing the spine.
+
+* Width: 2 x 112 + 45 (spine) + 2 x 2 (core margin) = 273 um.
+* Height: 4 x 75 + 3 x 5 (channels) + 2 x 2 = 319 um.
+
+We plan 5 um channels between stacked banks, half the specification's 10 um.
+Nothing is placed in them and only the top's M8 and M9 mesh crosses them,
+because every bank signal leaves on the spine side. The pair pitch is 80 um,
+so the pair centers stand at 40 and 120 um either side of the spine's center.
+A crossbar register on the far side of the crossbar's region (25 um beyond
+the center) reaches an end pair's ports over 25 + 120 + 22.5 = 167.5 um,
+about 165 um. This is the length that sets the port budgets below.
+
+The spine is 45 x 315 um (14,175 um²). Its two page buffers stand unrotated
+and stacked (93.6 um) beside pairs 0 and 1, with the streamer in the 11.75 um
+strip beside them. The NoC and AXI logic, the record packer and the page
+requests take the north end, the offset fetcher sits between the buffers and
+the crossbar, the crossbar alone takes about 50 um at the center, and the
+remote ports take the south end. The macros use 22% of the spine, and the
+first synthesis and placement give the crossbar's real area.
+
+Each bank has 376 signal ports. Across the spine just north of the crossbar
+run the buses of four banks, about 1,500 wires, while the 45 um spine has 703
+tracks on M7 and 937 on M5. The buses therefore use M5 to M7 in the spine and
+spread over the banks on M7 (1,750 tracks over each bank column), which the
+banks leave free.
+
+Clock plan
+----------
+
+* One ``clk`` tree: a trunk down the spine with a tap at each pair. Each
+  bank's ``clk`` pin is at the middle of its spine-facing edge.
+* The bank's inner latency comes from its timing view, and the top's taps are
+  balanced against it, so the registers on both sides of a crossing see at
+  most 30 ps of skew. The port budgets carry that allowance.
+* A small ``axi_clk`` tree at the north end, where the AXI4-Lite ports enter.
+* Clock gates are the ``ICGx*`` wrappers, with the test enable on
+  ``scan_en``.
+* Full scan: four chains a bank and four in the top (one on ``axi_clk``), 36
+  chains to the top ports. Each chain stays in one clock domain.
+
+Bank port budgets
+-----------------
+
+Every bank port is registered inside the bank, so each crossing is one
+register-to-register path over the spine. We size it for the end pairs.
+
+Wire of 165 um on M7 (the platform's extraction figures, r = 12.5 ohm/um and
+c = 0.147 fF/um):
+
+* R = 165 x 12.5 = 2.07 kohm and C = 165 x 0.147 = 24.3 fF.
+* A ``BUFx12f`` at the slow corner (SS, 0.63 V, 100 C) has about 24 ps of
+  intrinsic delay, 0.57 kohm of drive (its delay rises 0.57 ps a fF) and
+  2.2 fF of input.
+* The best repeater spacing is sqrt(2 x 24 ps / (r c)) = sqrt(48 /
+  1.84e-3) = 160 um, so 165 um is one stage.
+* Stage delay: 24 + 0.57 x (24.3 + 2.2) + 0.38 x 2.07 x 24.3 + 0.69 x 2.07
+  x 2.2 = 24 + 15 + 19 + 3 = 61 ps.
+
+With the kit's timing tables and a distributed RC, static timing gives 62 ps
+for that stage (estimate). The whole path is a ``DFFHQNx1`` clock-to-output of
+81 ps, the stage of 62 ps and a setup of 36 ps, 179 ps of the 915 ps left
+after uncertainty. For the worst case we take a 20% longer route (200 um) and
+twice the capacitance for coupling. One driver then leaves 218 ps of slew at
+the far end, so the end pairs get one repeater at mid-span for slew. The path
+becomes 213 ps to the port plus 35 ps of setup. No spine register is needed.
+At the fast corner the same path takes 76 ps against a 2 ps hold.
+
+We split each crossing 30% outside the bank, 70% inside:
+
+=========================== ======== =========== ====== ================================================
+ports                       delay    max         min    derivation
+=========================== ======== =========== ====== ================================================
+inputs: ``prb_*``,          input    283 ps      40 ps  The top's share is 213 ps to the port and 30 ps
+``clm_in_valid``/``data``,                              of skew, 243 ps at worst. The fastest path at
+                                                        the fast corner takes 54 ps.
+``clm_out_ready``,
+``rcd_credit``,
+``wrk_credit``, ``ctl_*``
+outputs: ``prb_credit``,    output   283 ps      0 ps   The wire and repeater after the bank's driver
+``clm_in_ready``,                                       take 89 ps, setup 35 ps and skew 30 ps, 154 ps
+                                                        in all.
+``clm_out_valid``/``data``,
+``rcd_*``, ``wrk_*``,
+``sts_*``
+=========================== ======== =========== ====== ================================================
+
+Inside the bank this leaves 632 ps from an input port to its register and
+from an output register to its port. The bank's constraints drive its inputs
+with an 80 ps transition (the far-end slew with the repeater is 75 ps) and
+load its outputs with 32 fF (100 um of M7 at twice the capacitance, plus the
+repeater's input). In ``shift`` the scan ports get 30% of 10 ns.
+
+Round trip
+----------
+
+A CHECK sent to the farthest bank must come back as a claim within 12 cycles
+without contention, registered ports and the SRAM read included.
+
+===== ========================================= ==========================================
+cycle stage                                     note
+===== ========================================= ==========================================
+1     crossbar queue write
+2     crossbar output register at the spine
+      center
+\-    spine register toward an end pair         not planned: the crossing takes 213 ps
+3     bank input port register                  the input buffer is bypassed when empty
+4     SRAM issue                                address sampled at the end of the cycle
+5     registered read data                      218 ps access in the typical view (estimate)
+6     decide                                    table and victim compare, forwarding
+7     bank output port register
+\-    spine register back                       not planned
+8     claim captured at the top
+===== ========================================= ==========================================
+
+That is 8 cycles and 4 of margin. A monitor on the crossbar input and the top's
+claim register measures it for each bank in simulation. If the input buffer
+were a plain register stage it would add one cycle, still within the limit.
+
+The SRAM access of 218 ps and setup of 50 ps come from typical-only Liberty
+views. The read stage's slack of about 660 ps (943 - 28 - 218 - 36) is
+therefore an estimate, and the slow corner will take part of it. The decide stage holds PENDING_DEPTH + 2 compares of the 8-bit word
+address (the table and two victims). We take the vertex's bit out of every
+entry in parallel with the compares, so the stage needs an AND-OR over
+PENDING_DEPTH + 3 single bits after them rather than a 64-bit OR. We expect
+about 12 logic levels at 8 entries.
+
+Throughput
+----------
+
+Peak is eight probes a cycle and the specification asks for at least 5.5 a
+cycle sustained, over whole searches of the testbench's random graph, counting
+the cycles in which a level runs.
+
+* The crossbar takes up to two slots a cycle into each bank queue. With
+  uniform random banks it sustains 6.8 probes a cycle.
+* The response channel gives one 256-bit beat a cycle. It also carries the
+  offsets, and it bounds sparse top-down levels at 8d/(d + 16).
+* Records leave at four a beat, and remote messages at one a cycle each way.
+
+A bottom-up level reads one head beat for every unvisited vertex. A claim
+comes back after about ten cycles, so all eight CHECKs of a head beat are
+issued. Only vertices still unclaimed after their head fetch their offsets
+and their remaining in-neighbors.
+
+For a set of vertices of density rho and mean degree d we count response
+beats as
+
+* offsets: n/8 x (1 - (1 - rho)^9), 1.125 a vertex when the set is sparse;
+* edges: n d/8 x (1 - (1 - rho)^(1 + 8/d)), about (d + 8)/8 a vertex when
+  sparse and n d/8 when dense.
+
+On a random graph of mean degree 16 an unvisited vertex has Poisson(16 rho)
+neighbors in a frontier of density rho, so level L finds U(1 - e^(-16 rho))
+vertices. The local degree is 14.4 and the remote one 1.6. A top-down level
+issues 16 probes a frontier vertex (14.4 VISITs and, by symmetry with the
+other tiles, 1.6 incoming remote VISITs). A bottom-up level issues
+E[min(D, 8)] = 7.96 CHECKs for every unvisited vertex, with D Poisson(14.4),
+plus the tails of the unclaimed ones and the incoming remote VISITs. A level
+takes the largest of its beats, its probes / 6.8, its remote messages and its
+records / 4, plus about 100 cycles to start and drain (two memory latencies of
+24 cycles, the pipeline and the round trip). In the table, "start" marks the
+levels whose length is mostly those 100 cycles.
+
+Level by level for n = 131,072 (estimate):
+
+===== === ======== ========= ======= ======= ======= ======= ====== ====
+level dir frontier unvisited probes  beats   remote  cycles  bound  rate
+===== === ======== ========= ======= ======= ======= ======= ====== ====
+0     TD  1        131,071   16      6       2       106     start  0.15
+1     TD  16       131,055   256     100     26      200     start  1.28
+2     TD  256      130,799   4,091   1,592   409     1,692   beats  2.42
+3     TD  4,020    126,780   64,314  23,638  6,431   23,738  beats  2.71
+4     BU  49,164   77,616    707,927 123,295 78,662  123,395 beats  5.74
+5     BU  77,424   192       125,408 42,662  123,878 123,978 remote 1.01
+6     TD  192      0         3,074   1,197   307     1,297   beats  2.37
+all                          905,086                 274,406        3.30
+===== === ======== ========= ======= ======= ======= ======= ====== ====
+
+Level 4 shows the head array at work. 97.6% of its unvisited vertices are
+claimed by their heads, so of its 123,295 beats 77,616 are heads, only 4,880
+are tails, and 40,799 are the remote stream's offsets and edges. Level 5
+finds only the last 192 vertices. Its frontier still pushes 1.6 messages a
+vertex, and those 123,878 messages at one a cycle set its length.
+
+The estimate for the whole search is 3.3 probes a cycle, below the
+specification's 5.5. The cause is the remote ports, not the banks. Every
+vertex is in one frontier, so a search sends 1.6 n = 209,715 messages and
+receives as many. At one message a cycle that alone is 209,715 cycles for
+905,086 probes, a bound of 4.3 even if the levels overlapped perfectly. With
+the same degree and no remote edges the estimate is 6.3, with level 4 held
+at the crossbar's 6.8. Closing the gap needs a decision above this plan:
+either remote ports that move two messages a cycle, or a workload with a
+smaller remote share. Until then the target stands open.
+
+Testbench workload
+~~~~~~~~~~~~~~~~~~
+
+The sustained run (``test=workload``) uses exactly this graph and setting:
+
+* one tile with VERTEX_COUNT 131,072 and TILE_ID from the seed, and two peer
+  tiles of 65,536 vertices each that the testbench runs for the rest of the
+  accelerator;
+* an undirected graph with uniform random endpoints: 943,718 local edges (n x
+  14.4 / 2) between two distinct tile vertices, 209,715 remote edges (n x 1.6)
+  between a tile vertex and a peer vertex, and peer edges among the peers
+  for a mean peer degree of 16. Duplicates are kept as drawn, and the in
+  registers point at the out arrays;
+* mean degree 16 for a tile vertex, of which 10% (1.6) is remote;
+* the root drawn uniformly from the tile, DIR_CTRL automatic, ALPHA 14 and
+  BETA 24;
+* memory that answers every request in order, 24 cycles from request to
+  first beat, then one beat a cycle. The record port, ``rout_`` and the peers'
+  ``rin_`` traffic never stall, and the peers offer the VISITs of level L
+  from its START at up to one a cycle;
+* the rate is the sum of PROBES over the levels of one whole search divided by
+  the sum of LEVEL_CYCLES.
+
+Resets
+------
+
+The exact statement is in the Mohaka-BFS tile interface, section Resets. In
+outline:
+
+* ``rst_n`` alone resets the whole ``clk`` domain, banks included. The bitmaps
+  are undefined afterwards and a CLEAR follows. ``axi_rst_n`` alone resets only
+  the AXI4-Lite slave.
+* No port accepts a transfer while the logic behind it is in reset, and every
+  output valid is 0 then. The first cycle after a reset may carry a transfer.
+* Software drains the tile before it asserts ``rst_n`` alone, and resets only
+  when the sums of REMOTE_SENT and REMOTE_RECEIVED over all tiles agree, so no
+  message of an aborted search reaches the next one. During a drain every
+  remote message is accepted, counted and discarded.
+* The router's tile-side ports reset with ``rst_n``.
+
+Direction rule
+--------------
+
+At each swap the tile estimates the frontier edges as f = n x d, with n the
+vertices found in the level and d the shard's mean local degree, and the
+unvisited edges as U = E - S - f, with S the degree sums of the frontiers
+already expanded (exact where they ran top-down, estimated otherwise).
+It switches top-down to bottom-up when f x ALPHA > U and back when n x BETA <
+N. The reset values are ALPHA 14 and BETA 24, and DIR_CTRL can force either
+direction. The fixed-point detail is in the Mohaka-BFS tile interface,
+section Levels and directions. On the workload above the rule runs levels 0
+to 3 top-down, 4 and 5 bottom-up and 6 top-down again.
+
+Power
+-----
+
+* Bank grid: M1 and M2 rails, M5 and M6 straps, a ring around each SRAM's M4
+  pins, pins on M6. The bank takes 1% of the 3% static drop.
+* Top grid: the spine's own M1 to M6 grid and an M8 and M9 mesh over the whole
+  tile that lands on the banks' M6 pins. The top takes 2%, from bump feed
+  points of a stated pitch.
+* SRAM power for the drop analysis comes from abstract models, so every drop
+  figure is an estimate: 2.5 mW a 128x64, 3 mW a 256x64, 1.5 mW a 64x64 and
+  5 mW a 64x256.
+
+Targets
+-------
+
+The corner is SS at 0.63 V and 100 C with 5% OCV, and hold is checked at FF as
+well.
+
+=========================================== ================== ======================
+target                                      limit              checked by
+=========================================== ================== ======================
+setup and hold, both modes, both levels     closed             sign-off
+flat timing with extracted parasitics       closed             own script
+partition utilization                       56%, 1.5:1         own floorplan check
+channels between partitions                 at most 10 um      own floorplan check
+SLVT share                                  at most 35%        own script
+static IR drop                              at most 3% a rail  sign-off
+farthest-bank round trip                    at most 12 cycles  simulation monitor
+sustained rate                              at least 5.5       ``test=workload``
+=========================================== ================== ======================
+
+Hand-off
+--------
+
+We deliver the partition and top GDS, the partition abstract with its port
+budgets, and a floorplan note with the channel widths and the measured
+farthest-bank latency. The work is done when both levels sign off and flat
+timing closes on the assembled tile.
+
+Protocol models
+---------------
+
+The block's main job is ordering: VISITs, claims and remote messages meet on
+one vertex, and the bank reads its visited bits and writes them back two
+cycles later. We model-checked both in Murphi while the other units went
+ahead.
+``make model`` runs the two models outside CI (``make model-faults`` reruns
+them with one rule broken at a time), and each stays under five minutes.
+
+Messages model
+~~~~~~~~~~~~~~
+
+Two tiles of one bank each and six vertices, r, a and e in tile 0 and b, c
+and d in tile 1, with the edges r -> a, b -> d and c -> d (local) and r -> b,
+r -> c, a -> d and d -> e (remote). This is
+the smallest graph in which a local VISIT, a remote VISIT and two claims meet
+on one vertex (d), a level is found only through remote messages, and a
+message arrives after its tile has reported level done. The model carries the
+probes (VISIT, CHECK), claims, crossbar and record credits, records in beats
+of two slots, remote VISITs with their depth, SWAP, DRAIN, level done and
+software's quiescence check, including one abort, a reset and a second search.
+Each tile picks its direction freely at every START, which covers every result
+of the density estimator. A message that a state does not expect is an error
+(a CHECK or claim in a top-down level, a probe into a full buffer, a record
+into a full packer, a message of a finished level or of an aborted search).
+
+It checks:
+
+* ownership: at most one record of each vertex, and one of every vertex when
+  the search ends;
+* data: each record's depth is the vertex's BFS depth, and its parent is an
+  in-neighbor one level up (the root has itself);
+* order: after the swap that ends level L the frontier is exactly the
+  vertices of depth L + 1 and every record up to that depth is written;
+* deadlock: no state without a move. Software reads the counters again only
+  after one of them has moved, so a wait that can never end shows as a
+  deadlock, and the finished state has its own idle rule.
+
+Bank pipeline model
+~~~~~~~~~~~~~~~~~~~
+
+One bank cycle by cycle: issue (V address sampled at the end of the cycle),
+read and decide, a pending table of depth 2, the victims, V as an SRAM whose
+read and write at one edge give the old word, R of four records with a
+credited record port, and SWAP with its table flush. Every cycle the
+environment may issue a VISIT or claim to any of four vertices in three words
+(one word with two vertices), so every order that the input buffer and the
+claim priority can give is covered. The only stall is the planned one: a
+VISIT or claim issues only with a record slot reserved. The model
+checks that the first VISIT of a vertex to reach decide records it and every
+later one is dropped, which fixes both ownership and the parent. It also checks
+that V holds only decided bits, that V is complete after a swap, that every
+reservation is accounted for, and, as a liveness property, that the bank can
+always drain.
+
+Results
+~~~~~~~
+
+============== ========== =========== ===================== ====================================
+model          states     rules fired time (4 threads)      result
+============== ========== =========== ===================== ====================================
+messages       5,457,326  29,704,588  83 to 91 s            no error, all 10 cover points hit
+bank pipeline  302,089    1,931,292   15 s                  no error, drain proved, 5 covers hit
+============== ========== =========== ===================== ====================================
+
+Each broken rule fails, as ``make model-faults`` shows:
+
+========================================================= ===============================================
+rule broken                                               reported
+========================================================= ===============================================
+messages 1: no record valid bit                           two records of one vertex
+messages 2: partial beat left at level done and swap      records of the level not all written at swap
+messages 3: reset before the remote sums agree            a message of an aborted search reached the next
+messages 4: swap without waiting for accepted messages    frontier after the swap is not the next level
+messages 5: bottom-up over out-edges                      frontier after the swap is not the next level
+messages 6: FOUND cleared by SWAP and read before it      search ended without every vertex's record
+messages 7: remote counters cleared by START              deadlock
+messages 8: remote_in takes any depth at any time         search ended without every vertex's record
+messages 9: the swap after SEED adds one to LEVEL         record with a wrong depth
+pipeline 1: no victim register                            second record of one vertex
+pipeline 2: one victim register                           second record of one vertex
+pipeline 3: idle write-back while decide merges           second record, or V incomplete after a swap
+pipeline 4: swap clears the table without writing back    second record of one vertex
+pipeline 5: write-back of the whole word, no mask         V incomplete after a swap
+pipeline 6: victims held one cycle                        second record of one vertex
+========================================================= ===============================================
+
+What the models found and what we decided
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An abort between the STARTs of one level never ends. START had cleared one
+  tile's remote counters but not the other's, so the sums could not agree
+  after the drain. REMOTE_SENT and REMOTE_RECEIVED now count from CLEAR.
+* Software read FOUND before SWAP, while a remote VISIT accepted after level
+  done was still undecided, and ended the search early. FOUND now counts
+  from START and SWAP keeps it. SWAP already waits for every accepted message,
+  so software reads FOUND after swap done to decide whether the search goes on.
+* One victim register is not enough. A full table can evict in two consecutive
+  cycles, and both victims are needed at once in the second cycle after the
+  first write. The bank keeps two victim entries, each for exactly two decide
+  cycles.
+* An idle write-back happens only in a cycle whose decide stage holds no VISIT
+  or claim. Otherwise the bit merged into the entry being written is lost. A
+  write-back on a full table happens only when decide misses every entry, so
+  it never meets a merge.
+* Write-backs are masked by the entry's bits, so V needs no read before a
+  write.
+* SWAP adds one to LEVEL only if a START ran since the previous SWAP, SEED or
+  CLEAR. After CLEAR, SEED and SWAP the root's level is then 0 and the first
+  START gives depth 1.
+* The flush before level done is needed only because level done must mean
+  that the records are out. SWAP waits for the records in any case, and the
+  model passes with the flush left out of level done alone.
+* Software reads level done of every tile before any counter. Remote messages
+  come only from the remote stream, so once every tile is done the sent counts
+  are final, and equal sums mean every message has been accepted.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The messages model has one bank a tile, takes a bank's decision in one step
+  (the pipeline model covers the steps), and has no pending table, page
+  requests or responses, AXI port or clock crossing.
+* Its network is an unordered set of messages. It shows no head-of-line
+  blocking, which cannot arise: a message of depth L + 2 exists only after
+  every tile has swapped at level L, and by then no message of depth L + 1 is
+  in flight.
+* Beats hold two records, the record port and ``rout_`` queue one entry, and
+  the 16-bit depth limit is not reached.
+* The pipeline model leaves out the CHECK lane and F, which are read-only
+  during a level, N, which is written by mask and never read in a level, the
+  scanner's reads of V, CLEAR, and the parent values (the first decided VISIT
+  must record, which fixes the parent).
+* Both models run at the smallest sizes at which requests collide. The
+  bank's PENDING_DEPTH of 8 and its 64-bit words are left to the bank
+  testbench.
+
+Each counterexample above is also a test case for the testbenches.
+
+Where the design stands
+-----------------------
+
+This plan, the tile interface and microarchitecture notes, the port lists
+and the two protocol models are written, and the models pass. The RTL, the
+testbenches, the constraints and the flow are being written. The standard-cell
+area, the measured round trip and the measured rate come from the first
+synthesis and the first testbench runs, and they replace the estimates here.
+The sustained rate is estimated below its target (section Throughput) and needs
+a decision above this plan.
