@@ -59,13 +59,14 @@ module axi_regs (
   logic        complete;
 
   // CHANNEL HANDSHAKES
-  // Address channels close combinationally on either reset, so no address is taken at a reset edge.
+  // Readies and response valids are gated with both resets, so they are low from the first cycle of
+  // either reset and no transfer happens at a reset edge.
   assign axi_awready = !write_address_full && rst_n && axi_rst_n;
-  assign axi_wready = !write_data_full && axi_rst_n;
+  assign axi_wready = !write_data_full && rst_n && axi_rst_n;
   assign axi_arready = !read_address_full && rst_n && axi_rst_n;
-  assign axi_bvalid = write_response_valid && axi_rst_n;
+  assign axi_bvalid = write_response_valid && rst_n && axi_rst_n;
   assign axi_bresp = write_response_error ? RESP_SLVERR : RESP_OKAY;
-  assign axi_rvalid = read_response_valid && axi_rst_n;
+  assign axi_rvalid = read_response_valid && rst_n && axi_rst_n;
   assign axi_rresp = read_response_error ? RESP_SLVERR : RESP_OKAY;
   assign axi_rdata = read_data;
 
@@ -147,6 +148,13 @@ module axi_regs (
       end
       if (axi_rvalid && axi_rready) begin
         read_response_valid <= 1'b0;
+      end
+
+      // rst_n undoes every access whose response is not out yet, so those answer SLVERR with zero data
+      if (!rst_n) begin
+        write_response_error <= 1'b1;
+        read_response_error <= 1'b1;
+        read_data <= '0;
       end
     end
   end

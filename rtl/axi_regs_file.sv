@@ -211,12 +211,14 @@ module axi_regs_file (
   assign old_value = read_value;
 
   // COMMAND DECODE
-  // Only CLEAR or DRAIN may follow a DRAIN, because a drained search cannot be resumed.
+  // Codes 0, 6 and 7 are never refused. SEED, START and SWAP are refused after a DRAIN until CLEAR,
+  // because a drained search cannot be resumed.
   assign written_command = request_strobe[0] ? request_data[2:0] : 3'd0;
   assign command_known = (written_command >= COMMAND_CLEAR) && (written_command <= COMMAND_DRAIN);
-  assign command_blocked = (tile_busy && written_command != COMMAND_DRAIN)
-                        || (drained && command_known && written_command != COMMAND_CLEAR
-                            && written_command != COMMAND_DRAIN);
+  assign command_blocked = command_known
+                        && ((tile_busy && written_command != COMMAND_DRAIN)
+                            || (drained && (written_command == COMMAND_SEED || written_command == COMMAND_START
+                                            || written_command == COMMAND_SWAP)));
   assign config_write = serve && request_write && configuration && !tile_busy;
 
   // RESPONSE

@@ -1,9 +1,7 @@
 // Merges the streamer's slot beats and incoming remote VISITs into the crossbar lanes.
 module probe_feeder
   import bfs_pkg::*;
-#(
-  localparam int SLOT_W = 1 + SHARD_W + VERTEX_W
-) (
+(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
@@ -53,7 +51,12 @@ module probe_feeder
   assign es_ready = load && !remote_alone;
   assign visit_ready = load && (remote_alone || remote_merge);
 
-  assign remote_slot = {KIND_VISIT, visit_target, visit_parent};
+  always_comb begin
+    remote_slot = '0;
+    remote_slot[SLOT_KIND] = KIND_VISIT;
+    remote_slot[SLOT_NEIGHBOR_LSB +: SHARD_W] = visit_target;
+    remote_slot[SLOT_SECOND_LSB +: VERTEX_W] = visit_parent;
+  end
 
   // FIRST EMPTY LANE
   always_comb begin
@@ -93,7 +96,7 @@ module probe_feeder
     for (int l = 0; l < LANES; l++) begin
       lane_slot[l] <= next_lane[l];
       for (int b = 0; b < BANKS; b++) begin
-        lane_bank[l][b] <= next_lane_valid[l] && next_lane[l][VERTEX_W +: BANK_W] == BANK_W'(b);
+        lane_bank[l][b] <= next_lane_valid[l] && next_lane[l][SLOT_NEIGHBOR_LSB +: BANK_W] == BANK_W'(b);
       end
     end
   end

@@ -1,9 +1,7 @@
 // Crossbar from the eight probe lanes to the banks, with the claim network between banks.
 module probe_xbar
   import bfs_pkg::*;
-#(
-  localparam int SLOT_W = 1 + SHARD_W + VERTEX_W
-) (
+(
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
@@ -68,7 +66,9 @@ module probe_xbar
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign window_probe[l] = older_probe[l];
-    assign window_probe[LANES + l] = {lane_slot[l][SLOT_W-1], lane_slot[l][VERTEX_W + BANK_W +: LOCAL_W], lane_slot[l][VERTEX_W-1:0]};
+    assign window_probe[LANES + l][PROBE_KIND] = lane_slot[l][SLOT_KIND];
+    assign window_probe[LANES + l][PROBE_TARGET_LSB +: LOCAL_W] = lane_slot[l][SLOT_NEIGHBOR_LSB + BANK_W +: LOCAL_W];
+    assign window_probe[LANES + l][PROBE_SECOND_LSB +: VERTEX_W] = lane_slot[l][SLOT_SECOND_LSB +: VERTEX_W];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign request[b][l] = older_pending[l] && older_bank[l][b];

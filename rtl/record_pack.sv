@@ -45,6 +45,7 @@ module record_pack
   logic [2:0]                          base;
   logic [2:0]                          next_fill;
   logic [IDLE_W-1:0]                   idle;
+  logic                                beat_valid;
   logic                                fire;
   logic                                advance;
   logic                                timeout;
@@ -109,9 +110,9 @@ module record_pack
   // Offered pairs fill the free slots of the open beat in pair order. A full beat frees all four
   // slots as it leaves, so four records a cycle can follow one another. The placement is worked
   // out from registers alone, and rec_ready only lets it happen, because it arrives late.
-  assign fire = rec_valid && rec_ready;
-  assign advance = !rec_valid || rec_ready;
-  assign base = rec_valid ? 3'd0 : fill;
+  assign fire = beat_valid && rec_ready;
+  assign advance = !beat_valid || rec_ready;
+  assign base = beat_valid ? 3'd0 : fill;
 
   always_comb begin
     for (int k = 0; k < PAIRS; k++) begin
@@ -168,11 +169,11 @@ module record_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= 3'd0;
-      rec_valid <= 1'b0;
+      beat_valid <= 1'b0;
       idle <= '0;
     end else if (advance) begin
       fill <= next_fill;
-      rec_valid <= (next_fill == 3'(SLOTS)) || (next_fill != 3'd0 && (flush || timeout));
+      beat_valid <= (next_fill == 3'(SLOTS)) || (next_fill != 3'd0 && (flush || timeout));
       if ((|offer) || next_fill == 3'd0) begin
         idle <= '0;
       end else begin
@@ -181,8 +182,11 @@ module record_pack
     end
   end
 
+  // The port valid is gated with rst_n, so it is low from the first cycle of a reset.
+  assign rec_valid = rst_n && beat_valid;
+
   always_comb begin
-    empty = !rec_valid && fill == 3'd0 && !(|rcd_valid);
+    empty = !beat_valid && fill == 3'd0 && !(|rcd_valid);
     for (int b = 0; b < BANKS; b++) begin
       empty = empty && !head_valid[b];
     end

@@ -1,4 +1,4 @@
-// Remote message input: port queue, depth check against the running level, and the count.
+// Remote message input: port queue of two, decision at its head against the running level, and the count.
 module remote_in
   import bfs_pkg::*;
 (
@@ -26,98 +26,174 @@ module remote_in
 
   output logic [31:0]         received_count,
   output logic                remote_error,
-  output logic                empty
+  output logic                visit_pending,    // a decided VISIT has not reached the feeder
+  output logic                empty             // nothing decided or decidable is left
 );
 
   localparam int QUEUE_DEPTH = 2;
   localparam int MESSAGE_W = DEPTH_W + VERTEX_W + SHARD_W;
+  localparam int DEPTH_LSB = VERTEX_W + SHARD_W;
 
-  logic                 accept;
-  logic [MESSAGE_W-1:0] head;
-  logic                 head_valid;
-  logic [1:0]           count;
-  logic [1:0]           next_count;
-  logic [DEPTH_W-1:0]   head_depth;
-  logic                 deciding;
-  logic                 head_deeper;
-  logic                 pass;
-  logic                 drop;
-  logic                 pop;
-  logic                 output_free;
-  logic                 visit_clk;
-  logic                 decided;
+  logic [QUEUE_DEPTH-1:0][MESSAGE_W-1:0] entry;
+  logic [QUEUE_DEPTH-1:0]                entry_current;
+  logic [QUEUE_DEPTH-1:0]                entry_shallower;
+  logic [MESSAGE_W-1:0]                  message;
+  logic                                  accept;
+  logic                                  write_pointer;
+  logic                                  read_pointer;
+  logic [1:0]                            count;
+  logic [1:0]                            next_count;
+  logic [DEPTH_LSB-1:0]                  head;
+  logic                                  head_valid;
+  logic                                  head_deeper;
+  logic                                  port_open;
+  logic                                  level_open;
+  logic                                  deciding;
+  logic                                  pass;
+  logic                                  drop;
+  logic                                  discard;
+  logic                                  pop;
+  logic                                  output_load;
+  logic                                  skid_valid;
+  logic [SHARD_W-1:0]                    skid_target;
+  logic [VERTEX_W-1:0]                   skid_parent;
+  logic                                  skid_clk;
+  logic                                  visit_clk;
+  logic                                  decided;
 
   // PORT QUEUE
-  // rin_ready is a register, so it follows the level state with one cycle of delay. Every
-  // message that slips in then waits in the queue, which the swap and level done wait on.
+  // Each entry keeps two flags that compare its depth with level_depth, refreshed every cycle, so
+  // the decision and rin_ready read flops and not a 16-bit compare.
   assign accept = rin_valid && rin_ready;
+  assign message = {rin_data[MSG_DEPTH_LSB +: DEPTH_W], rin_data[MSG_PARENT_LSB +: VERTEX_W],
+                    rin_data[MSG_VERTEX_LSB +: SHARD_W]};
 
-  fifo_flops #(
-    .WIDTH(MESSAGE_W),
-    .DEPTH(QUEUE_DEPTH)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (accept),
-    .push_data ({rin_data[MSG_DEPTH_LSB +: DEPTH_W], rin_data[MSG_PARENT_LSB +: VERTEX_W], rin_data[MSG_VERTEX_LSB +: SHARD_W]}),
-    .pop       (pop),
-    .head_data (head),
-    .head_valid(head_valid),
-    .count     (count)
-  );
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic                 write;
+    logic                 entry_clk;
+    logic [MESSAGE_W-1:0] value;
+    logic [DEPTH_W-1:0]   next_depth;
+
+    assign write = accept && write_pointer == 1'(e);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= message;
+    end
+
+    assign entry[e] = value;
+    assign next_depth = write ? message[DEPTH_LSB +: DEPTH_W] : value[DEPTH_LSB +: DEPTH_W];
+
+    always_ff @(posedge clk) begin
+      entry_current[e] <= next_depth == level_depth;
+      entry_shallower[e] <= next_depth < level_depth;
+    end
+  end
+
+  assign next_count = count + 2'(accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ pop;
+      count <= next_count;
+      head_valid <= next_count != '0;
+    end
+  end
+
+  assign head = entry[read_pointer][DEPTH_LSB-1:0];
+  assign head_deeper = head_valid && !entry_current[read_pointer] && !entry_shallower[read_pointer];
 
   // DECISION
-  // A message of the running level becomes a VISIT, a shallower one is dropped with an error,
-  // and a deeper one waits at the head. During drain every message is discarded.
-  assign head_depth = head[VERTEX_W + SHARD_W +: DEPTH_W];
-  assign deciding = head_valid && (level_running || swap_hold || drain);
-  assign head_deeper = head_depth > level_depth;
-  assign output_free = !visit_valid || visit_ready;
-  assign pass = deciding && !drain && head_depth == level_depth && output_free;
-  assign drop = deciding && !drain && head_depth < level_depth;
-  assign pop = pass || drop || (deciding && drain);
+  // The head is decided only while a level runs outside the swap, or during drain. level_open
+  // trails the level state by one cycle because the depth flags were compared one cycle earlier,
+  // and level_depth moves only while no level runs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_open <= 1'b0;
+    end else begin
+      level_open <= level_running && !swap_hold;
+    end
+  end
+
+  assign deciding = head_valid && level_open && level_running && !swap_hold;
+  assign pass = deciding && entry_current[read_pointer] && !skid_valid;
+  assign drop = deciding && entry_shallower[read_pointer];
+  assign discard = head_valid && drain;
+  assign pop = pass || drop || discard;
+
+  // PORT READY
+  // A deeper message at the head closes the port until its level opens.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= next_count != 2'(QUEUE_DEPTH) && (drain || (level_running && !swap_hold));
+    end
+  end
+
+  assign rin_ready = rst_n && port_open && !(head_deeper && level_open);
+
+  // VISIT OUTPUT AND SKID
+  // A decision needs only the skid register free, so visit_ready from the feeder steers the two
+  // registers and never reaches the queue or the port.
+  assign output_load = !visit_valid || visit_ready;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (pass && !output_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_parent <= head[SHARD_W +: VERTEX_W];
+    skid_target <= head[0 +: SHARD_W];
+  end
 
   clock_gate u_visit_gate (
     .clk        (clk),
-    .enable     (pass),
+    .enable     (output_load && (skid_valid || pass)),
     .test_enable(scan_en),
     .gated_clk  (visit_clk)
   );
 
   always_ff @(posedge visit_clk) begin
-    visit_parent <= head[SHARD_W +: VERTEX_W];
-    visit_target <= head[0 +: SHARD_W];
+    visit_parent <= skid_valid ? skid_parent : head[SHARD_W +: VERTEX_W];
+    visit_target <= skid_valid ? skid_target : head[0 +: SHARD_W];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       visit_valid <= 1'b0;
+      skid_valid <= 1'b0;
       remote_error <= 1'b0;
     end else begin
-      if (output_free) begin
-        visit_valid <= pass;
+      if (output_load) begin
+        visit_valid <= skid_valid || pass;
+        skid_valid <= 1'b0;
+      end else if (pass) begin
+        skid_valid <= 1'b1;
       end
       remote_error <= drop;
     end
   end
 
-  // PORT READY
-  assign next_count = count + 2'(accept) - 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rin_ready <= 1'b0;
-    end else begin
-      rin_ready <= next_count != 2'(QUEUE_DEPTH)
-                && (drain || (level_running && !swap_hold && !(head_valid && head_deeper && !pop)));
-    end
-  end
+  assign visit_pending = visit_valid || skid_valid;
 
   // RECEIVED COUNT
-  // Messages are counted as they are decided. A message held for a later level is then counted
-  // in that level, after the START that clears the count. The count follows one cycle behind,
-  // which keeps the adder off the decision path.
+  // Messages are counted as they are decided, one cycle behind to keep the adder off the decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decided <= 1'b0;
@@ -132,6 +208,11 @@ module remote_in
     end
   end
 
-  assign empty = !head_valid && !visit_valid && !decided;
+  // A message of a later level waits at the head and does not hold up level done.
+  assign empty = !visit_pending && !decided && (!head_valid || head_deeper);
+
+  // CHECKS
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) accept |-> count != 2'(QUEUE_DEPTH));
+  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> visit_valid);
 
 endmodule

@@ -32,6 +32,7 @@ module remote_out
   logic [COUNT_W-1:0]   count;
   logic [MESSAGE_W-1:0] port_message;
   logic                 port_clk;
+  logic                 port_valid;
   logic                 send;
   logic                 sent;
 
@@ -62,8 +63,8 @@ module remote_out
   end
 
   // PORT REGISTER
-  assign send = rout_valid && rout_ready;
-  assign pop = head_valid && (!rout_valid || rout_ready);
+  assign send = port_valid && rout_ready;
+  assign pop = head_valid && (!port_valid || rout_ready);
 
   clock_gate u_port_gate (
     .clk        (clk),
@@ -78,12 +79,14 @@ module remote_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rout_valid <= 1'b0;
-    end else if (!rout_valid || rout_ready) begin
-      rout_valid <= head_valid;
+      port_valid <= 1'b0;
+    end else if (!port_valid || rout_ready) begin
+      port_valid <= head_valid;
     end
   end
 
+  // The port valid is gated with rst_n, so it is low from the first cycle of a reset.
+  assign rout_valid = rst_n && port_valid;
   assign rout_data = {2'b00, port_message};
 
   // SENT COUNT
@@ -102,6 +105,6 @@ module remote_out
     end
   end
 
-  assign empty = !head_valid && !rout_valid && !sent;
+  assign empty = !head_valid && !port_valid && !sent;
 
 endmodule

@@ -58,7 +58,7 @@ module tile_ctrl
   input  logic                       units_empty,
   input  logic                       probes_empty,
   input  logic                       remote_in_empty,
-  input  logic                       remote_in_decided,
+  input  logic                       remote_in_pending,
   input  logic                       remote_out_empty,
   input  logic                       record_empty,
   input  logic                       drain_done,
@@ -162,7 +162,7 @@ module tile_ctrl
       LEVEL_RUN: wait_condition = bank_pending == '0 && streams_done && units_empty && remote_in_empty && all_idle;
       LEVEL_FLUSH: wait_condition = streams_done && units_empty && remote_in_empty && all_idle && record_empty
                                  && remote_out_empty;
-      SWAP_QUIET: wait_condition = probes_empty && remote_in_decided && all_idle && record_empty;
+      SWAP_QUIET: wait_condition = probes_empty && !remote_in_pending && all_idle && record_empty;
       SWAP_RUN: wait_condition = bank_pending == '0 && estimate_finished;
       SETTLE: wait_condition = 1'b1;
       DRAIN_RUN: wait_condition = drain_done && !outputs_open && probes_empty && all_idle && record_empty
@@ -329,6 +329,8 @@ module tile_ctrl
             depth_error <= 1'b0;
             remote_error_seen <= 1'b0;
             drain <= 1'b0;
+            level_running <= 1'b0;
+            swap_hold <= 1'b0;
             level_bottom_up <= 1'b0;
             search_clear <= 1'b1;
           end
@@ -372,8 +374,8 @@ module tile_ctrl
           end
         end
 
-        // Every accepted message of this level is decided and written before the banks swap and FOUND is taken.
-        // A message of the next level may stay held in remote_in.
+        // remote_in decides nothing once swap_hold is up, so every message decided before it reaches the banks and
+        // its record is written before they swap and FOUND is taken. Undecided messages wait in remote_in.
         SWAP_QUIET: begin
           swap_hold <= 1'b1;
           record_flush <= !(condition_held && bank_pending == '0);
