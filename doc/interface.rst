@@ -170,9 +170,9 @@ offset name           type  contents
 0x054  IN_EDGE        RW    beat address of the in edge array
 0x058  REMOTE_OFFSET  RW    beat address of the remote offset array
 0x05C  REMOTE_EDGE    RW    beat address of the remote edge array
-0x080  REMOTE_SENT    RO    messages sent since the last START or CLEAR
-0x084  REMOTE_RECEIVED RO   messages decided since the last START or CLEAR, drain included
-0x088  FOUND          RO    [17:0] vertices found since the last SWAP, SEED or CLEAR
+0x080  REMOTE_SENT    RO    messages sent since the last CLEAR
+0x084  REMOTE_RECEIVED RO   messages decided since the last CLEAR, drain included
+0x088  FOUND          RO    [17:0] vertices found since the last START, SEED or CLEAR
 0x08C  VISITED        RO    [17:0] vertices visited since CLEAR
 0x090  LEVEL_CYCLES   RO    cycles from the last START to its level done
 0x094  PROBES         RO    probes issued to the banks since the last START
@@ -205,7 +205,7 @@ SWAP    holds ``rin_ready`` low, waits until every message already decided has b
         processed and its records written, makes the next frontier the current one, clears
         the next frontier, adds one to LEVEL if a level ran since the last SWAP or CLEAR
         (so the SWAP after SEED leaves LEVEL at 0), chooses the next direction and sets
-        swap done. FOUND is zero afterwards. LEVEL stays at 65,535 once there.
+        swap done. FOUND keeps its value. LEVEL stays at 65,535 once there.
 DRAIN   stops new page requests, waits until every requested beat has arrived and no
         output valid is open, and sets drain done. Meanwhile every remote message is
         taken, counted in REMOTE_RECEIVED and discarded. After DRAIN, SEED, START and
@@ -214,8 +214,12 @@ DRAIN   stops new page requests, waits until every requested beat has arrived an
 
 A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
 finds a vertex. Software starts level L in every tile before it waits on any,
-and issues SWAP only when every tile reports level done and the sums of
-REMOTE_SENT and REMOTE_RECEIVED over all tiles are equal.
+reads every tile's level done before it reads any counter, and issues SWAP
+only when the sums of REMOTE_SENT and REMOTE_RECEIVED over all tiles are
+equal. It reads FOUND after swap done, because a remote VISIT decided after
+level done can still find a vertex, and the search ends when FOUND is zero in
+every tile. The remote counters run from CLEAR, so that their sums balance
+even when a search is abandoned between two tiles' STARTs.
 
 Requests that meet
 ------------------

@@ -119,9 +119,10 @@ probe_xbar     per-bank queues of 8 entries taking up to two slots a cycle from 
 record_pack    takes ``rcd_`` of all banks with credits, adds bank and tile bits and the valid
                bit, packs four records a beat onto ``rec_``, flushes a partial beat when no
                record has arrived for 8 cycles or when asked
-remote_in      ``rin_`` port and its queue; accepts a message only while the level whose depth
-               it carries runs, holds deeper ones, drops shallower ones with an error, accepts
-               and discards during drain; counts accepted messages
+remote_in      ``rin_`` port and its queue of two; decides the message at the head while a
+               level runs (a VISIT, or a drop with an error when shallower) or during drain
+               (discard), and counts it then; a deeper message waits at the head undecided and
+               closes the port
 remote_out     queue of remote messages to ``rout_``; counts sent messages
 tile_ctrl      commands, level sequencing, bank commands, level done, swap and drain
 density_est    mean degree divider, frontier and unvisited edge estimates, next direction

@@ -29,6 +29,10 @@ package bfs_pkg;
   localparam int SLOT_NEIGHBOR_LSB = 23;  // shard index of the neighbor [39:23]
   localparam int SLOT_SECOND_LSB = 0;     // source vertex [22:0]
 
+  // SEGMENT DESCRIPTORS, offset fetcher to streamer
+  localparam int LOCAL_SEGMENT_W = 45;
+  localparam int REMOTE_SEGMENT_W = 37;
+
   // CLAIM, bank output (clm_out_data): the unvisited vertex and the frontier vertex that claims it
   localparam int CLAIM_OUT_W = 31;
   localparam int CLAIM_OUT_U_LSB = 14;   // shard index of u [30:14]
