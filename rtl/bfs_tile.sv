@@ -60,9 +60,6 @@ module bfs_tile
   output logic [35:0]  scan_out
 );
 
-  localparam int LOCAL_SEGMENT_W = 45;
-  localparam int REMOTE_SEGMENT_W = 37;
-
   // BANK PORTS
   logic [BANKS-1:0]                     bank_prb_valid;
   logic [BANKS-1:0][PROBE_W-1:0]        bank_prb_data;

@@ -6,9 +6,7 @@ module edge_stream
   parameter int REMOTE_SEGMENTS = 24,
   parameter int CLAIM_BATCHES = 4,
   localparam int LOCAL_BEATS = 96,                // ring slots 0 to 95: addresses 0 to 47 of both buffers
-  localparam int REMOTE_BEATS = 32,               // ring slots 0 to 31: addresses 48 to 63
-  localparam int LOCAL_SEGMENT_W = 45,
-  localparam int REMOTE_SEGMENT_W = 37
+  localparam int REMOTE_BEATS = 32                // ring slots 0 to 31: addresses 48 to 63
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

@@ -3,7 +3,7 @@ module edge_stream_remote
   import bfs_pkg::*;
 #(
   localparam int QUEUE = 3,                       // beats: the one in use and two read ahead
-  localparam int SEGMENT_W = 37
+  localparam int SEGMENT_W = REMOTE_SEGMENT_W
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

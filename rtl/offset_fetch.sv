@@ -5,9 +5,7 @@ module offset_fetch
   parameter int OFFSET_BEATS = 12,                // offset beat buffer
   parameter int BATCH_DEPTH = 8,                  // batches waiting on their offset beats
   parameter int CLAIM_BATCHES = 4,                // bottom-up batches between heads and claim check
-  parameter int CLAIM_WAIT = 12,                  // cycles from the last head beat to the claim check
-  localparam int LOCAL_SEGMENT_W = 45,
-  localparam int REMOTE_SEGMENT_W = 37
+  parameter int CLAIM_WAIT = 12                   // cycles from the last head beat to the claim check
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -3,7 +3,7 @@ module offset_fetch_ranges
   import bfs_pkg::*;
 #(
   parameter int MAX_BEATS = 16,                   // half the remote ring, so that two requests overlap
-  localparam int SEGMENT_W = 37
+  localparam int SEGMENT_W = REMOTE_SEGMENT_W
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -2,7 +2,7 @@
 module offset_fetch_tails
   import bfs_pkg::*;
 #(
-  localparam int SEGMENT_W = 45
+  localparam int SEGMENT_W = LOCAL_SEGMENT_W
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -76,6 +76,7 @@ module tile_ctrl
 
   typedef enum logic [3:0] {
     IDLE,
+    CLEAR_QUIET,
     CLEAR_ISSUE,
     CLEAR_RUN,
     SEED_ISSUE,
@@ -116,12 +117,20 @@ module tile_ctrl
   logic [BANKS-1:0]    done_registered;
   logic [FOUND_W-1:0]  found_registered [BANKS];
   logic [FOUND_W:0]    found_pair [BANKS/2];
+  logic [17:0]         bank_sum;             // found by the banks since their last SWAP or CLEAR
   logic                all_idle;
 
   // COUNTER INPUTS
   logic [3:0]          probe_count_registered;
+  logic [17:0]         found_base;
   logic [17:0]         visited_base;
-  logic                visited_frozen;
+  logic [17:0]         next_found;
+  logic [17:0]         next_visited;
+  logic                counts_frozen;
+  logic                bank_clear_issue;
+  logic                bank_swap_issue;
+  logic                counts_thaw;
+  logic                found_restart;
 
   assign all_idle = &idle_registered;
   assign next_depth = level + 16'd1;
@@ -138,7 +147,7 @@ module tile_ctrl
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         found_pair[pair] <= '0;
       end
-      found <= '0;
+      bank_sum <= '0;
     end else begin
       idle_registered <= bank_idle;
       done_registered <= bank_done;
@@ -148,7 +157,7 @@ module tile_ctrl
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         found_pair[pair] <= {1'b0, found_registered[2*pair]} + {1'b0, found_registered[2*pair+1]};
       end
-      found <= {2'b00, found_pair[0]} + {2'b00, found_pair[1]} + {2'b00, found_pair[2]} + {2'b00, found_pair[3]};
+      bank_sum <= {2'b00, found_pair[0]} + {2'b00, found_pair[1]} + {2'b00, found_pair[2]} + {2'b00, found_pair[3]};
     end
   end
 
@@ -156,6 +165,7 @@ module tile_ctrl
   // Unit status arrives with different latencies, so a condition counts only after it has held for eight cycles.
   always_comb begin
     case (state)
+      CLEAR_QUIET: wait_condition = probes_empty && !remote_in_pending && all_idle && record_empty;
       CLEAR_RUN: wait_condition = bank_pending == '0;
       SEED_RUN: wait_condition = bank_pending == '0;
       SEED_FLUSH: wait_condition = all_idle && record_empty;
@@ -190,7 +200,7 @@ module tile_ctrl
       IDLE: begin
         if (command_valid) begin
           case (command)
-            COMMAND_CLEAR: state_next = CLEAR_ISSUE;
+            COMMAND_CLEAR: state_next = CLEAR_QUIET;
             COMMAND_SEED: state_next = root[VERTEX_W-1:SHARD_W] == tile_id ? SEED_ISSUE : IDLE;
             COMMAND_START: state_next = level == 16'hFFFF ? IDLE : START_ISSUE;
             COMMAND_SWAP: state_next = SWAP_QUIET;
@@ -199,6 +209,7 @@ module tile_ctrl
           endcase
         end
       end
+      CLEAR_QUIET: state_next = condition_held && bank_pending == '0 ? CLEAR_ISSUE : CLEAR_QUIET;
       CLEAR_ISSUE: state_next = bank_pending == '0 ? CLEAR_RUN : CLEAR_ISSUE;
       CLEAR_RUN: state_next = condition_held ? SETTLE : CLEAR_RUN;
       SEED_ISSUE: state_next = bank_pending == '0 ? SEED_RUN : SEED_ISSUE;
@@ -246,8 +257,6 @@ module tile_ctrl
       estimate_ran_bottom_up <= 1'b0;
       estimate_finished <= 1'b0;
       search_clear <= 1'b0;
-      visited_base <= '0;
-      visited_frozen <= 1'b0;
       clear_done <= 1'b0;
       seed_done <= 1'b0;
       level_done <= 1'b0;
@@ -267,8 +276,8 @@ module tile_ctrl
       // Bank pending bits clear on each bank's done pulse
       bank_pending <= bank_pending & ~done_registered;
 
-      // Depth follows LEVEL until a level runs and holds through the swap, so a message of the next level that
-      // remote_in holds is not decided before START clears the counts.
+      // Depth follows LEVEL only while no level runs and swap_hold is low, because remote_in decides each message
+      // against it. A message of the next level therefore waits in remote_in until START.
       if (!level_running && !swap_hold) begin
         bank_depth <= next_depth;
         level_depth <= next_depth;
@@ -313,11 +322,17 @@ module tile_ctrl
           stream_drain <= 1'b1;
           level_running <= 1'b0;
           swap_hold <= 1'b0;
-          visited_frozen <= 1'b0;
         end
       end
 
       case (state)
+        // VISITs that remote_in decided before CLEAR must reach the banks and write their records before the
+        // banks clear, or they would mark vertices of the next search. swap_hold stops further decisions.
+        CLEAR_QUIET: begin
+          swap_hold <= 1'b1;
+          record_flush <= !condition_held;
+        end
+
         CLEAR_ISSUE: begin
           if (bank_pending == '0) begin
             bank_command_valid <= '1;
@@ -325,7 +340,6 @@ module tile_ctrl
             bank_pending <= '1;
             level <= '0;
             level_ran <= 1'b0;
-            visited_base <= '0;
             depth_error <= 1'b0;
             remote_error_seen <= 1'b0;
             drain <= 1'b0;
@@ -384,12 +398,10 @@ module tile_ctrl
             bank_command <= CMD_SWAP;
             bank_pending <= '1;
             estimate_start <= 1'b1;
-            estimate_found <= found;
+            estimate_found <= bank_sum;
             estimate_level_ran <= level_ran;
             estimate_ran_bottom_up <= level_bottom_up;
             estimate_finished <= 1'b0;
-            visited_base <= visited;
-            visited_frozen <= 1'b1;
           end
         end
 
@@ -406,7 +418,6 @@ module tile_ctrl
 
         SETTLE: begin
           if (state_next == IDLE) begin
-            visited_frozen <= 1'b0;
             swap_hold <= 1'b0;
             clear_done <= running_command == COMMAND_CLEAR;
             swap_done <= running_command == COMMAND_SWAP;
@@ -436,20 +447,63 @@ module tile_ctrl
       probes <= '0;
       level_cycles <= '0;
       clear_counts <= 1'b0;
-      visited <= '0;
     end else begin
       probe_count_registered <= probe_count;
       probes <= probes + {28'b0, probe_count_registered};
       if (state == START_ISSUE || state == LEVEL_RUN || state == LEVEL_FLUSH) begin
         level_cycles <= level_cycles + 32'd1;
       end
-      clear_counts <= command_valid && (command == COMMAND_START || command == COMMAND_CLEAR);
-      if (!visited_frozen) begin
-        visited <= visited_base + found;
-      end
+      // The remote counts are held at zero through CLEAR_RUN and one cycle after it, because remote_in counts a
+      // decision one cycle late. Nothing is decided from CLEAR_RUN on, so no message decided before CLEAR counts.
+      clear_counts <= state == CLEAR_RUN;
       if (command_valid && command == COMMAND_START) begin
         probes <= '0;
         level_cycles <= '0;
+      end
+    end
+  end
+
+  // FOUND AND VISITED
+  // The banks zero their counts at SWAP and CLEAR. Both registers hold from that bank command until the banks
+  // are done, and then go on from bases that carry their values across it. FOUND restarts at START and SEED
+  // by taking the negated bank sum as its base.
+  assign bank_clear_issue = state == CLEAR_ISSUE && bank_pending == '0;
+  assign bank_swap_issue = state == SWAP_QUIET && condition_held && bank_pending == '0;
+  assign counts_thaw = (state == SETTLE && state_next == IDLE) || (state == DRAIN_RUN && condition_held);
+  assign found_restart = command_valid && state == IDLE && (command == COMMAND_START || command == COMMAND_SEED);
+  assign next_found = found_base + bank_sum;
+  assign next_visited = visited_base + bank_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_base <= '0;
+      visited_base <= '0;
+      counts_frozen <= 1'b0;
+      found <= '0;
+      visited <= '0;
+    end else if (bank_clear_issue) begin
+      found_base <= '0;
+      visited_base <= '0;
+      counts_frozen <= 1'b1;
+      found <= '0;
+      visited <= '0;
+    end else if (bank_swap_issue) begin
+      found_base <= next_found;
+      visited_base <= next_visited;
+      counts_frozen <= 1'b1;
+      found <= next_found;
+      visited <= next_visited;
+    end else if (found_restart) begin
+      found_base <= -bank_sum;
+      found <= '0;
+      visited <= next_visited;
+    end else begin
+      if (counts_thaw) begin
+        counts_frozen <= 1'b0;
+      end
+      if (!counts_frozen) begin
+        found <= next_found;
+        visited <= next_visited;
       end
     end
   end
