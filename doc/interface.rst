@@ -192,11 +192,12 @@ done bits and the command error bit, and sets busy until the command is done.
 ======= ===================================================================================
 command effect
 ======= ===================================================================================
-CLEAR   zeroes the visited, next-frontier and frontier bitmaps of every bank, sets LEVEL,
+CLEAR   waits until every decided message has been processed and its records written, then
+        zeroes the visited, next-frontier and frontier bitmaps of every bank, sets LEVEL,
         FOUND, VISITED and both remote counters to zero and the direction to top-down, and
         clears the depth and remote error bits
-SEED    if ROOT's tile field equals TILE_ID, visits ROOT at depth 0 with itself as parent
-        and writes its record; otherwise does nothing. FOUND counts it.
+SEED    sets FOUND to zero, then, if ROOT's tile field equals TILE_ID, visits ROOT at depth
+        0 with itself as parent and writes its record, which FOUND counts.
 START   runs level LEVEL. Found vertices get depth LEVEL + 1. With LEVEL = 65,535 it runs
         nothing, and sets depth error and level done. Level done is set when both streams
         are finished, every probe and claim has been decided, every record has been
