@@ -83,9 +83,11 @@
       "+test=smoke",
       "+test=directed",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=remote +seed=1",
-      "+test=reset +seed=1",
+      "+test=remote +seed=2",
       "+test=drain +seed=1",
+      "+test=reset +seed=1",
       "+test=axi +seed=1",
       "+test=workload"
     ]

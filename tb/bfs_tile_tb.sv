@@ -1,0 +1,1765 @@
+`timescale 1ns/1ps
+
+module bfs_tile_tb;
+  import tile_model_pkg::*;
+
+  // CLOCKS
+  real period_ns;
+  real high_ns;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // RESETS
+  // Both start low for their minimum lengths, 4 edges of clk and 2 of axi_clk.
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  int core_reset_request;
+  int core_reset_left = 4;
+  longint unsigned core_reset_begin;
+  longint unsigned core_reset_release = 3;
+  int axi_reset_request;
+  int axi_reset_left = 2;
+  longint unsigned axi_reset_release = 2;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (core_reset_request > 0) begin
+      rst_n <= 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      core_reset_begin = cycle + 1;
+      core_reset_release = cycle + core_reset_left;
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n <= 1'b1;
+      end
+    end
+  end
+
+  // DUT
+  logic         page_req_valid;
+  logic         page_req_ready;
+  logic [63:0]  page_req_data;
+  logic         page_rsp_valid;
+  logic         page_rsp_ready;
+  logic [255:0] page_rsp_data;
+  logic         page_rsp_last;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [255:0] rec_data;
+  logic         rin_valid;
+  logic         rin_ready;
+  logic [63:0]  rin_data;
+  logic         rout_valid;
+  logic         rout_ready;
+  logic [63:0]  rout_data;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic [35:0]  scan_out;
+
+  bfs_tile dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .page_req_valid (page_req_valid),
+    .page_req_ready (page_req_ready),
+    .page_req_data  (page_req_data),
+    .page_rsp_valid (page_rsp_valid),
+    .page_rsp_ready (page_rsp_ready),
+    .page_rsp_data  (page_rsp_data),
+    .page_rsp_last  (page_rsp_last),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .rin_valid      (rin_valid),
+    .rin_ready      (rin_ready),
+    .rin_data       (rin_data),
+    .rout_valid     (rout_valid),
+    .rout_ready     (rout_ready),
+    .rout_data      (rout_data),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awprot     (3'b000),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arprot     (3'b000),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .scan_en        (1'b0),
+    .scan_in        (36'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ROUTER, MEMORY AND PEER TILES
+  tile_router u_router (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .page_req_valid (page_req_valid),
+    .page_req_ready (page_req_ready),
+    .page_req_data  (page_req_data),
+    .page_rsp_valid (page_rsp_valid),
+    .page_rsp_ready (page_rsp_ready),
+    .page_rsp_data  (page_rsp_data),
+    .page_rsp_last  (page_rsp_last),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .rin_valid      (rin_valid),
+    .rin_ready      (rin_ready),
+    .rin_data       (rin_data),
+    .rout_valid     (rout_valid),
+    .rout_ready     (rout_ready),
+    .rout_data      (rout_data)
+  );
+
+  // AXI4-LITE MASTER
+  // Writes and reads run on their own channels, so a read and a write can meet in one cycle.
+  // The master also drives axi_rst_n and may offer an access in the edge that ends the reset.
+  AxiAccess write_queue[$];
+  AxiAccess read_queue[$];
+  AxiAccess write_current;
+  AxiAccess read_current;
+  bit aw_offer;
+  bit w_offer;
+  bit b_take;
+  bit ar_offer;
+  bit r_take;
+  bit aw_taken;
+  bit w_taken;
+  bit ar_taken;
+  bit command_passed;
+  int aw_wait;
+  int w_wait;
+  int b_wait;
+  int ar_wait;
+  int r_wait;
+  logic       b_open;
+  logic [1:0] b_held;
+  logic       r_open;
+  logic [33:0] r_held;
+
+  function automatic void load_write();
+    write_current = write_queue.pop_front();
+    aw_taken = 0;
+    w_taken = 0;
+    command_passed = 0;
+    aw_wait = write_current.address_delay;
+    w_wait = write_current.data_delay;
+    b_wait = write_current.response_delay;
+    axi_awaddr <= write_current.address;
+    axi_wdata <= write_current.data;
+    axi_wstrb <= write_current.strobe;
+  endfunction
+
+  function automatic void load_read();
+    read_current = read_queue.pop_front();
+    ar_taken = 0;
+    ar_wait = read_current.address_delay;
+    r_wait = read_current.response_delay;
+    axi_araddr <= read_current.address;
+  endfunction
+
+  function automatic void offer();
+    if (write_current != null) begin
+      if (!aw_taken && !aw_offer) begin
+        if (aw_wait == 0) begin
+          aw_offer = 1;
+          if (!write_current.offered) begin
+            write_current.offered = 1;
+            write_current.offer_cycle = cycle;
+          end
+        end else begin
+          aw_wait--;
+        end
+      end
+      if (!w_taken && !w_offer) begin
+        if (w_wait == 0) begin
+          w_offer = 1;
+        end else begin
+          w_wait--;
+        end
+      end
+      if (aw_taken && w_taken && !b_take) begin
+        if (b_wait == 0) begin
+          b_take = 1;
+        end else begin
+          b_wait--;
+        end
+      end
+    end
+    if (read_current != null) begin
+      if (!ar_taken && !ar_offer) begin
+        if (ar_wait == 0) begin
+          ar_offer = 1;
+          read_current.offered = 1;
+          read_current.offer_cycle = cycle;
+        end else begin
+          ar_wait--;
+        end
+      end
+      if (ar_taken && !r_take) begin
+        if (r_wait == 0) begin
+          r_take = 1;
+        end else begin
+          r_wait--;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge axi_clk) begin
+    bit releasing;
+    releasing = 0;
+    if (axi_reset_request > 0) begin
+      axi_rst_n <= 1'b0;
+      axi_reset_left = axi_reset_request;
+      axi_reset_request = 0;
+      axi_reset_release = cycle + 2 * axi_reset_left;
+    end else if (axi_reset_left > 0) begin
+      axi_reset_left--;
+      if (axi_reset_left == 0) begin
+        axi_rst_n <= 1'b1;
+        releasing = 1;
+      end
+    end
+
+    if (!axi_rst_n) begin
+      if (write_current != null) begin
+        write_current.dropped = 1;
+        write_current.done = 1;
+        write_current = null;
+      end
+      if (read_current != null) begin
+        read_current.dropped = 1;
+        read_current.done = 1;
+        read_current = null;
+      end
+      aw_offer = 0;
+      w_offer = 0;
+      b_take = 0;
+      ar_offer = 0;
+      r_take = 0;
+      b_open = 0;
+      r_open = 0;
+      if (releasing) begin
+        if (write_queue.size() > 0) begin
+          if (write_queue[0].not_before <= cycle) begin
+            load_write();
+          end
+        end
+        if (read_queue.size() > 0) begin
+          if (read_queue[0].not_before <= cycle) begin
+            load_read();
+          end
+        end
+        offer();
+      end
+    end else begin
+      // response rules; rst_n may withdraw a response, which is then given again as SLVERR
+      if (!rst_n) begin
+        b_open = 0;
+        r_open = 0;
+      end
+      if (b_open && !(axi_bvalid === 1'b1 && axi_bresp === b_held)) begin
+        fail("write response withdrawn or changed before it was taken");
+      end
+      if (r_open && !(axi_rvalid === 1'b1 && {axi_rresp, axi_rdata} === r_held)) begin
+        fail("read response withdrawn or changed before it was taken");
+      end
+      if (axi_bvalid === 1'b1 && (write_current == null || !aw_taken || !w_taken)) begin
+        fail("write response without a write whose address and data were taken");
+      end
+      if (axi_rvalid === 1'b1 && (read_current == null || !ar_taken)) begin
+        fail("read response without a read whose address was taken");
+      end
+      b_open = axi_bvalid === 1'b1 && !b_take;
+      b_held = axi_bresp;
+      r_open = axi_rvalid === 1'b1 && !r_take;
+      r_held = {axi_rresp, axi_rdata};
+
+      // handshakes of the cycle that ends here
+      if (aw_offer && axi_awready) begin
+        aw_offer = 0;
+        aw_taken = 1;
+        write_current.address_cycle = cycle;
+      end
+      if (w_offer && axi_wready) begin
+        w_offer = 0;
+        w_taken = 1;
+        write_current.data_cycle = cycle;
+      end
+      if (b_take && axi_bvalid && write_current != null && aw_taken && w_taken) begin
+        write_current.response = axi_bresp;
+        write_current.response_cycle = cycle;
+        write_current.done = 1;
+        write_current = null;
+        b_take = 0;
+      end
+      if (ar_offer && axi_arready) begin
+        ar_offer = 0;
+        ar_taken = 1;
+        read_current.address_cycle = cycle;
+      end
+      if (r_take && axi_rvalid && read_current != null && ar_taken) begin
+        read_current.response = axi_rresp;
+        read_current.read_data = axi_rdata;
+        read_current.response_cycle = cycle;
+        read_current.done = 1;
+        read_current = null;
+        r_take = 0;
+      end
+      if (write_current != null && aw_taken && w_taken && !command_passed) begin
+        command_passed = 1;
+        if (write_current.command != 0) begin
+          board.on_command(write_current.command);
+        end
+      end
+
+      // next accesses
+      if (write_current == null && write_queue.size() > 0) begin
+        if (write_queue[0].not_before <= cycle) begin
+          load_write();
+        end
+      end
+      if (read_current == null && read_queue.size() > 0) begin
+        if (read_queue[0].not_before <= cycle) begin
+          load_read();
+        end
+      end
+      offer();
+    end
+    axi_awvalid <= aw_offer;
+    axi_wvalid <= w_offer;
+    axi_bready <= b_take;
+    axi_arvalid <= ar_offer;
+    axi_rready <= r_take;
+  end
+
+  // RESET MONITORS
+  // Every ready and valid output is 0 in each cycle in which its reset is low, the first one included.
+  bit reset_seen;
+  int core_low_cycles;
+
+  always @(posedge clk) begin
+    core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
+    if (!rst_n && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
+      fail($sformatf("clk port output not 0 in cycle %0d of rst_n: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b",
+                     core_low_cycles + 1, page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid));
+    end
+    if ((!rst_n || !axi_rst_n) && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b00000) begin
+      fail($sformatf("AXI output not 0 while a reset is low (rst_n %b axi_rst_n %b): awready %b wready %b bvalid %b arready %b rvalid %b",
+                     rst_n, axi_rst_n, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    end
+    if (rst_n && axi_rst_n) begin
+      reset_seen <= 1;
+      if (reset_seen && $isunknown({page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid, axi_awready,
+                                    axi_wready, axi_bvalid, axi_arready, axi_rvalid})) begin
+        fail($sformatf("unknown control output: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b awready %b wready %b bvalid %b arready %b rvalid %b",
+                       page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid, axi_awready, axi_wready,
+                       axi_bvalid, axi_arready, axi_rvalid));
+      end
+    end
+  end
+
+  // SETTINGS
+  string test;
+  Rng rng;
+  int axi_delay_max;
+  longint unsigned cycle_limit;
+  longint unsigned probes_total;
+  longint unsigned level_cycles_total;
+  longint unsigned tile_cycles_total;
+  longint unsigned bottom_up_probes;
+  longint unsigned bottom_up_unvisited;
+  longint unsigned bottom_up_in_edges;
+  int switches_down;
+  int switches_up;
+  bit axi_reset_pending;
+
+  function automatic string direction_word(bit bottom_up);
+    if (bottom_up) begin
+      return "bottom-up";
+    end
+    return "top-down";
+  endfunction
+
+  function automatic string graph_kind(bit directed);
+    if (directed) begin
+      return "directed";
+    end
+    return "undirected";
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      REG_ID: return "ID";
+      REG_TILE_ID: return "TILE_ID";
+      REG_COMMAND: return "COMMAND";
+      REG_STATUS: return "STATUS";
+      REG_LEVEL: return "LEVEL";
+      REG_ROOT: return "ROOT";
+      REG_ALPHA: return "ALPHA";
+      REG_BETA: return "BETA";
+      REG_DIR_CTRL: return "DIR_CTRL";
+      REG_VERTEX_COUNT: return "VERTEX_COUNT";
+      REG_LOCAL_EDGES: return "LOCAL_EDGES";
+      REG_OUT_HEAD: return "OUT_HEAD";
+      REG_OUT_OFFSET: return "OUT_OFFSET";
+      REG_OUT_EDGE: return "OUT_EDGE";
+      REG_IN_HEAD: return "IN_HEAD";
+      REG_IN_OFFSET: return "IN_OFFSET";
+      REG_IN_EDGE: return "IN_EDGE";
+      REG_REMOTE_OFFSET: return "REMOTE_OFFSET";
+      REG_REMOTE_EDGE: return "REMOTE_EDGE";
+      REG_REMOTE_SENT: return "REMOTE_SENT";
+      REG_REMOTE_RECEIVED: return "REMOTE_RECEIVED";
+      REG_FOUND: return "FOUND";
+      REG_VISITED: return "VISITED";
+      REG_LEVEL_CYCLES: return "LEVEL_CYCLES";
+      REG_PROBES: return "PROBES";
+      default: return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  // SUMMARY
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors", test, run_seed, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fatal(string text);
+    fail(text);
+    finish_run();
+  endfunction
+
+  // SOFTWARE
+  // Register accesses, the search sequence and the tests. They sit in a class so that the simulator
+  // compiles each task once instead of inlining it at every call.
+  class Software;
+
+    // REGISTER ACCESS TASKS
+    function AxiAccess make_access(bit write, logic [11:0] address, logic [31:0] data,
+                                             logic [3:0] strobe);
+      AxiAccess access;
+      access = new();
+      access.write = write;
+      access.address = address;
+      access.data = data;
+      access.strobe = strobe;
+      access.address_delay = rng.below(axi_delay_max + 1);
+      access.data_delay = rng.below(axi_delay_max + 1);
+      access.response_delay = rng.below(axi_delay_max + 1);
+      return access;
+    endfunction
+
+    task run_access(AxiAccess access, input int limit = 4000);
+      longint unsigned give_up;
+      give_up = cycle + limit;
+      if (access.write) begin
+        write_queue.push_back(access);
+      end else begin
+        read_queue.push_back(access);
+      end
+      while (!access.done) begin
+        @(posedge clk);
+        if (cycle > give_up) begin
+          fatal($sformatf("no response to the access (write %b) of %s", access.write, register_name(access.address)));
+        end
+      end
+    endtask
+
+    task write_register(logic [11:0] address, logic [31:0] data, output logic [1:0] response,
+                                  input logic [3:0] strobe = 4'hF, input int command = 0);
+      AxiAccess access;
+      do begin
+        access = make_access(1, address, data, strobe);
+        access.command = command;
+        run_access(access);
+      end while (access.dropped);
+      response = access.response;
+    endtask
+
+    task read_register(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+      AxiAccess access;
+      do begin
+        access = make_access(0, address, 0, 0);
+        run_access(access);
+      end while (access.dropped);
+      data = access.read_data;
+      response = access.response;
+    endtask
+
+    task write_ok(logic [11:0] address, logic [31:0] data);
+      logic [1:0] response;
+      write_register(address, data, response);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("write of %h to %s answered %b", data, register_name(address), response));
+      end
+    endtask
+
+    task read_ok(logic [11:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      read_register(address, data, response);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("read of %s answered %b", register_name(address), response));
+      end
+    endtask
+
+    task expect_register(logic [11:0] address, logic [31:0] expected, input string what = "");
+      logic [31:0] value;
+      read_ok(address, value);
+      if (value !== expected) begin
+        fail($sformatf("%s reads %0d (%h), expected %0d %s", register_name(address), value, value, expected, what));
+      end
+    endtask
+
+    // COMMANDS
+    task issue(int command, output AxiAccess access);
+      do begin
+        access = make_access(1, REG_COMMAND, command, 4'hF);
+        access.command = command;
+        run_access(access);
+      end while (access.dropped);
+      if (access.response != RESP_OKAY) begin
+        fail($sformatf("COMMAND %0d answered %b", command, access.response));
+      end
+    endtask
+
+    task wait_status(int bit_index, int limit, output logic [31:0] status,
+                               output longint unsigned seen_cycle);
+      AxiAccess access;
+      longint unsigned give_up;
+      give_up = cycle + limit;
+      forever begin
+        access = make_access(0, REG_STATUS, 0, 0);
+        run_access(access);
+        if (access.dropped) begin
+          continue;
+        end
+        status = access.read_data;
+        seen_cycle = access.response_cycle;
+        if (access.response != RESP_OKAY) begin
+          fail($sformatf("read of STATUS answered %b", access.response));
+        end
+        if (status[bit_index]) begin
+          return;
+        end
+        if (cycle > give_up) begin
+          fatal($sformatf("STATUS bit %0d not set %0d cycles after the command (STATUS %h)", bit_index, limit,
+                          status));
+        end
+      end
+    endtask
+
+    task run_command(int command, int done_bit, output logic [31:0] status, input int limit = 200000);
+      AxiAccess access;
+      longint unsigned seen;
+      issue(command, access);
+      wait_status(done_bit, limit, status, seen);
+      if (status[ST_COMMAND_ERROR]) begin
+        fail($sformatf("command error after COMMAND %0d (STATUS %h)", command, status));
+      end
+    endtask
+
+    // GRAPH SET-UP
+    task configure(Graph graph, SearchPlan plan);
+      logic [31:0] root_id;
+      root_id = {9'd0, graph.vertex_id(plan.root)};
+      write_ok(REG_TILE_ID, graph.tile);
+      write_ok(REG_VERTEX_COUNT, graph.count);
+      write_ok(REG_LOCAL_EDGES, graph.local_edges);
+      write_ok(REG_OUT_HEAD, graph.base[REGION_OUT_HEAD]);
+      write_ok(REG_OUT_OFFSET, graph.base[REGION_OUT_OFFSET]);
+      write_ok(REG_OUT_EDGE, graph.base[REGION_OUT_EDGE]);
+      write_ok(REG_IN_HEAD, graph.base[REGION_IN_HEAD]);
+      write_ok(REG_IN_OFFSET, graph.base[REGION_IN_OFFSET]);
+      write_ok(REG_IN_EDGE, graph.base[REGION_IN_EDGE]);
+      write_ok(REG_REMOTE_OFFSET, graph.base[REGION_REMOTE_OFFSET]);
+      write_ok(REG_REMOTE_EDGE, graph.base[REGION_REMOTE_EDGE]);
+      write_ok(REG_ALPHA, plan.alpha);
+      write_ok(REG_BETA, plan.beta);
+      write_ok(REG_DIR_CTRL, plan.dir_ctrl);
+      write_ok(REG_ROOT, root_id);
+      expect_register(REG_VERTEX_COUNT, graph.count);
+      expect_register(REG_ROOT, root_id);
+    endtask
+
+    // Peer messages of one level go out in four parts: before the SWAP that precedes it, during that
+    // SWAP, between swap done and START, and after START.
+    task offer_messages(ref logic [63:0] list[$], input int first, input int last);
+      for (int i = first; i < last; i++) begin
+        remote_in_queue.push_back(list[i]);
+      end
+    endtask
+
+    // One message whose target has no other way in at this level, so its record comes from it alone.
+    function int late_candidate(Graph graph, int level, ref logic [63:0] list[$], input int first);
+      int hits[int];
+      int v;
+      int u;
+      for (int i = graph.level_start[level]; i < graph.level_start[level + 1]; i++) begin
+        v = graph.order[i];
+        for (int e = graph.start[v]; e < graph.start[v + 1]; e++) begin
+          u = graph.target[e];
+          if (u < graph.count && graph.depth[u] == level + 1) begin
+            hits[u] = hits.exists(u) ? hits[u] + 1 : 1;
+          end
+        end
+      end
+      for (int i = first; i < list.size(); i++) begin
+        u = graph.compact(list[i][22:0]);
+        if (hits.exists(u) && hits[u] == 1) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The remote counters run from CLEAR: REMOTE_SENT against the messages the peers took, REMOTE_RECEIVED
+    // against every message offered to the tile for the levels started so far.
+    task wait_sums(int offered, int limit);
+      logic [31:0] sent;
+      logic [31:0] received;
+      longint unsigned give_up;
+      give_up = cycle + limit;
+      forever begin
+        read_ok(REG_REMOTE_SENT, sent);
+        read_ok(REG_REMOTE_RECEIVED, received);
+        if (sent == board.out_total && received == offered) begin
+          return;
+        end
+        if (cycle > give_up) begin
+          fatal($sformatf("remote counts never balance: REMOTE_SENT %0d against %0d taken, REMOTE_RECEIVED %0d against %0d offered (%0d taken)",
+                          sent, board.out_total, received, offered, board.in_total));
+        end
+        repeat (8) @(posedge clk);
+      end
+    endtask
+
+    task wait_quiet(int limit);
+      longint unsigned give_up;
+      give_up = cycle + limit;
+      while (remote_in_queue.size() > 0) begin
+        @(posedge clk);
+        if (cycle > give_up) begin
+          fatal($sformatf("%0d remote messages never accepted", remote_in_queue.size()));
+        end
+      end
+    endtask
+
+    // SEARCH
+    // Software's sequence: CLEAR, SEED, SWAP, then START and SWAP for each level until no tile finds a
+    // vertex. The bench plays the peer tiles and balances the remote counts before each SWAP.
+    task run_search(Graph graph, SearchPlan plan, output bit completed);
+      Density density;
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [63:0] messages[$];
+      logic [63:0] late[$];
+      AxiAccess access;
+      longint unsigned start_cycle;
+      longint unsigned done_cycle;
+      longint unsigned measured;
+      longint unsigned level_cycles;
+      longint unsigned probes;
+      longint unsigned expected_probes;
+      longint unvisited_estimate;
+      longint unsigned beats_before;
+      longint unsigned waits_before;
+      longint unsigned level_beats;
+      longint unsigned level_waits;
+      longint in_degree_sum;
+      int unvisited;
+      int injected;
+      int offered;
+      int level_messages;
+      int early_swap;
+      int early_start;
+      int hardware_level;
+      int visited;
+      int late_index;
+      int root_local;
+      bit bottom_up;
+      bit next_bottom_up;
+      bit chosen_bottom_up;
+      bit ambiguous;
+      bit holding;
+
+      completed = 0;
+      graph.search(plan.root);
+      board.begin_search(graph, plan.level_offset);
+      configure(graph, plan);
+      root_local = plan.root < graph.count;
+
+      // clear, seed and first swap
+      run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
+      if (status[ST_DIRECTION] || status[ST_DEPTH_ERROR] || status[ST_REMOTE_ERROR]) begin
+        fail($sformatf("STATUS %h after CLEAR: direction, depth error and remote error must be 0", status));
+      end
+      expect_register(REG_LEVEL, 0, "after CLEAR");
+      expect_register(REG_FOUND, 0, "after CLEAR");
+      expect_register(REG_VISITED, 0, "after CLEAR");
+      expect_register(REG_REMOTE_SENT, 0, "after CLEAR");
+      expect_register(REG_REMOTE_RECEIVED, 0, "after CLEAR");
+      board.record_level = 0;
+      run_command(CMD_SEED, ST_SEED_DONE, status);
+      expect_register(REG_FOUND, root_local, "after SEED");
+      density = new(graph.local_edges, graph.count, plan.alpha, plan.beta);
+      density.seed(root_local);
+
+      graph.peer_messages(0, board.hardware_depth(1), messages);
+      shuffle(rng, messages);
+      early_swap = messages.size() * plan.early_swap_pct / 100;
+      early_start = early_swap + (messages.size() - early_swap) * plan.early_start_pct / 100;
+      injected = messages.size();
+      offer_messages(messages, 0, early_swap / 2);
+      issue(CMD_SWAP, access);
+      offer_messages(messages, early_swap / 2, early_swap);
+      wait_status(ST_SWAP_DONE, 100000, status, done_cycle);
+      if (board.records_at[0] != root_local) begin
+        fail($sformatf("%0d root records after the first swap, expected %0d", board.records_at[0], root_local));
+      end
+      expect_register(REG_LEVEL, 0, "after the SWAP that follows SEED");
+      if (plan.level_offset != 0) begin
+        write_ok(REG_LEVEL, plan.level_offset);
+      end
+      if (plan.dir_ctrl == DIR_AUTO && status[ST_DIRECTION]) begin
+        fail("level 0 after CLEAR must run top-down unless forced");
+      end
+      bottom_up = plan.dir_ctrl == DIR_BOTTOM_UP;
+      visited = root_local;
+      offered = 0;
+      expect_register(REG_FOUND, root_local, "after the SWAP that follows SEED");
+
+      for (int level = 0; level < graph.levels; level++) begin
+        hardware_level = plan.level_offset + level;
+        board.prepare_level(level);
+        board.pending_level = hardware_level;
+        offer_messages(messages, early_swap, early_start);
+
+        // unvisited vertices, for the bottom-up figures
+        unvisited = 0;
+        in_degree_sum = 0;
+        if (bottom_up) begin
+          for (int v = 0; v < graph.count; v++) begin
+            if (graph.depth[v] < 0 || graph.depth[v] > level) begin
+              unvisited++;
+              in_degree_sum += graph.in_degree(v);
+            end
+          end
+        end
+
+        late.delete();
+        late_index = -1;
+        if (plan.late_all) begin
+          while (messages.size() > early_start) begin
+            late.push_back(messages.pop_back());
+          end
+        end else if (plan.late_message && messages.size() > early_start) begin
+          late_index = late_candidate(graph, level, messages, early_start);
+          if (late_index >= 0) begin
+            late.push_back(messages[late_index]);
+            messages.delete(late_index);
+          end
+        end
+
+        beats_before = page_beats;
+        waits_before = remote_in_waits;
+        issue(CMD_START, access);
+        start_cycle = access.address_cycle > access.data_cycle ? access.address_cycle : access.data_cycle;
+        read_ok(REG_STATUS, status);
+        if (status[ST_SWAP_DONE]) begin
+          fail($sformatf("swap done still set after START (STATUS %h)", status));
+        end
+        read_ok(REG_REMOTE_RECEIVED, value);
+        if (value < offered) begin
+          fail($sformatf("REMOTE_RECEIVED %0d after START, %0d before: the remote counters run from CLEAR", value,
+                         offered));
+        end
+
+        // the last depth: START runs nothing
+        if (hardware_level == 65535) begin
+          wait_status(ST_LEVEL_DONE, 100000, status, done_cycle);
+          if (!status[ST_DEPTH_ERROR]) begin
+            fail($sformatf("START at LEVEL 65535 did not set depth error (STATUS %h)", status));
+          end
+          repeat (100) @(posedge clk);
+          expect_register(REG_PROBES, 0, "after START at LEVEL 65535");
+          expect_register(REG_REMOTE_SENT, 0, "after START at LEVEL 65535");
+          expect_register(REG_FOUND, 0, "after START at LEVEL 65535");
+          board.level_open = 0;
+          if (board.records != visited) begin
+            fail($sformatf("%0d records, expected %0d before the depth error", board.records, visited));
+          end
+          run_command(CMD_SWAP, ST_SWAP_DONE, status);
+          expect_register(REG_LEVEL, 65535, "after SWAP at the last depth");
+          remote_in_queue.delete();
+          return;
+        end
+
+        offer_messages(messages, early_start, messages.size());
+
+        if (plan.drain_level == level || plan.reset_level == level) begin
+          repeat (rng.range(10, 400)) @(posedge clk);
+          if (plan.drain_level == level || plan.drain_before_reset) begin
+            drain_search(graph);
+          end
+          if (plan.reset_level == level) begin
+            reset_search(plan.reset_with_axi);
+          end
+          return;
+        end
+
+        // axi_rst_n alone while STATUS is being read; the level goes on
+        axi_reset_pending = 0;
+        if (plan.axi_reset_level == level) begin
+          axi_reset_pending = 1;
+          fork
+            begin
+              repeat (rng.range(2, 40)) @(posedge clk);
+              axi_reset_request = 2;
+              while (axi_reset_request > 0 || axi_reset_left > 0) begin
+                @(posedge clk);
+              end
+              axi_reset_pending = 0;
+            end
+          join_none
+        end
+
+        wait_status(ST_LEVEL_DONE, 600000, status, done_cycle);
+        while (axi_reset_pending) begin
+          @(posedge clk);
+        end
+        measured = done_cycle - start_cycle;
+        level_beats = page_beats - beats_before;
+        level_waits = remote_in_waits - waits_before;
+        board.level_open = 0;
+        if (status[ST_DIRECTION] != bottom_up) begin
+          fail($sformatf("level %0d runs %s, expected %s (STATUS %h)", level, direction_word(status[ST_DIRECTION]),
+                         direction_word(bottom_up), status));
+        end
+        if (status[ST_COMMAND_ERROR] || status[ST_DEPTH_ERROR]) begin
+          fail($sformatf("error bits at level done (STATUS %h)", status));
+        end
+
+        // a remote VISIT after level done, with the record port held
+        holding = 0;
+        if (late.size() > 0) begin
+          hold_records = 1;
+          holding = !plan.late_all;
+          repeat (20) @(posedge clk);
+          offer_messages(late, 0, late.size());
+          if (plan.late_all) begin
+            repeat (200) @(posedge clk);
+            hold_records = 0;
+          end else begin
+            $display("level %0d: remote VISIT %h offered after level done, with the record port held",
+                     hardware_level, late[0]);
+          end
+        end
+
+        offered += injected;
+        wait_sums(offered, 200000);
+        if (board.expected_out_count != 0) begin
+          fail($sformatf("%0d remote messages of level %0d never sent", board.expected_out_count, level));
+        end
+        if (board.in_stale != 0) begin
+          fail($sformatf("%0d stale remote messages accepted in level %0d", board.in_stale, level));
+        end
+        read_ok(REG_FOUND, value);
+        if (value > graph.local_at[level + 1]) begin
+          fail($sformatf("FOUND %0d in level %0d, reference %0d", value, level, graph.local_at[level + 1]));
+        end
+
+        // the next level's direction
+        chosen_bottom_up = density.next(bottom_up, graph.frontier_degree(level), graph.local_at[level + 1],
+                                        ambiguous, unvisited_estimate);
+        if (plan.dir_ctrl == DIR_TOP_DOWN) begin
+          next_bottom_up = 0;
+        end else if (plan.dir_ctrl == DIR_BOTTOM_UP) begin
+          next_bottom_up = 1;
+        end else begin
+          next_bottom_up = chosen_bottom_up;
+        end
+
+        graph.peer_messages(level + 1, board.hardware_depth(level + 2), messages);
+        shuffle(rng, messages);
+        early_swap = messages.size() * plan.early_swap_pct / 100;
+        early_start = early_swap + (messages.size() - early_swap) * plan.early_start_pct / 100;
+
+        offer_messages(messages, 0, early_swap / 2);
+        issue(CMD_SWAP, access);
+        offer_messages(messages, early_swap / 2, early_swap);
+        if (holding) begin
+          repeat (400) @(posedge clk);
+          read_ok(REG_STATUS, status);
+          if (status[ST_SWAP_DONE]) begin
+            fail("swap done while the record of a late remote VISIT was still held");
+          end
+          hold_records = 0;
+        end
+        wait_status(ST_SWAP_DONE, 200000, status, done_cycle);
+        level_messages = injected;
+        injected = messages.size();
+
+        // the level's results
+        visited += graph.local_at[level + 1];
+        if (board.records_at[level + 1] != graph.local_at[level + 1]) begin
+          fail($sformatf("%0d records of depth %0d at swap done, reference %0d", board.records_at[level + 1],
+                         board.hardware_depth(level + 1), graph.local_at[level + 1]));
+        end
+        expect_register(REG_VISITED, visited, $sformatf("after level %0d", level));
+        expect_register(REG_FOUND, graph.local_at[level + 1], "after SWAP, which keeps it");
+        expect_register(REG_LEVEL, hardware_level + 1, "after SWAP");
+        if (graph.local_at[level + 1] == 0) begin
+          ambiguous = 1;
+        end
+        if (plan.dir_ctrl == DIR_AUTO && status[ST_DIRECTION] != next_bottom_up) begin
+          if (ambiguous) begin
+            note($sformatf("level %0d: direction left to rounding, tile chose %s", level + 1,
+                           direction_word(status[ST_DIRECTION])));
+            next_bottom_up = status[ST_DIRECTION];
+          end else begin
+            fail($sformatf("level %0d: STATUS direction %s, reference %s (found %0d, f x ALPHA %0d, U %0d in 8.8)",
+                           level + 1, direction_word(status[ST_DIRECTION]),
+                           direction_word(next_bottom_up), graph.local_at[level + 1],
+                           graph.local_at[level + 1] * density.degree_fixed * plan.alpha, unvisited_estimate));
+          end
+        end
+        read_ok(REG_PROBES, value);
+        probes = value;
+        read_ok(REG_LEVEL_CYCLES, value);
+        level_cycles = value;
+        expected_probes = graph.frontier_degree(level) + level_messages;
+        if (plan.check_probes && !bottom_up && probes != expected_probes) begin
+          fail($sformatf("PROBES %0d after top-down level %0d, expected %0d (local edges %0d, remote VISITs %0d)",
+                         probes, level, expected_probes, graph.frontier_degree(level), level_messages));
+        end
+        if (plan.check_probes && bottom_up && probes > in_degree_sum + unvisited + level_messages) begin
+          fail($sformatf("PROBES %0d after bottom-up level %0d, above the bound %0d", probes, level,
+                         in_degree_sum + unvisited + level_messages));
+        end
+        if (late.size() == 0 && (level_cycles > measured || level_cycles + 200 < measured)) begin
+          fail($sformatf("LEVEL_CYCLES %0d, the bench saw between START and level done %0d", level_cycles, measured));
+        end
+        if (!bottom_up && next_bottom_up) begin
+          switches_down++;
+        end
+        if (bottom_up && !next_bottom_up) begin
+          switches_up++;
+        end
+        if (plan.measure) begin
+          probes_total += probes;
+          level_cycles_total += measured;
+          tile_cycles_total += level_cycles;
+          if (bottom_up) begin
+            bottom_up_probes += probes - level_messages;
+            bottom_up_unvisited += unvisited;
+            bottom_up_in_edges += in_degree_sum;
+          end
+        end
+        if (plan.verbose) begin
+          $display("level %0d %s: frontier %0d, found %0d, probes %0d (%0d remote), cycles %0d, %.2f probes a cycle, %0d response beats, %0d cycles of remote messages waiting%s",
+                   hardware_level, direction_word(bottom_up), graph.local_at[level], graph.local_at[level + 1],
+                   probes, level_messages, measured, real'(probes) / real'(measured > 0 ? measured : 1), level_beats,
+                   level_waits, bottom_up && unvisited > 0 ?
+                   $sformatf(", %0d unvisited, %.2f probes each against %.2f in-edges each", unvisited,
+                             real'(probes - level_messages) / real'(unvisited), real'(in_degree_sum) / real'(unvisited)) :
+                   "");
+        end
+        bottom_up = next_bottom_up;
+      end
+
+      if (board.records != graph.local_reached) begin
+        fail($sformatf("%0d records at the end of the search, reference %0d", board.records, graph.local_reached));
+      end
+      wait_quiet(1000);
+      completed = 1;
+    endtask
+
+    // DRAIN AND RESET IN MID-TRAFFIC
+    // During a drain the peers go on sending: messages of this level, of the next and stale ones.
+    task drain_search(Graph graph);
+      logic [31:0] status;
+      logic [31:0] received;
+      logic [1:0] response;
+      longint unsigned seen;
+      AxiAccess access;
+      int extra;
+      int target;
+      int depth;
+      issue(CMD_DRAIN, access);
+      extra = rng.range(5, 40);
+      for (int i = 0; i < extra; i++) begin
+        target = rng.below(graph.count);
+        depth = board.started + rng.range(0, 2);
+        remote_in_queue.push_back(message(graph.vertex_id(target), {6'((graph.tile + 1) % 64), 17'(i)}, depth[15:0]));
+      end
+      wait_status(ST_DRAIN_DONE, 100000, status, seen);
+      if (outstanding_beats != 0) begin
+        fail($sformatf("drain done with %0d requested beats still to come", outstanding_beats));
+      end
+      if (page_req_valid !== 1'b0 || rec_valid !== 1'b0 || rout_valid !== 1'b0) begin
+        fail($sformatf("drain done with an output valid open: page_req %b rec %b rout %b", page_req_valid,
+                       rec_valid, rout_valid));
+      end
+      board.drained = 1;
+      wait_quiet(5000);
+      repeat (20) @(posedge clk);
+      read_ok(REG_REMOTE_RECEIVED, received);
+      if (received != board.in_total) begin
+        fail($sformatf("REMOTE_RECEIVED %0d after drain, %0d messages taken since CLEAR", received, board.in_total));
+      end
+      if (board.in_drained < extra) begin
+        fail($sformatf("only %0d messages accepted during drain, %0d offered", board.in_drained, extra));
+      end
+      repeat (200) @(posedge clk);
+      if (page_req_valid !== 1'b0 || rec_valid !== 1'b0 || rout_valid !== 1'b0) begin
+        fail("an output valid rose after drain done");
+      end
+
+      // only CLEAR or a reset starts a new search
+      for (int command = CMD_SEED; command <= CMD_SWAP; command++) begin
+        write_register(REG_COMMAND, command, response);
+        read_ok(REG_STATUS, status);
+        if (response != RESP_SLVERR || !status[ST_COMMAND_ERROR]) begin
+          fail($sformatf("COMMAND %0d after DRAIN answered %b (STATUS %h), expected SLVERR and command error",
+                         command, response, status));
+        end
+      end
+    endtask
+
+    task reset_search(bit with_axi);
+      core_reset_request = 4;
+      if (with_axi) begin
+        axi_reset_request = 2;
+      end
+      while (core_reset_request > 0 || axi_reset_request > 0) begin
+        @(posedge clk);
+      end
+      board.search_live = 0;
+      board.level_open = 0;
+      while (core_reset_left > 0 || axi_reset_left > 0) begin
+        @(posedge clk);
+      end
+      board.on_command(CMD_CLEAR);
+      after_reset_access();
+    endtask
+
+    // An access offered in the edge that ends the reset, which must be carried out.
+    task after_reset_access();
+      AxiAccess write;
+      AxiAccess read;
+      logic [31:0] value;
+      value = rng.below(64);
+      write = make_access(1, REG_TILE_ID, value, 4'hF);
+      write.address_delay = 0;
+      write.data_delay = 0;
+      run_access(write);
+      if (write.dropped || write.response != RESP_OKAY) begin
+        fail($sformatf("write just after reset: dropped %b response %b", write.dropped, write.response));
+      end
+      expect_register(REG_TILE_ID, value, "written just after reset");
+    endtask
+
+    // TESTS
+    task reset_values();
+      expect_register(REG_ID, ID_VALUE);
+      expect_register(REG_TILE_ID, 0, "after reset");
+      expect_register(REG_LEVEL, 0, "after reset");
+      expect_register(REG_ROOT, 0, "after reset");
+      expect_register(REG_ALPHA, ALPHA_RESET, "after reset");
+      expect_register(REG_BETA, BETA_RESET, "after reset");
+      expect_register(REG_DIR_CTRL, 0, "after reset");
+      expect_register(REG_VERTEX_COUNT, 0, "after reset");
+      expect_register(REG_LOCAL_EDGES, 0, "after reset");
+      for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
+        expect_register(address, 0, "after reset");
+      end
+    endtask
+
+    function void set_traffic(int page_req, int response, int records, int remote_out, int remote_in,
+                                        int latency_low, int latency_high, int stalls);
+      page_req_ready_pct = page_req;
+      rsp_valid_pct = response;
+      rec_ready_pct = records;
+      rout_ready_pct = remote_out;
+      rin_valid_pct = remote_in;
+      latency_min = latency_low;
+      latency_max = latency_high;
+      burst_stall_pct = stalls;
+    endfunction
+
+    function void random_traffic();
+      set_traffic(rng.range(30, 100), rng.range(30, 100), rng.range(20, 100), rng.range(20, 100),
+                  rng.range(20, 100), rng.range(2, 30), rng.range(30, 120), rng.percent(50) ? rng.range(1, 5) : 0);
+    endfunction
+
+    task search_once(Graph graph, SearchPlan plan, input string what);
+      bit completed;
+      longint unsigned began;
+      began = cycle;
+      graph.place(rng);
+      run_search(graph, plan, completed);
+      $display("search %s: %0d vertices, %0d local edges, %0d remote, %0d levels, %0d records (%0d partial beats), %0d cycles",
+               what, graph.count, graph.local_edges, graph.remote_edges, graph.levels, board.records,
+               board.partial_beats, cycle - began);
+    endtask
+
+    task test_smoke();
+      Graph graph;
+      SearchPlan plan;
+      graph = random_graph(rng, 3, 600, 6, 0, 0, 0, 0, 0);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.verbose = 1;
+      search_once(graph, plan, "undirected 600");
+    endtask
+
+    task test_directed();
+      Graph graph;
+      SearchPlan plan;
+      int sizes[$];
+
+      // partial record beats, root 0 in tile 0 so that a zero slot would read as vertex 0
+      sizes = '{1, 3, 6, 7, 5, 2, 1};
+      graph = layered_graph(rng, 0, sizes, 5, 30, 0, 1);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.dir_ctrl = DIR_TOP_DOWN;
+      search_once(graph, plan, "layers from root 0, top-down");
+      if (board.partial_beats == 0) begin
+        fail("no partial record beat in the search from root 0");
+      end
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      search_once(graph, plan, "layers from root 0, bottom-up");
+
+      // directed graph: in-edges differ from out-edges
+      graph = random_graph(rng, 9, 1200, 5, 1, 0, 0, 0, 0);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      search_once(graph, plan, "directed, bottom-up");
+      plan.dir_ctrl = DIR_TOP_DOWN;
+      search_once(graph, plan, "directed, top-down");
+      plan.dir_ctrl = DIR_AUTO;
+      search_once(graph, plan, "directed, automatic");
+
+      // depth 255 to 256, then the last depth
+      sizes = '{1, 4, 9, 6, 3, 2};
+      graph = layered_graph(rng, 17, sizes, 3, 40, 1, 0);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.level_offset = 253;
+      search_once(graph, plan, "levels 253 to 258");
+      plan.level_offset = 65533;
+      search_once(graph, plan, "levels 65533 to 65535");
+      read_status_bit(ST_DEPTH_ERROR, 1, "after START at LEVEL 65535");
+      plan.level_offset = 0;
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      search_once(graph, plan, "after the depth error");
+      read_status_bit(ST_DEPTH_ERROR, 0, "after CLEAR");
+
+      // automatic switching both ways
+      switches_down = 0;
+      switches_up = 0;
+      graph = random_graph(rng, 40, 3000, 8, 0, 0, 0, 0, 0);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.verbose = 1;
+      search_once(graph, plan, "undirected 3000, automatic");
+      if (switches_down == 0 || switches_up == 0) begin
+        fail($sformatf("the automatic search switched %0d times down and %0d times up, both are needed",
+                       switches_down, switches_up));
+      end
+    endtask
+
+    task read_status_bit(int bit_index, bit expected, string what);
+      logic [31:0] status;
+      read_ok(REG_STATUS, status);
+      if (status[bit_index] != expected) begin
+        fail($sformatf("STATUS bit %0d is %b %s (STATUS %h)", bit_index, status[bit_index], what, status));
+      end
+    endtask
+
+    task test_random();
+      Graph graph;
+      SearchPlan plan;
+      int count;
+      int searches;
+      searches = 2;
+      for (int s = 0; s < searches; s++) begin
+        count = rng.range(500, 2500);
+        graph = random_graph(rng, rng.below(64), count, rng.range(2, 12), rng.percent(50), rng.percent(50) ? 0 : rng.range(1, 2),
+                             rng.range(64, 400), rng.range(5, 30), rng.range(2, 8));
+        plan = new();
+        plan.root = rng.below(graph.count);
+        plan.dir_ctrl = rng.below(3);
+        plan.early_swap_pct = rng.percent(50) ? rng.below(101) : 0;
+        plan.early_start_pct = rng.percent(50) ? rng.below(101) : 0;
+        if (rng.percent(30)) begin
+          plan.alpha = rng.range(1, 40);
+          plan.beta = rng.range(1, 60);
+        end
+        random_traffic();
+        axi_delay_max = rng.range(0, 3);
+        search_once(graph, plan, $sformatf("random %0d, %s, DIR_CTRL %0d", count, graph_kind(graph.directed),
+                                           plan.dir_ctrl));
+      end
+    endtask
+
+    task test_remote();
+      Graph graph;
+      SearchPlan plan;
+
+      // root in this tile, messages before START and during SWAP, one held past level done
+      graph = random_graph(rng, 12, 1500, 6, 0, 2, 500, 25, 4);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.early_swap_pct = 40;
+      plan.early_start_pct = 50;
+      plan.late_message = 1;
+      set_traffic(80, 80, 60, 40, 70, 10, 60, 2);
+      search_once(graph, plan, "two peers, root here");
+
+      // root in a peer tile: SEED does nothing here
+      plan.root = graph.count + rng.below(graph.peers * graph.peer_count);
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      plan.late_message = 0;
+      search_once(graph, plan, "two peers, root in a peer, bottom-up");
+
+      // directed remote edges
+      graph = random_graph(rng, 50, 1200, 5, 1, 1, 800, 30, 5);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.early_swap_pct = 100;
+      plan.late_message = 1;
+      set_traffic(100, 100, 50, 30, 100, 20, 20, 0);
+      search_once(graph, plan, "one peer, directed");
+
+      // root in the peer, and every message of a level after its level done
+      plan = new();
+      plan.root = graph.count + rng.below(graph.peer_count);
+      plan.late_all = 1;
+      search_once(graph, plan, "one peer, directed, messages after level done");
+    endtask
+
+    task test_drain();
+      Graph graph;
+      SearchPlan plan;
+      graph = random_graph(rng, 21, 2000, 6, 0, 2, 400, 20, 4);
+      random_traffic();
+
+      // drain in a busy level, then a clean search on the same graph
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.drain_level = 2;
+      search_once(graph, plan, "drained in level 2");
+      plan = new();
+      plan.root = rng.below(graph.count);
+      search_once(graph, plan, "after the drain");
+
+      // drain then rst_n, as software does; then rst_n alone in mid-traffic; then both resets
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.reset_level = 3;
+      plan.drain_before_reset = 1;
+      search_once(graph, plan, "drained and reset in level 3");
+      search_after_reset(graph);
+      plan.reset_level = 2;
+      plan.drain_before_reset = 0;
+      search_once(graph, plan, "rst_n alone in level 2");
+      search_after_reset(graph);
+      plan.reset_level = 1;
+      plan.reset_with_axi = 1;
+      search_once(graph, plan, "both resets in level 1");
+      search_after_reset(graph);
+
+      // axi_rst_n alone while a level runs and STATUS is being read
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.axi_reset_level = 2;
+      search_once(graph, plan, "axi_rst_n alone in level 2");
+    endtask
+
+    task search_after_reset(Graph graph);
+      SearchPlan plan;
+      reset_values_after_core_reset();
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.dir_ctrl = rng.below(3);
+      search_once(graph, plan, "after the reset");
+    endtask
+
+    task reset_values_after_core_reset();
+      expect_register(REG_ALPHA, ALPHA_RESET, "after rst_n");
+      expect_register(REG_VERTEX_COUNT, 0, "after rst_n");
+      expect_register(REG_VISITED, 0, "after rst_n");
+    endtask
+
+    // Each reset starts in each cycle of a register access, from its offer to its response, and an
+    // access is offered in the edge that ends it.
+    task test_reset();
+      AxiAccess access;
+      AxiAccess follow;
+      AxiAccess read;
+      logic [31:0] previous;
+      logic [31:0] written;
+      logic [31:0] tile_value;
+      longint unsigned release_edge;
+      int span;
+      reset_values();
+
+      // the longest access, from its offer to its response
+      span = 0;
+      for (int write = 0; write < 2; write++) begin
+        access = make_access(write, REG_ALPHA, ALPHA_RESET, 4'hF);
+        access.address_delay = 0;
+        access.data_delay = 0;
+        access.response_delay = 0;
+        run_access(access);
+        if (access.response_cycle - access.offer_cycle > span) begin
+          span = access.response_cycle - access.offer_cycle;
+        end
+      end
+      $display("a register access takes %0d cycles of clk; resets start at each of %0d cycles", span, span + 4);
+
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < span + 4; offset++) begin
+          for (int write = 0; write < 2; write++) begin
+            written = rng.range(100, 60000);
+            tile_value = rng.below(64);
+            read_ok(REG_ALPHA, previous);
+            repeat (rng.below(2)) @(posedge clk);
+            access = make_access(write, write ? REG_ALPHA : REG_ID, written, 4'hF);
+            access.address_delay = 0;
+            access.data_delay = 0;
+            access.response_delay = rng.below(2);
+            follow = make_access(!write, write ? REG_ID : REG_TILE_ID, tile_value, 4'hF);
+            follow.address_delay = 0;
+            follow.data_delay = 0;
+            fork
+              run_access(access);
+              begin
+                while (!access.offered) begin
+                  @(posedge clk);
+                end
+                repeat (offset) @(posedge clk);
+                if (kind == 2) begin
+                  @(posedge axi_clk);
+                  if (offset[0]) begin
+                    @(posedge clk);
+                  end
+                end
+                if (kind != 1) begin
+                  core_reset_request = 4;
+                end
+                if (kind != 0) begin
+                  axi_reset_request = 2;
+                end
+                while (core_reset_request > 0 || axi_reset_request > 0) begin
+                  @(posedge clk);
+                end
+                release_edge = kind == 0 ? core_reset_release : kind == 1 ? axi_reset_release :
+                               core_reset_release > axi_reset_release ? core_reset_release : axi_reset_release;
+                follow.not_before = release_edge;
+                run_access(follow);
+              end
+            join
+            check_reset_case(kind, offset, access, previous, written);
+            if (follow.dropped || follow.response != RESP_OKAY) begin
+              fail($sformatf("access offered as reset %0d ended: dropped %b, response %b", kind, follow.dropped,
+                             follow.response));
+            end else if (follow.offer_cycle > release_edge + 2) begin
+              fail($sformatf("access after reset %0d offered at cycle %0d, the reset ended at %0d", kind,
+                             follow.offer_cycle, release_edge));
+            end
+            if (!follow.write && follow.read_data != ID_VALUE) begin
+              fail($sformatf("ID read in the first cycle after reset %0d returned %h", kind, follow.read_data));
+            end
+            if (follow.write) begin
+              expect_register(REG_TILE_ID, tile_value, "written in the first cycle after reset");
+            end
+          end
+        end
+      end
+
+      // a read and a write in one cycle
+      for (int i = 0; i < 8; i++) begin
+        written = rng.range(1, 65535);
+        access = make_access(1, REG_BETA, written, 4'hF);
+        read = make_access(0, i[0] ? REG_BETA : REG_ID, 0, 0);
+        access.address_delay = 0;
+        access.data_delay = 0;
+        read.address_delay = 0;
+        read_ok(REG_BETA, previous);
+        fork
+          run_access(access);
+          run_access(read);
+        join
+        if (access.response != RESP_OKAY || read.response != RESP_OKAY) begin
+          fail("a read and a write in one cycle did not both answer OKAY");
+        end
+        if (i[0] && read.read_data != written && read.read_data != previous) begin
+          fail($sformatf("BETA read beside its write returned %0d, neither %0d nor %0d", read.read_data, previous,
+                         written));
+        end
+        if (!i[0] && read.read_data != ID_VALUE) begin
+          fail($sformatf("ID read beside a write returned %h", read.read_data));
+        end
+        expect_register(REG_BETA, written, "after a read and a write in one cycle");
+      end
+    endtask
+
+    task check_reset_case(int kind, int offset, AxiAccess access, logic [31:0] previous, logic [31:0] written);
+      logic [31:0] value;
+      string what;
+      what = $sformatf("reset kind %0d (0 rst_n, 1 axi_rst_n, 2 both) %0d cycles into an access (write %b) of %s", kind,
+                       offset, access.write, register_name(access.address));
+      if (kind == 0) begin
+        if (access.dropped || !access.done) begin
+          fail($sformatf("%s: the access was never answered", what));
+        end
+        if (access.address_cycle < core_reset_begin && access.response_cycle >= core_reset_begin &&
+          access.response != RESP_SLVERR) begin
+        fail($sformatf("%s: access taken before the reset answered %b after it, expected SLVERR", what,
+                       access.response));
+      end
+      if (access.address_cycle > core_reset_release && access.response != RESP_OKAY) begin
+        fail($sformatf("%s: access taken after the reset answered %b", what, access.response));
+      end
+      if (!access.write && access.response == RESP_OKAY && access.read_data != ID_VALUE) begin
+          fail($sformatf("%s: ID read returned %h", what, access.read_data));
+        end
+        if (!access.write && access.response == RESP_SLVERR && access.read_data != 0) begin
+          fail($sformatf("%s: read answered SLVERR returned %h, expected zero", what, access.read_data));
+        end
+        read_ok(REG_ALPHA, value);
+        if (access.write && access.address_cycle > core_reset_release) begin
+          if (value != written) begin
+            fail($sformatf("%s: ALPHA %0d, expected the value written after reset %0d", what, value, written));
+          end
+        end else if (value != ALPHA_RESET) begin
+          fail($sformatf("%s: ALPHA %0d after rst_n, expected %0d", what, value, ALPHA_RESET));
+        end
+      end else if (kind == 1) begin
+        read_ok(REG_ALPHA, value);
+        if (access.write && access.done && !access.dropped) begin
+          if (access.response != RESP_OKAY || value != written) begin
+            fail($sformatf("%s: write answered %b before the reset, ALPHA %0d", what, access.response, value));
+          end
+        end else if (access.write && value != previous && value != written) begin
+          fail($sformatf("%s: ALPHA %0d, neither the old %0d nor the new %0d", what, value, previous, written));
+        end else if (!access.write && value != previous) begin
+          fail($sformatf("%s: ALPHA changed to %0d", what, value));
+        end
+        if (!access.write && !access.dropped && access.read_data != ID_VALUE) begin
+          fail($sformatf("%s: ID read returned %h", what, access.read_data));
+        end
+      end else begin
+        read_ok(REG_ALPHA, value);
+        if (value != ALPHA_RESET) begin
+          fail($sformatf("%s: ALPHA %0d after both resets, expected %0d", what, value, ALPHA_RESET));
+        end
+      end
+    endtask
+
+    task test_axi();
+      Graph graph;
+      SearchPlan plan;
+      AxiAccess access;
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [1:0] response;
+      logic [31:0] mask;
+      logic [11:0] unmapped[$];
+      longint unsigned seen;
+      int sizes[$];
+      reset_values();
+
+      // read and write every configuration register
+      for (int i = 0; i < 4; i++) begin
+        check_field(REG_TILE_ID, 32'h0000_003F);
+        check_field(REG_LEVEL, 32'h0000_FFFF);
+        check_field(REG_ROOT, 32'h007F_FFFF);
+        check_field(REG_ALPHA, 32'h0000_FFFF);
+        check_field(REG_BETA, 32'h0000_FFFF);
+        check_field(REG_DIR_CTRL, 32'h0000_0003);
+        check_field(REG_VERTEX_COUNT, 32'h0003_FFFF);
+        check_field(REG_LOCAL_EDGES, 32'hFFFF_FFFF);
+        for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
+          check_field(address, 32'hFFFF_FFFF);
+        end
+      end
+
+      // command codes 0, 6 and 7 do nothing
+      for (int command = 0; command < 8; command += command == 0 ? 6 : 1) begin
+        logic [31:0] previous_status;
+        read_ok(REG_STATUS, previous_status);
+        write_register(REG_COMMAND, command, response);
+        read_ok(REG_STATUS, status);
+        if (response != RESP_OKAY || status != previous_status) begin
+          fail($sformatf("COMMAND %0d answered %b, STATUS %h before and %h after", command, response,
+                         previous_status, status));
+        end
+      end
+
+      // byte strobes
+      write_ok(REG_LOCAL_EDGES, 32'h1122_3344);
+      for (int i = 0; i < 8; i++) begin
+        logic [3:0] strobe;
+        logic [31:0] data;
+        logic [31:0] expected;
+        read_ok(REG_LOCAL_EDGES, expected);
+        strobe = rng.below(16);
+        data = rng.next();
+        write_register(REG_LOCAL_EDGES, data, response, strobe);
+        for (int b = 0; b < 4; b++) begin
+          if (strobe[b]) begin
+            expected[8 * b +: 8] = data[8 * b +: 8];
+          end
+        end
+        expect_register(REG_LOCAL_EDGES, expected, $sformatf("after a write with strobe %b", strobe));
+      end
+
+      // unmapped addresses and read-only registers
+      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
+      foreach (unmapped[i]) begin
+        read_register(unmapped[i], value, response);
+        if (response != RESP_SLVERR || value != 0) begin
+          fail($sformatf("read of unmapped %h answered %b with %h", unmapped[i], response, value));
+        end
+        write_register(unmapped[i], 32'hFFFF_FFFF, response);
+        if (response != RESP_SLVERR) begin
+          fail($sformatf("write of unmapped %h answered %b", unmapped[i], response));
+        end
+      end
+      write_register(REG_ID, 32'h0, response);
+      if (response != RESP_OKAY) begin
+        fail($sformatf("write of ID answered %b", response));
+      end
+      expect_register(REG_ID, ID_VALUE, "after a write to it");
+      write_register(REG_VISITED, 32'h55, response);
+      expect_register(REG_VISITED, 0, "after a write to it");
+
+      // busy: configuration writes and commands are refused while a wide level runs with records held back
+      sizes = '{1, 2500, 300};
+      graph = layered_graph(rng, 33, sizes, 10, 20, 0, 0);
+      graph.place(rng);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.dir_ctrl = DIR_TOP_DOWN;
+      graph.search(plan.root);
+      board.begin_search(graph, 0);
+      configure(graph, plan);
+      run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
+      board.record_level = 0;
+      run_command(CMD_SEED, ST_SEED_DONE, status);
+      run_command(CMD_SWAP, ST_SWAP_DONE, status);
+      write_ok(REG_LEVEL, 0);
+      board.prepare_level(0);
+      board.pending_level = 0;
+      set_traffic(100, 100, 5, 100, 100, 40, 40, 0);
+      issue(CMD_START, access);
+      read_ok(REG_STATUS, status);
+      if (!status[ST_BUSY]) begin
+        fail($sformatf("not busy just after START of a level of 2,500 records (STATUS %h)", status));
+      end
+      write_register(REG_ALPHA, 32'd77, response);
+      if (response != RESP_SLVERR) begin
+        fail($sformatf("write of ALPHA while busy answered %b", response));
+      end
+      write_register(REG_COMMAND, CMD_SWAP, response);
+      if (response != RESP_SLVERR) begin
+        fail($sformatf("SWAP while busy answered %b", response));
+      end
+      read_ok(REG_STATUS, status);
+      if (!status[ST_COMMAND_ERROR] || !status[ST_BUSY]) begin
+        fail($sformatf("SWAP while busy: STATUS %h, expected busy and command error", status));
+      end
+      expect_register(REG_ALPHA, ALPHA_RESET, "after a write while busy");
+      expect_register(REG_LEVEL, 0, "after a SWAP while busy");
+      wait_status(ST_LEVEL_DONE, 400000, status, seen);
+      board.level_open = 0;
+      set_traffic(100, 100, 100, 100, 100, 20, 20, 0);
+      wait_sums(0, 100000);
+
+      // a stale remote message: accepted, counted, dropped, and remote error
+      issue(CMD_SWAP, access);
+      wait_status(ST_SWAP_DONE, 100000, status, seen);
+      if (status[ST_COMMAND_ERROR]) begin
+        fail($sformatf("a command write did not clear command error (STATUS %h)", status));
+      end
+      if (board.records_at[1] != graph.local_at[1]) begin
+        fail($sformatf("%0d records of depth 1, reference %0d", board.records_at[1], graph.local_at[1]));
+      end
+      board.prepare_level(1);
+      board.pending_level = 1;
+      issue(CMD_START, access);
+      remote_in_queue.push_back(message(graph.vertex_id(graph.first_vertex), {6'd40, 17'd5}, 16'd1));
+      wait_status(ST_LEVEL_DONE, 400000, status, seen);
+      board.level_open = 0;
+      wait_sums(1, 100000);
+      if (board.in_stale != 1) begin
+        fail($sformatf("%0d stale messages counted by the bench", board.in_stale));
+      end
+      read_status_bit(ST_REMOTE_ERROR, 1, "after a stale remote message");
+      issue(CMD_SWAP, access);
+      wait_status(ST_SWAP_DONE, 100000, status, seen);
+      if (board.records_at[2] != graph.local_at[2]) begin
+        fail($sformatf("%0d records of depth 2, reference %0d", board.records_at[2], graph.local_at[2]));
+      end
+      run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
+      read_status_bit(ST_REMOTE_ERROR, 0, "after CLEAR");
+    endtask
+
+
+    task check_field(logic [11:0] address, logic [31:0] mask);
+      logic [31:0] data;
+      logic [31:0] value;
+      data = rng.next();
+      write_ok(address, data);
+      read_ok(address, value);
+      if ((value & mask) != (data & mask)) begin
+        fail($sformatf("%s reads %h after a write of %h (field %h)", register_name(address), value, data, mask));
+      end
+    endtask
+
+    // SUSTAINED WORKLOAD
+    task test_workload();
+      Graph graph;
+      SearchPlan plan;
+      int count;
+      int remote_pct;
+      real share;
+      if (!$value$plusargs("vertices=%d", count)) begin
+        count = 131072;
+      end
+      if (!$value$plusargs("remote_pct=%d", remote_pct)) begin
+        remote_pct = 10;
+      end
+      graph = workload_graph(rng, rng.below(64), count, 16, remote_pct, 16);
+      share = real'(graph.remote_edges) / real'(graph.remote_edges + graph.local_edges);
+      $display("workload: %0d vertices, %0d local edges (mean degree %.2f), %0d remote (share %.3f)", graph.count,
+               graph.local_edges, real'(graph.local_edges) / real'(graph.count), graph.remote_edges, share);
+      set_traffic(100, 100, 100, 100, 100, 24, 24, 0);
+      axi_delay_max = 0;
+      plan = new();
+      plan.root = $test$plusargs("root_here") ? rng.below(graph.count) : graph.count + rng.below(graph.count / 8);
+      plan.measure = 1;
+      plan.verbose = 1;
+      plan.early_start_pct = 50;
+      probes_total = 0;
+      level_cycles_total = 0;
+      search_once(graph, plan, "workload");
+      $display("workload: %0d probes in %0d level cycles (LEVEL_CYCLES sum %0d), %0d remote messages out, %0d in",
+               probes_total, level_cycles_total, tile_cycles_total, remote_out_received, remote_in_accepted);
+      $display("workload: %0d page requests, %0d response beats, %0d cycles with a beat offered and not taken, %0d record beats",
+               page_requests, page_beats, response_waits, record_beats);
+      if (bottom_up_unvisited > 0) begin
+        $display("workload: bottom-up levels issued %.2f probes per unvisited vertex, whose mean in-degree is %.2f",
+                 real'(bottom_up_probes) / real'(bottom_up_unvisited),
+                 real'(bottom_up_in_edges) / real'(bottom_up_unvisited));
+      end
+      $display("FIGURE probes_per_cycle %.2f", real'(probes_total) / real'(level_cycles_total));
+      $display("FIGURE remote_share %.3f", share);
+    endtask
+
+  endclass
+
+  // MAIN
+  Software software;
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "smoke";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
+      cycle_limit = test == "workload" ? 1_000_000 : 400_000;
+    end
+    if ($value$plusargs("error_lines=%d", error_lines)) begin
+      $display("printing up to %0d errors", error_lines);
+    end
+    test_name = test;
+    run_seed = seed;
+    rng = new(seed);
+    software = new();
+    axi_delay_max = 2;
+    while (!rst_n || !axi_rst_n) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    case (test)
+      "smoke": software.test_smoke();
+      "directed": software.test_directed();
+      "random": software.test_random();
+      "remote": software.test_remote();
+      "drain": software.test_drain();
+      "reset": software.test_reset();
+      "axi": software.test_axi();
+      "workload": software.test_workload();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    repeat (20) @(posedge clk);
+    finish_run();
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle >= cycle_limit && cycle_limit != 0) begin
+      fatal($sformatf("watchdog: %0d cycles", cycle_limit));
+    end
+  end
+
+endmodule
