@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 8
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref
+SYNTH_VERSION = gatesyn --version
+
+# LAYOUT
+PNR_THREADS ?= 8
+PNR_RUN = laypnr -no_splash -threads $(PNR_THREADS) -exit
+PNR_VERSION = laypnr -version
+
+# EQUIVALENCE
+EQ_THREADS ?= 8
+EQ_RUN = tools/eqcheck.sh
+EQ_VERSION = eqcheck --version
+
+# SIMULATION
+SIM_RUN = poppy sim
+SIM_VERSION = poppy --version
