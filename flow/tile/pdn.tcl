@@ -1,0 +1,50 @@
+source flow/open.tcl
+source flow/tile/settings.tcl
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The spine has rails on M1 and M2 and straps on M5, which the M8 and M9
+# mesh over the whole tile joins by stacked vias. The mesh holds the pins.
+# The spine has no M6 straps: cut by the banks on both sides, they would
+# only be short pieces between them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
+
+# BANKS
+# A bank's pins are M6 straps across it. Short M7 straps of the bank grid
+# join them to the mesh's M8 straps, which run on over the banks. A stack
+# from M6 to M9 would take M8 into the bank grid, which cuts the mesh's M8
+# at each bank. The halo takes half of each channel between stacked banks,
+# so that no piece of the spine's grid is left there.
+set channel_half [expr {$bank_channel / 2}]
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {bfs_bank} \
+    -orient {R0 MY} -halo [list 0 $channel_half 0 $channel_half]
+add_pdn_stripe -grid banks -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch $upper_cut_pitch
+
+# PAGE BUFFERS
+# Their M4 rails lie under the spine's M5 straps.
+set halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256} -orient {R0 MY} -halo $halo
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+save_stage pdn
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -1,0 +1,63 @@
+# FLOORPLAN
+set core_margin 1.08                ;# die edge to core, four rows
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25                 ;# the kit asks for a tap within 30 um
+set macro_halo 1.08                 ;# rows kept clear around each macro
+set channel_least 14.0              ;# shorter row pieces beside a macro get no tap
+set spine_width 45.0                ;# as planned
+set spine_utilization 0.60          ;# most of the spine's rows that the top's cells may fill
+set bank_channel 4.86               ;# plain channel between stacked banks, at most 10 um
+set row_halo_y 2.43                 ;# half a channel, so that the channels keep no rows
+set pairs 4
+set north_room 21.6                 ;# spine logic north of the page buffers
+set buffer_gap 2.16                 ;# between the two page buffers
+set crossbar_cells {u_probe_xbar.*}
+set crossbar_height 60.0            ;# region at the middle of the spine
+
+# PINS
+# Ports by edge; each side's pins take a band centred on the spine.
+set north_ports {clk axi_clk rst_n axi_rst_n page_req_* page_rsp_* rec_* axi_*}
+set south_ports {rin_* rout_* scan_*}
+set pin_layers {M5 M7}
+set pin_band 90.0                   ;# width of each band, centred
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m7_width 0.544                  ;# over the banks only, a tenth of their M7
+set m7_spacing 0.5
+set m7_pitch 10.0
+set m7_offset 2.0
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 20.0
+set m8_offset 4.0
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 20.0
+set m9_offset 4.0
+set upper_cut_pitch 0.114           ;# V6 to V8 spacing, the widest need, in every stack
+set sram_halo 1.0
+
+# SCAN
+set chain_ports {32 33 34 35}       ;# scan_in and scan_out bits of the top's own chains
+set chain_clocks {clk clk clk axi_clk}
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_leaf_loads 32              ;# scan enable pins on one leaf buffer
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+set signal_layers M2-M7
+set supply_top_layer M9
+set clock_layers M4-M7
+set place_density 0.70
