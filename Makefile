@@ -134,7 +134,7 @@ $(foreach level,bank tile,$(eval $(call layout_stage,$(level),place,scan_swap)))
 $(foreach level,bank tile,$(eval $(call layout_stage,$(level),scan_stitch,place)))
 $(foreach level,bank tile,$(eval $(call layout_stage,$(level),global_place,scan_stitch)))
 
-.PHONY: synth-bank place-bank views-bank picture-bank eqcheck-bank flow-check check-floorplan clean-bank \
+.PHONY: synth-bank place-bank views-bank picture-bank equivalence-bank flow-check check-floorplan clean-bank \
         synth-tile place-tile picture-tile check-floorplan-tile clean-tile
 
 # BANK TARGETS
@@ -173,7 +173,7 @@ picture-bank: place-bank
 # EQUIVALENCE
 # The placed netlist, without the scan outputs that the RTL ties low, against
 # the RTL, with scan_en held low.
-eqcheck-bank: place-bank
+equivalence-bank: place-bank
 	@rm -rf $(DIR_bank)/equivalence && mkdir -p $(DIR_bank)/equivalence/netlist
 	@$(call flow_env,bank) FLOW_IN=$(DIR_bank)/global_place/bfs_bank.odb FLOW_OUT=$(DIR_bank)/equivalence/netlist \
 	  $(PNR_RUN) flow/scan_free_netlist.tcl > $(DIR_bank)/equivalence/netlist/export.log 2>&1
