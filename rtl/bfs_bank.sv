@@ -2,7 +2,7 @@
 module bfs_bank
   import bfs_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 8
+  parameter int PENDING_DEPTH = 16
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
