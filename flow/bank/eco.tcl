@@ -51,7 +51,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
     set changed {}
     foreach inst [$block getInsts] {

@@ -26,6 +26,13 @@ set halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 define_pdn_grid -name sram_upright -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
     -orient {R0 MY MX R180} -halo $halo
 add_pdn_connect -grid sram_upright -layers {M4 M5}
+
+# The macros' current came in over the few V5 vias where one M5 strap meets
+# the M6 straps, and dropped over 1% there. Straps at a finer pitch over an
+# upright macro give it more of those vias.
+set sram_m5_pitch 1.8
+add_pdn_stripe -grid sram_upright -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset $m5_offset
+add_pdn_connect -grid sram_upright -layers {M5 M6}
 define_pdn_grid -name sram_turned -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
     -orient {R90 R270 MXR90 MYR90} -halo $halo
 add_pdn_connect -grid sram_turned -layers {M4 M6}
