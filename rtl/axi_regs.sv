@@ -33,7 +33,8 @@ module axi_regs (
   output logic [3:0]  request_strobe,
   input  logic        acknowledge_toggle,
   input  logic [31:0] response_data,
-  input  logic        response_error
+  input  logic        response_error,
+  output logic        slave_rst_n        // axi_rst_n one axi_clk edge later
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -78,6 +79,13 @@ module axi_regs (
   assign complete = in_flight && (request_toggle == acknowledge_toggle);
 
   assign request_address = request_write ? write_address : read_address;
+
+  // RESET FOR THE CLK SIDE
+  // axi_rst_n has half of axi_clk as its input budget, so the clk side would get no time from the
+  // port. It reads this copy instead, which still covers every cycle in which the slave is in reset.
+  always_ff @(posedge axi_clk) begin
+    slave_rst_n <= axi_rst_n;
+  end
 
   // REQUEST TOGGLE
   // axi_rst_n zeroes this toggle and the clk side's acknowledge alike, so no request is repeated or invented

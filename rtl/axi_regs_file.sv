@@ -2,7 +2,7 @@
 module axi_regs_file (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        axi_rst_n,
+  input  logic        slave_rst_n,       // axi_rst_n registered on axi_clk
 
   // ACCESS FROM THE AXI4-LITE SLAVE
   input  logic        request_toggle,
@@ -105,13 +105,14 @@ module axi_regs_file (
   logic        command_blocked;
 
   // TAKE AN ACCESS
-  // axi_rst_n zeroes both toggles, so the clk side takes nothing while it is low and a request that it has not
-  // taken is dropped. While rst_n alone is low every request is taken and answered SLVERR with zero data.
+  // axi_rst_n zeroes the request toggle and its registered copy the acknowledge, so the clk side takes nothing
+  // while the copy is low and a request that it has not taken is dropped. While rst_n alone is low every request
+  // is taken and answered SLVERR with zero data.
   assign take = request_toggle != acknowledge_toggle;
-  assign serve = take && rst_n && axi_rst_n;
+  assign serve = take && rst_n && slave_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!slave_rst_n) begin
       acknowledge_toggle <= 1'b0;
     end else if (take) begin
       acknowledge_toggle <= request_toggle;
@@ -223,10 +224,10 @@ module axi_regs_file (
 
   // RESPONSE
   always_ff @(posedge clk) begin
-    if (!rst_n && !axi_rst_n) begin
+    if (!rst_n && !slave_rst_n) begin
       response_data <= '0;
       response_error <= 1'b0;
-    end else if (take && axi_rst_n) begin
+    end else if (take && slave_rst_n) begin
       if (!rst_n) begin
         response_data <= '0;
         response_error <= 1'b1;

@@ -87,6 +87,7 @@ module bfs_tile
 
   // REGISTER ACCESS ACROSS THE CLOCKS
   logic                                 request_toggle;
+  logic                                 slave_rst_n;
   logic                                 request_write;
   logic [9:0]                           request_address;
   logic [31:0]                          request_data;
@@ -235,6 +236,30 @@ module bfs_tile
   logic                                 message_ready;
   logic [63:0]                          message_data;
 
+  // RESETS
+  logic [11:0]                          core_rst_n;          // rst_n one clk edge later, a copy for each unit
+  logic                                 bank_rst_n;          // the same, for the banks
+  logic                                 core_page_req_valid;
+  logic                                 core_page_rsp_ready;
+  logic                                 core_rec_valid;
+  logic                                 core_rin_ready;
+  logic                                 core_rout_valid;
+
+  // RESET COPIES
+  // rst_n comes late in the cycle and would reach every register through one tree, so the logic and the banks
+  // take registered copies. The ports' readies and valids are gated with both the port and the copy: low in the
+  // first cycle of rst_n, and low until the logic behind them has left reset.
+  always_ff @(posedge clk) begin
+    core_rst_n <= {12{rst_n}};
+    bank_rst_n <= rst_n;
+  end
+
+  assign page_req_valid = rst_n && core_page_req_valid;
+  assign page_rsp_ready = rst_n && core_page_rsp_ready;
+  assign rec_valid = rst_n && core_rec_valid;
+  assign rin_ready = rst_n && core_rin_ready;
+  assign rout_valid = rst_n && core_rout_valid;
+
   // SCAN
   // The chains are stitched in layout. Bank chains take their scan_in bits here, the top's four start there.
   assign scan_out = '0;
@@ -270,13 +295,14 @@ module bfs_tile
     .request_strobe    (request_strobe),
     .acknowledge_toggle(acknowledge_toggle),
     .response_data     (response_data),
-    .response_error    (response_error)
+    .response_error    (response_error),
+    .slave_rst_n       (slave_rst_n)
   );
 
   axi_regs_file u_axi_regs_file (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .axi_rst_n         (axi_rst_n),
+    .rst_n             (core_rst_n[0]),
+    .slave_rst_n       (slave_rst_n),
     .request_toggle    (request_toggle),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -321,7 +347,7 @@ module bfs_tile
   // CONTROL
   tile_ctrl u_tile_ctrl (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_rst_n[1]),
     .command_valid         (command_valid),
     .command               (command),
     .command_refused       (command_refused),
@@ -369,14 +395,14 @@ module bfs_tile
     .remote_out_empty      (remote_out_empty),
     .record_empty          (record_empty),
     .drain_done            (requests_drained && stream_drained),
-    .outputs_open          (page_req_valid || rec_valid || rout_valid),
+    .outputs_open          (core_page_req_valid || core_rec_valid || core_rout_valid),
     .remote_error          (remote_error),
     .probe_count           (probes_issued)
   );
 
   density_est u_density_est (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n[2]),
     .local_edges      (local_edges),
     .vertex_count     (vertex_count),
     .alpha            (alpha),
@@ -396,7 +422,7 @@ module bfs_tile
   // FRONT END
   work_queue u_work_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n[3]),
     .scan_en        (scan_en),
     .level_start    (level_start),
     .level_bottom_up(level_bottom_up),
@@ -420,7 +446,7 @@ module bfs_tile
 
   offset_fetch u_offset_fetch (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_rst_n[4]),
     .scan_en               (scan_en),
     .level_start           (level_start),
     .level_bottom_up       (level_bottom_up),
@@ -474,7 +500,7 @@ module bfs_tile
 
   page_req u_page_req (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (core_rst_n[5]),
     .scan_en               (scan_en),
     .level_start           (level_start),
     .drain                 (stream_drain),
@@ -490,11 +516,11 @@ module bfs_tile
     .offset_request_full   (offset_request_full),
     .offset_request_address(offset_request_address),
     .offset_request_beats  (offset_request_beats),
-    .page_req_valid        (page_req_valid),
+    .page_req_valid        (core_page_req_valid),
     .page_req_ready        (page_req_ready),
     .page_req_data         (page_req_data),
     .page_rsp_valid        (page_rsp_valid),
-    .page_rsp_ready        (page_rsp_ready),
+    .page_rsp_ready        (core_page_rsp_ready),
     .page_rsp_data         (page_rsp_data),
     .page_rsp_last         (page_rsp_last),
     .fill_valid            (fill_valid),
@@ -510,7 +536,7 @@ module bfs_tile
 
   edge_stream u_edge_stream (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n[6]),
     .scan_en            (scan_en),
     .level_start        (level_start),
     .level_bottom_up    (level_bottom_up),
@@ -550,7 +576,7 @@ module bfs_tile
   // PROBE PATH
   probe_feeder u_probe_feeder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[7]),
     .scan_en      (scan_en),
     .es_valid     (es_valid),
     .es_ready     (es_ready),
@@ -570,7 +596,7 @@ module bfs_tile
 
   probe_xbar u_probe_xbar (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n[8]),
     .scan_en       (scan_en),
     .tile_id       (tile_id),
     .beat_valid    (beat_valid),
@@ -596,14 +622,14 @@ module bfs_tile
   // RECORDS
   record_pack u_record_pack (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n[9]),
     .scan_en   (scan_en),
     .tile_id   (tile_id),
     .flush     (record_flush),
     .rcd_valid (bank_rcd_valid),
     .rcd_data  (bank_rcd_data),
     .rcd_credit(bank_rcd_credit),
-    .rec_valid (rec_valid),
+    .rec_valid (core_rec_valid),
     .rec_ready (rec_ready),
     .rec_data  (rec_data),
     .empty     (record_empty)
@@ -612,10 +638,10 @@ module bfs_tile
   // REMOTE PORTS
   remote_in u_remote_in (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[10]),
     .scan_en      (scan_en),
     .rin_valid    (rin_valid),
-    .rin_ready    (rin_ready),
+    .rin_ready    (core_rin_ready),
     .rin_data     (rin_data),
     .visit_valid  (visit_valid),
     .visit_ready  (visit_ready),
@@ -634,12 +660,12 @@ module bfs_tile
 
   remote_out u_remote_out (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[11]),
     .scan_en      (scan_en),
     .message_valid(message_valid),
     .message_ready(message_ready),
     .message_data (message_data),
-    .rout_valid   (rout_valid),
+    .rout_valid   (core_rout_valid),
     .rout_ready   (rout_ready),
     .rout_data    (rout_data),
     .clear_counts (clear_counts),
@@ -650,7 +676,7 @@ module bfs_tile
   // BANKS
   bfs_bank u_bank0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[0]),
     .prb_data     (bank_prb_data[0]),
     .prb_credit   (bank_prb_credit[0]),
@@ -680,7 +706,7 @@ module bfs_tile
 
   bfs_bank u_bank1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[1]),
     .prb_data     (bank_prb_data[1]),
     .prb_credit   (bank_prb_credit[1]),
@@ -710,7 +736,7 @@ module bfs_tile
 
   bfs_bank u_bank2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[2]),
     .prb_data     (bank_prb_data[2]),
     .prb_credit   (bank_prb_credit[2]),
@@ -740,7 +766,7 @@ module bfs_tile
 
   bfs_bank u_bank3 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[3]),
     .prb_data     (bank_prb_data[3]),
     .prb_credit   (bank_prb_credit[3]),
@@ -770,7 +796,7 @@ module bfs_tile
 
   bfs_bank u_bank4 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[4]),
     .prb_data     (bank_prb_data[4]),
     .prb_credit   (bank_prb_credit[4]),
@@ -800,7 +826,7 @@ module bfs_tile
 
   bfs_bank u_bank5 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[5]),
     .prb_data     (bank_prb_data[5]),
     .prb_credit   (bank_prb_credit[5]),
@@ -830,7 +856,7 @@ module bfs_tile
 
   bfs_bank u_bank6 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[6]),
     .prb_data     (bank_prb_data[6]),
     .prb_credit   (bank_prb_credit[6]),
@@ -860,7 +886,7 @@ module bfs_tile
 
   bfs_bank u_bank7 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .prb_valid    (bank_prb_valid[7]),
     .prb_data     (bank_prb_data[7]),
     .prb_credit   (bank_prb_credit[7]),

@@ -31,6 +31,7 @@ module density_est (
     UNVISITED_PARTIAL,
     UNVISITED,
     RATIO,
+    COMPARE,
     DECIDE
   } state_t;
 
@@ -65,8 +66,11 @@ module density_est (
   logic [33:0] multiplier;
   logic [15:0] multiplicand;
   logic [16:0] partial_sum;
-  logic        ratio_exceeds;
   logic        beta_reaches;
+  logic        upper_greater;            // product against U, in halves
+  logic        upper_equal;
+  logic        lower_greater;
+  logic        beta_reaches_held;
 
   // DIVIDER STEP
   assign remainder_shifted = {remainder, dividend_bits[15]};
@@ -82,8 +86,15 @@ module density_est (
   assign expanded_sum = {1'b0, expanded_edges} + {1'b0, expanded_addend};
 
   // COMPARISONS
-  assign ratio_exceeds = unvisited_edges[42] || product > {7'b0, unvisited_edges};
   assign beta_reaches = product[33:0] >= {16'b0, vertex_count};
+
+  // The product is complete from COMPARE on, and DECIDE reads these results a cycle later
+  always_ff @(posedge clk) begin
+    upper_greater <= product[49:25] > {7'b0, unvisited_edges[42:25]};
+    upper_equal <= product[49:25] == {7'b0, unvisited_edges[42:25]};
+    lower_greater <= product[24:0] > unvisited_edges[24:0];
+    beta_reaches_held <= beta_reaches;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,17 +216,21 @@ module density_est (
           multiplier <= {1'b0, multiplier[33:1]};
           step <= step - 6'd1;
           if (step == 6'd0) begin
-            state <= DECIDE;
+            state <= COMPARE;
           end
+        end
+
+        COMPARE: begin
+          state <= DECIDE;
         end
 
         // Top-down turns bottom-up when f x ALPHA > U, bottom-up turns top-down when n x BETA < N
         DECIDE: begin
           if (ran_level) begin
             if (ran_bottom) begin
-              automatic_bottom_up <= beta_reaches;
+              automatic_bottom_up <= beta_reaches_held;
             end else begin
-              automatic_bottom_up <= ratio_exceeds;
+              automatic_bottom_up <= unvisited_edges[42] || upper_greater || (upper_equal && lower_greater);
             end
           end
           previous_frontier_edges <= frontier_edges;

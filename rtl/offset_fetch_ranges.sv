@@ -38,18 +38,23 @@ module offset_fetch_ranges
   logic [28:0]           work_span;
   logic [2:0]            work_low;
   logic [2:0]            work_last_slot;
+  logic                  work_long;         // span over MAX_BEATS beats, kept beside it
 
   logic                  range_open;
   logic [31:0]           open_address;
   logic [31:0]           open_last;         // last beat of the open request
   logic [31:0]           open_after;        // the beat after it
-  logic [6:0]            open_beats;
+  logic [5:0]            open_end;          // index of its last beat
 
   logic                  long_range;
   logic [5:0]            part_span;
   logic                  same_beat;
   logic                  next_beat;
-  logic [7:0]            merged_beats;
+  logic [6:0]            end_same;          // last beat index if the part joins in the same beat
+  logic [6:0]            end_next;          // the same, joining in the next beat
+  logic [6:0]            end_next_after;
+  logic                  end_full;
+  logic [6:0]            last_after;
   logic                  merge;
   logic                  step;
   logic                  commit;
@@ -60,31 +65,49 @@ module offset_fetch_ranges
   logic [9:0]            end_word;
   logic [31:0]           part_last;
   logic [31:0]           part_after;
+  logic [6:0]            part_beats;
 
   // PART OF THE CURRENT RANGE
   // Ranges of consecutive batch vertices share a beat or follow each other, so they join the
   // open request while it stays within MAX_BEATS. A longer range is cut at beat bounds.
-  assign long_range = work_span > 29'(MAX_BEATS - 1);
+  assign long_range = work_long;
   assign part_span = long_range ? 6'(MAX_BEATS - 1) : work_span[5:0];
-  assign same_beat = work_address == open_last;
-  assign next_beat = work_address == open_after;
-  assign merged_beats = {1'b0, open_beats} + 8'(next_beat) + 8'(part_span);
-  assign merge = range_open && !long_range && (same_beat || next_beat) && merged_beats <= 8'(MAX_BEATS);
+  assign part_beats = long_range ? 7'(MAX_BEATS) : {1'b0, work_span[5:0]} + 7'd1;
+
+  // Every sum that a merge may need is formed from registers beside the compares, which only select
+  assign end_same = {1'b0, open_end} + {1'b0, part_span};
+  assign end_next = {1'b0, open_end} + part_beats;
+  assign end_next_after = {1'b0, open_end} + part_beats + 7'd1;
+  assign merge = range_open && !long_range
+                 && ((same_beat && end_same < 7'(MAX_BEATS)) || (next_beat && end_next < 7'(MAX_BEATS)));
 
   assign step = work_valid && !segment_full && (merge || !range_open || !request_full);
   assign commit = range_open && !request_full && (step ? !merge : (work_valid || !token_valid));
   assign token_ready = !work_valid || (step && !long_range);
 
+  // Both ends come from work_address, so that the two sums run side by side
   assign part_last = work_address + 32'(part_span);
-  assign part_after = part_last + 32'd1;
+  assign part_after = work_address + 32'(part_beats);
 
   // SEGMENT: first of a request, end and start word within the request, vertex
   always_comb begin
-    first_beat = merge ? 6'(open_beats - 7'd1) + 6'(next_beat) : 6'd0;
-    last_beat = first_beat + part_span;
-    end_slots = long_range ? 4'd8 : {1'b0, work_last_slot} + 4'd1;
+    if (!merge) begin
+      first_beat = 6'd0;
+      last_beat = part_span;
+      last_after = part_beats;
+    end else if (next_beat) begin
+      first_beat = open_end + 6'd1;
+      last_beat = end_next[5:0];
+      last_after = end_next_after;
+    end else begin
+      first_beat = open_end;
+      last_beat = end_same[5:0];
+      last_after = end_next;
+    end
+    end_full = long_range || work_last_slot == 3'd7;
+    end_slots = end_full ? 4'd8 : {1'b0, work_last_slot} + 4'd1;
     start_word = {first_beat, work_low};
-    end_word = {1'b0, last_beat, 3'd0} + {6'd0, end_slots};
+    end_word = end_full ? {last_after, 3'd0} : {1'b0, last_beat, end_slots[2:0]};
   end
 
   assign segment_push = step;
@@ -99,6 +122,7 @@ module offset_fetch_ranges
       work_span <= '0;
       work_low <= '0;
       work_last_slot <= '0;
+      work_long <= 1'b0;
     end else if (token_ready) begin
       work_valid <= token_valid;
       work_vertex <= token_vertex;
@@ -106,10 +130,39 @@ module offset_fetch_ranges
       work_span <= token_span;
       work_low <= token_low;
       work_last_slot <= token_last_slot;
+      work_long <= token_span > 29'(MAX_BEATS - 1);
     end else if (step) begin
       work_address <= work_address + 32'(MAX_BEATS);
       work_span <= work_span - 29'(MAX_BEATS);
+      work_long <= work_span > 29'(2 * MAX_BEATS - 1);
       work_low <= '0;
+    end
+  end
+
+  // a + b == k, tested bit by bit without a carry chain: the carry into each bit follows from the bits below
+  function automatic logic sum_matches(input logic [31:0] a, input logic [31:0] b, input logic [31:0] k);
+    logic [31:0] carry;
+    carry[0] = 1'b0;
+    for (int i = 1; i < 32; i++) begin
+      carry[i] = (a[i-1] & b[i-1]) | ((a[i-1] | b[i-1]) & ~k[i-1]);
+    end
+    return (a ^ b ^ carry) == k;
+  endfunction
+
+  // WHERE THE WORK STANDS TO THE OPEN REQUEST
+  // same_beat and next_beat hold work_address == open_last and work_address == open_after. They are
+  // compared as the token is taken, against the ends that the open request has after this edge, so that
+  // no address compare stands in front of the merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      same_beat <= 1'b1;
+      next_beat <= 1'b1;
+    end else if (token_ready) begin
+      same_beat <= work_valid ? sum_matches(work_address, 32'(part_span), token_address) : token_address == open_last;
+      next_beat <= work_valid ? sum_matches(work_address, 32'(part_beats), token_address) : token_address == open_after;
+    end else if (step) begin
+      same_beat <= 1'b0;
+      next_beat <= 1'b1;
     end
   end
 
@@ -120,17 +173,15 @@ module offset_fetch_ranges
       open_address <= '0;
       open_last <= '0;
       open_after <= '0;
-      open_beats <= '0;
+      open_end <= '0;
     end else begin
       if (step) begin
         range_open <= 1'b1;
         open_last <= part_last;
         open_after <= part_after;
-        if (merge) begin
-          open_beats <= merged_beats[6:0];
-        end else begin
+        open_end <= last_beat;
+        if (!merge) begin
           open_address <= work_address;
-          open_beats <= {1'b0, part_span} + 7'd1;
         end
       end else if (commit) begin
         range_open <= 1'b0;
@@ -140,8 +191,14 @@ module offset_fetch_ranges
 
   assign request_push = commit;
   assign request_address = open_address;
-  assign request_beats = 6'(open_beats - 7'd1);
+  assign request_beats = open_end;
 
   assign empty = !work_valid && !range_open;
+
+  // CHECKS
+  same_beat_kept : assert property (@(posedge clk) disable iff (!rst_n)
+                                    work_valid |-> same_beat == (work_address == open_last));
+  next_beat_kept : assert property (@(posedge clk) disable iff (!rst_n)
+                                    work_valid |-> next_beat == (work_address == open_after));
 
 endmodule

@@ -41,6 +41,7 @@ module offset_fetch_tails
   logic [28:0]           work_beats;
   logic [2:0]            work_low;
   logic [2:0]            work_high;
+  logic                  work_last;         // 64 beats or fewer left, kept beside the count
 
   logic [31:0]           open_address;
   logic [31:0]           open_next;         // beat after the open request
@@ -49,15 +50,18 @@ module offset_fetch_tails
   logic                  last_part;
   logic [6:0]            part_beats;
   logic                  merge;
+  logic                  follows;           // work_address == open_next
+  logic [31:0]           part_next;
   logic                  step;
   logic                  commit;
   logic [7:0]            merged_beats;
 
   // PART OF THE CURRENT TAIL
-  assign last_part = work_beats <= 29'd64;
+  assign last_part = work_last;
   assign part_beats = last_part ? work_beats[6:0] : 7'd64;
   assign merged_beats = {1'b0, open_beats} + {1'b0, part_beats};
-  assign merge = tail_open && work_address == open_next && merged_beats <= 8'd64;
+  assign merge = tail_open && follows && merged_beats <= 8'd64;
+  assign part_next = work_address + 32'(part_beats);
 
   // A part is taken when its segment has room and, unless it joins the open request, the open
   // request can be handed on. The head fetch gets the ports between two requests.
@@ -81,6 +85,7 @@ module offset_fetch_tails
       work_beats <= '0;
       work_low <= '0;
       work_high <= '0;
+      work_last <= 1'b0;
     end else if (token_ready) begin
       work_valid <= token_valid;
       work_vertex <= token_vertex;
@@ -88,10 +93,35 @@ module offset_fetch_tails
       work_beats <= token_beats;
       work_low <= token_low;
       work_high <= token_high;
+      work_last <= token_beats <= 29'd64;
     end else if (step) begin
       work_address <= work_address + 32'd64;
       work_beats <= work_beats - 29'd64;
+      work_last <= work_beats <= 29'd128;
       work_low <= '0;
+    end
+  end
+
+  // a + b == k, tested bit by bit without a carry chain: the carry into each bit follows from the bits below
+  function automatic logic sum_matches(input logic [31:0] a, input logic [31:0] b, input logic [31:0] k);
+    logic [31:0] carry;
+    carry[0] = 1'b0;
+    for (int i = 1; i < 32; i++) begin
+      carry[i] = (a[i-1] & b[i-1]) | ((a[i-1] | b[i-1]) & ~k[i-1]);
+    end
+    return (a ^ b ^ carry) == k;
+  endfunction
+
+  // WHERE THE WORK STANDS TO THE OPEN REQUEST
+  // follows is compared as the token is taken, against the open_next that holds after this edge, so that
+  // no address compare stands in front of the merge. A tail cut in parts follows its own last part.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      follows <= 1'b1;
+    end else if (token_ready) begin
+      follows <= work_valid ? sum_matches(work_address, 32'(part_beats), token_address) : token_address == open_next;
+    end else if (step) begin
+      follows <= 1'b1;
     end
   end
 
@@ -105,7 +135,7 @@ module offset_fetch_tails
     end else begin
       if (step) begin
         tail_open <= 1'b1;
-        open_next <= work_address + 32'(part_beats);
+        open_next <= part_next;
         if (merge) begin
           open_beats <= merged_beats[6:0];
         end else begin
@@ -123,5 +153,9 @@ module offset_fetch_tails
   assign request_beats = 6'(open_beats - 7'd1);
 
   assign empty = !work_valid && !tail_open;
+
+  // CHECKS
+  follows_kept : assert property (@(posedge clk) disable iff (!rst_n)
+                                  work_valid |-> follows == (work_address == open_next));
 
 endmodule

@@ -49,12 +49,15 @@ module offset_fetch_walk
   logic [11:0]           walk_window;
   logic [31:0]           walk_remaining;
   logic [4:0]            walk_beats;         // offset beats of the batch still in the buffer
+  logic [4:0]            walk_head;          // lowest of them, one-hot
+  logic [4:0]            beats_left;
 
   logic [4:0]            beat_onehot;
   logic [1:0]            beat_index;
   logic [7:0]            beat_vertices;
   logic [7:0]            live;
   logic [7:0]            slot_onehot;
+  logic [7:0]            live_below;         // a live slot lies below this one
   logic [2:0]            slot;
   logic [7:0]            live_after;
   logic                  step;
@@ -73,9 +76,8 @@ module offset_fetch_walk
   logic                  degree_remote;
   logic [SHARD_W-1:0]    degree_vertex;
   logic [31:0]           degree;
-  logic [28:0]           degree_start_beat;
   logic [31:0]           degree_address;
-  logic [28:0]           degree_last_beat;
+  logic [28:0]           degree_span;        // beats from offset[v] to the last edge's, less one
   logic [2:0]            degree_low;
   logic [2:0]            degree_high;
   logic [2:0]            degree_last_slot;
@@ -85,6 +87,10 @@ module offset_fetch_walk
   logic [1:0]            token_count;
   logic                  token_full;
   logic                  degree_free;
+  logic [31:0]           degree_addend;      // degree of a local top-down vertex, else zero
+  logic [15:0]           sum_low;
+  logic [15:0]           sum_high;
+  logic                  sum_carry;          // out of sum_low, into sum_high a cycle later
   logic                  pair_free;
 
   // OFFSET BEATS OF A BATCH
@@ -102,12 +108,13 @@ module offset_fetch_walk
   endfunction
 
   assign need = beats_needed(batch_mask);
+  assign beats_left = walk_beats & ~walk_head;
 
   // STEP
   // The buffer head is always the lowest beat still owed. Vertices whose two offsets are equal
   // have no edges and are skipped without a step of their own.
   always_comb begin
-    beat_onehot = walk_beats & (~walk_beats + 5'd1);
+    beat_onehot = walk_head;
     beat_index = '0;
     for (int r = 0; r < 4; r++) begin
       if (beat_onehot[r]) begin
@@ -116,19 +123,23 @@ module offset_fetch_walk
     end
     beat_vertices = beat_onehot[4] ? 8'd0 : walk_remaining[8 * beat_index +: 8];
     live = beat_vertices & ~{1'b0, beat_zero};
-    slot_onehot = live & (~live + 8'd1);
+    // lowest live slot by a prefix OR, not by a carry chain
+    for (int k = 0; k < 8; k++) begin
+      live_below[k] = |(live & ((8'd1 << k) - 8'd1));
+    end
+    slot_onehot = live & ~live_below;
     slot = '0;
     for (int k = 0; k < 8; k++) begin
       if (slot_onehot[k]) begin
         slot = 3'(k);
       end
     end
-    live_after = live & ~slot_onehot;
+    live_after = live & live_below;
     word_start = beat_data[32 * slot +: 32];
     word_end = (slot == 3'd7) ? second_word : beat_data[32 * (32'(slot) + 1) +: 32];
   end
 
-  assign step = walk_valid && walk_beats != '0 && beat_valid
+  assign step = walk_valid && walk_head != '0 && beat_valid
                 && (live == '0 || ((slot != 3'd7 || second_valid) && pair_free));
   assign emit = step && live != '0;
   assign beat_pop = step && live_after == '0;
@@ -141,22 +152,33 @@ module offset_fetch_walk
       walk_window <= '0;
       walk_remaining <= '0;
       walk_beats <= '0;
+      walk_head <= '0;
     end else if (batch_pop) begin
       walk_valid <= 1'b1;
       walk_remote <= batch_remote;
       walk_window <= batch_window;
       walk_remaining <= batch_mask;
       walk_beats <= need;
+      walk_head <= need & (~need + 5'd1);
     end else if (walk_valid && walk_beats == '0) begin
       walk_valid <= 1'b0;
     end else if (step) begin
+      // Bytes are written under constant selects. A variable select on the left reads back from the
+      // netlist as a shift by a negative amount, which the simulator truncates to the byte's index.
       if (live_after == '0) begin
-        walk_beats <= walk_beats & ~beat_onehot;
-        if (!beat_onehot[4]) begin
-          walk_remaining[8 * beat_index +: 8] <= '0;
+        walk_beats <= beats_left;
+        walk_head <= beats_left & (~beats_left + 5'd1);
+        for (int r = 0; r < 4; r++) begin
+          if (!beat_onehot[4] && beat_index == 2'(r)) begin
+            walk_remaining[8 * r +: 8] <= '0;
+          end
         end
       end else begin
-        walk_remaining[8 * beat_index +: 8] <= beat_vertices & ~((slot_onehot << 1) - 8'd1);
+        for (int r = 0; r < 4; r++) begin
+          if (beat_index == 2'(r)) begin
+            walk_remaining[8 * r +: 8] <= beat_vertices & live_below;
+          end
+        end
       end
     end
   end
@@ -188,25 +210,36 @@ module offset_fetch_walk
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       degree_valid <= 1'b0;
-      degree_sum <= '0;
-    end else begin
-      if (degree_free) begin
-        degree_valid <= pair_valid;
-      end
-      if (degree_valid && degree_free && !degree_remote && !level_bottom_up) begin
-        degree_sum <= degree_sum + degree;
-      end
+    end else if (degree_free) begin
+      degree_valid <= pair_valid;
     end
   end
+
+  // DEGREE SUM
+  // The sum is kept in two halves with the carry between them registered, so it is exact two cycles
+  // after the last degree. It is read only once the level has ended.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      degree_addend <= '0;
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
+    end else begin
+      degree_addend <= (degree_valid && degree_free && !degree_remote && !level_bottom_up) ? degree : 32'd0;
+      {sum_carry, sum_low} <= {1'b0, sum_low} + {1'b0, degree_addend[15:0]};
+      sum_high <= sum_high + degree_addend[31:16] + 16'(sum_carry);
+    end
+  end
+
+  assign degree_sum = {sum_high, sum_low};
 
   always_ff @(posedge clk) begin
     if (pair_valid && degree_free) begin
       degree_remote <= pair_remote;
       degree_vertex <= pair_vertex;
       degree <= pair_end - pair_start;
-      degree_start_beat <= pair_start[31:3];
       degree_address <= (pair_remote ? remote_edge_base : local_edge_base) + {3'd0, pair_start[31:3]} + 32'(!pair_remote);
-      degree_last_beat <= pair_end[31:3] - 29'(pair_end[2:0] == 3'd0);
+      degree_span <= pair_end[31:3] - pair_start[31:3] - 29'(pair_end[2:0] == 3'd0);
       degree_low <= pair_start[2:0];
       degree_high <= pair_end[2:0];
       degree_last_slot <= pair_end[2:0] - 3'd1;
@@ -218,7 +251,7 @@ module offset_fetch_walk
   // Local vertices of eight neighbors or fewer and remote ones without edges end here.
   always_comb begin
     token_push = degree_valid && degree_free && (degree_remote ? degree != '0 : degree > 32'd8);
-    token_in = {degree_remote, degree_vertex, degree_address, degree_last_beat - degree_start_beat, degree_low,
+    token_in = {degree_remote, degree_vertex, degree_address, degree_span, degree_low,
                 degree_high, degree_last_slot};
   end
 

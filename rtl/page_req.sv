@@ -87,7 +87,9 @@ module page_req
 
   logic                      halted;           // drained, until the next level starts
   logic                      stopped;
-  logic                      request_valid;    // port registers
+  logic                      request_valid;    // head of the port queue
+  logic [REQUEST_W-1:0]      port_head;
+  logic [1:0]                port_count;
   logic                      response_ready;
   logic                      response_valid;
   logic                      response_keep;
@@ -171,22 +173,26 @@ module page_req
     chosen_class = choose[TO_OFFSET] ? TO_OFFSET : choose[TO_REMOTE] ? TO_REMOTE : TO_LOCAL;
   end
 
-  assign port_free = !request_valid || page_req_ready;
+  assign port_free = port_count != 2'd2;
   assign issue = port_free && choose != '0;
   assign queue_pop = issue ? choose : 3'b000;
 
-  // REQUEST PORT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-      page_req_data <= '0;
-    end else if (port_free) begin
-      request_valid <= issue;
-      if (issue) begin
-        page_req_data <= {26'd0, queue_head[chosen_class]};
-      end
-    end
-  end
+  // REQUEST PORT QUEUE
+  // Two entries at the port, so that a request is chosen by the room that the port had at the edge
+  // and page_req_ready, which comes late, only moves the head.
+  fifo_flops #(.WIDTH(REQUEST_W), .DEPTH(2)) u_port_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (issue),
+    .push_data (queue_head[chosen_class]),
+    .pop       (request_valid && page_req_ready),
+    .head_data (port_head),
+    .head_valid(request_valid),
+    .count     (port_count)
+  );
+
+  assign page_req_data = {26'd0, port_head};
 
   // Both port registers are gated with rst_n, so that the port is quiet from the first cycle of a
   // reset.

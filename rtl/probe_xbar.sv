@@ -48,6 +48,9 @@ module probe_xbar
   logic [BANKS-1:0][WINDOW-1:0]    before_two;
   logic [BANKS-1:0][WINDOW-1:0]    first;
   logic [BANKS-1:0][WINDOW-1:0]    second;
+  logic [WINDOW-1:0][PROBE_W-1:0]  window_held;     // the window and the picks of the cycle before
+  logic [BANKS-1:0][WINDOW-1:0]    first_held;
+  logic [BANKS-1:0][WINDOW-1:0]    second_held;
   logic [BANKS-1:0][PROBE_W-1:0]   first_probe;
   logic [BANKS-1:0][PROBE_W-1:0]   second_probe;
   logic [BANKS-1:0]                push_first;
@@ -78,7 +81,8 @@ module probe_xbar
 
   // OLDEST TWO FOR EACH BANK
   // Both picks come from prefix ORs over the sixteen window slots, not from two priority
-  // encoders in series, to keep the selection and the write mux within one cycle.
+  // encoders in series. The picks are registered with the window, and the probes they name
+  // are taken out in the next cycle, as the queues write them.
   for (genvar b = 0; b < BANKS; b++) begin : g_select
     assign before_one[b][0] = 1'b0;
     assign before_two[b][0] = 1'b0;
@@ -91,12 +95,17 @@ module probe_xbar
     assign first[b] = request[b] & ~before_one[b];
     assign second[b] = request[b] & before_one[b] & ~before_two[b];
 
+    always_ff @(posedge clk) begin
+      first_held[b] <= first[b];
+      second_held[b] <= second[b];
+    end
+
     always_comb begin
       first_probe[b] = '0;
       second_probe[b] = '0;
       for (int i = 0; i < WINDOW; i++) begin
-        first_probe[b] = first_probe[b] | (window_probe[i] & {PROBE_W{first[b][i]}});
-        second_probe[b] = second_probe[b] | (window_probe[i] & {PROBE_W{second[b][i]}});
+        first_probe[b] = first_probe[b] | (window_held[i] & {PROBE_W{first_held[b][i]}});
+        second_probe[b] = second_probe[b] | (window_held[i] & {PROBE_W{second_held[b][i]}});
       end
     end
 
@@ -107,6 +116,10 @@ module probe_xbar
     assign older_done[b] = !(|request[b][LANES-1:0])
                         || (room_one[b] && !(|(request[b][LANES-1:0] & before_one[b][LANES-1:0])))
                         || (room_two[b] && !(|(request[b][LANES-1:0] & before_two[b][LANES-1:0])));
+  end
+
+  always_ff @(posedge clk) begin
+    window_held <= window_probe;
   end
 
   // TAKEN SLOTS

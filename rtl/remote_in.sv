@@ -37,6 +37,8 @@ module remote_in
   logic [QUEUE_DEPTH-1:0][MESSAGE_W-1:0] entry;
   logic [QUEUE_DEPTH-1:0]                entry_current;
   logic [QUEUE_DEPTH-1:0]                entry_shallower;
+  logic                                  message_current;
+  logic                                  message_shallower;
   logic [MESSAGE_W-1:0]                  message;
   logic                                  accept;
   logic                                  write_pointer;
@@ -68,11 +70,14 @@ module remote_in
   assign message = {rin_data[MSG_DEPTH_LSB +: DEPTH_W], rin_data[MSG_PARENT_LSB +: VERTEX_W],
                     rin_data[MSG_VERTEX_LSB +: SHARD_W]};
 
+  // The port's message is compared on its own, so that rin_valid only selects between two flags
+  assign message_current = message[DEPTH_LSB +: DEPTH_W] == level_depth;
+  assign message_shallower = message[DEPTH_LSB +: DEPTH_W] < level_depth;
+
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic                 write;
     logic                 entry_clk;
     logic [MESSAGE_W-1:0] value;
-    logic [DEPTH_W-1:0]   next_depth;
 
     assign write = accept && write_pointer == 1'(e);
 
@@ -88,11 +93,10 @@ module remote_in
     end
 
     assign entry[e] = value;
-    assign next_depth = write ? message[DEPTH_LSB +: DEPTH_W] : value[DEPTH_LSB +: DEPTH_W];
 
     always_ff @(posedge clk) begin
-      entry_current[e] <= next_depth == level_depth;
-      entry_shallower[e] <= next_depth < level_depth;
+      entry_current[e] <= write ? message_current : value[DEPTH_LSB +: DEPTH_W] == level_depth;
+      entry_shallower[e] <= write ? message_shallower : value[DEPTH_LSB +: DEPTH_W] < level_depth;
     end
   end
 

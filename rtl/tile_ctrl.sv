@@ -117,6 +117,10 @@ module tile_ctrl
   logic [BANKS-1:0]    done_registered;
   logic [FOUND_W-1:0]  found_registered [BANKS];
   logic [FOUND_W:0]    found_pair [BANKS/2];
+  logic [FOUND_W+1:0]  found_half [2];
+  logic [9:0]          sum_low;              // low nine bits of the two halves, with their carry
+  logic [FOUND_W+1:9]  high_first;           // the halves' upper bits, a cycle behind
+  logic [FOUND_W+1:9]  high_second;
   logic [17:0]         bank_sum;             // found by the banks since their last SWAP or CLEAR
   logic                all_idle;
 
@@ -147,6 +151,11 @@ module tile_ctrl
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         found_pair[pair] <= '0;
       end
+      found_half[0] <= '0;
+      found_half[1] <= '0;
+      sum_low <= '0;
+      high_first <= '0;
+      high_second <= '0;
       bank_sum <= '0;
     end else begin
       idle_registered <= bank_idle;
@@ -157,7 +166,12 @@ module tile_ctrl
       for (int pair = 0; pair < BANKS / 2; pair++) begin
         found_pair[pair] <= {1'b0, found_registered[2*pair]} + {1'b0, found_registered[2*pair+1]};
       end
-      bank_sum <= {2'b00, found_pair[0]} + {2'b00, found_pair[1]} + {2'b00, found_pair[2]} + {2'b00, found_pair[3]};
+      found_half[0] <= {1'b0, found_pair[0]} + {1'b0, found_pair[1]};
+      found_half[1] <= {1'b0, found_pair[2]} + {1'b0, found_pair[3]};
+      sum_low <= {1'b0, found_half[0][8:0]} + {1'b0, found_half[1][8:0]};
+      high_first <= found_half[0][FOUND_W+1:9];
+      high_second <= found_half[1][FOUND_W+1:9];
+      bank_sum <= {9'(high_first) + 9'(high_second) + 9'(sum_low[9]), sum_low[8:0]};
     end
   end
 
