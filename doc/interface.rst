@@ -257,15 +257,24 @@ Resets
 
 Both resets are synchronous and active low. No port accepts a transfer while
 the logic behind it is in reset: every ready and valid output of the ``clk``
-ports is 0 in every cycle in which ``rst_n`` is low, the first one included,
-and the same holds for the AXI4-Lite outputs while either reset is low.
+ports is 0 from the first rising edge of ``clk`` at which ``rst_n`` is low
+until reset ends, and every AXI4-Lite ready and valid output is 0 from the
+first rising edge of ``axi_clk`` at which ``axi_rst_n`` is low. The router's
+tile-side ports reset with ``rst_n``, and an AXI master keeps its valids low
+during reset, so the partner drops a beat at that first edge as the tile does.
+The outputs are not gated combinationally by the reset ports: a reset port
+timed against its own clock leaves no time to reach an output port of the
+other clock (``rst_n`` to an AXI output, with half of ``axi_clk`` outside at
+each end) or to cross the die (``rst_n`` from the north edge to the south
+ports).
 
 * ``rst_n`` alone resets the whole ``clk`` domain: registers, counters, queues
   and the banks' pipelines. Bitmap contents are undefined after it, so a
-  CLEAR must follow. The AXI port accepts no address while ``rst_n`` is low,
-  and answers an access that it had accepted with SLVERR (a read returns
-  zero). Its minimum length
-  is 4 cycles of ``clk``.
+  CLEAR must follow. The AXI slave samples ``rst_n`` at each rising edge of
+  ``axi_clk``. From the first edge at which it sees ``rst_n`` low until the
+  first at which it sees it high, it accepts no address, and it answers an
+  access that it had accepted with SLVERR (a read returns zero). Its minimum
+  length is 4 cycles of ``clk``.
 * ``axi_rst_n`` alone resets the AXI4-Lite slave. A transfer in flight is
   dropped, its response never given, and the ``clk`` domain keeps running and
   keeps its registers. A register write already passed to the ``clk`` domain
