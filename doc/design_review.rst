@@ -6,10 +6,16 @@ worked concrete cases through it and reported only faults that a case could
 show. The first round covered the whole plan, and the second covered the plan
 after the first round's fixes. Every fault below is fixed in the plan unless
 the row gives a reason. The last column names the testbench run or project
-check that covers the case. "Planned" marks a case that is not yet in that
-run. The messages and bank pipeline models are the Murphi models that
-``make model`` runs, and "rule N" refers to the rule that ``make model-faults``
-breaks to show that the model catches it.
+check that covers the case, and says "not covered" where none does. Tile
+tests are runs of the tile testbench (``+test=NAME``), and bank tests runs of
+the bank testbench. The messages and bank pipeline models are the Murphi
+models that ``make model`` runs, and "rule N" refers to the rule that
+``make model-faults`` breaks to show that the model catches it.
+
+Every tile test named here passed in run function-1 (14 of 14 items), and
+again on commit a5cbdce. Every bank test passed in runs function-1 and
+bank-signoff-1, and ``make test-bank`` passes all of them at PENDING_DEPTH 4,
+8 and 16 on commit a5cbdce.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +37,9 @@ breaks to show that the model catches it.
      - A written-back entry stays in the compare until every VISIT whose read
        was sampled at or before its write has decided, two cycles. The model
        showed that this takes two victim entries.
-     - bank ``test=evict`` (planned, PENDING_DEPTH 4, 8 and 16); bank
+     - bank ``test=evict``, a second VISIT or claim of x, or of another
+       vertex of its word, in the cycles around the write-back, with x in
+       every entry, at PENDING_DEPTH 4, 8 and 16 (``make test-bank``); bank
        pipeline model, rules 1, 2 and 6
    * - 2
      - A bottom-up level with a 39% frontier. Each CHECK hits with
@@ -40,7 +48,10 @@ breaks to show that the model catches it.
      - high
      - Each bank does one V read-modify-write (VISIT or claim) and one F read
        (CHECK) a cycle, on different macros.
-     - tile ``test=workload``, bottom-up rate printed alone (planned)
+     - tile ``test=workload`` prints each level's rate with its direction
+       (run function-1). Bank ``test=random`` and ``test=backpressure_mixed``
+       issue CHECKs beside VISITs and claims. The cycle model was not rerun
+       with claims: not covered.
    * - 3
      - Bottom-up early exit had no input. A claim returns about 11 cycles (88
        slots) after its CHECK, so a vertex of degree 16 never saved a probe,
@@ -49,8 +60,9 @@ breaks to show that the model catches it.
      - Claimed vertices return from the top's claim register to the
        streamer, which masks their remaining slots. Head beats are read
        before any tail.
-     - tile ``test=workload``, CHECKs per unvisited vertex against the plan's
-       figure (planned)
+     - tile ``test=workload`` prints the probes per unvisited vertex of each
+       bottom-up level against their mean in-degree. No test compares it
+       with the plan's figure: not covered.
    * - 4
      - At the end of a growing level the new frontier's degrees are not yet
        known, so the estimator used the level before and switched direction
@@ -59,8 +71,9 @@ breaks to show that the model catches it.
      - The frontier's edges are estimated as its vertex count times the mean
        local degree. The unvisited edges are the exact degree sums seen so far
        less that estimate.
-     - tile ``test=directed``, a graph whose switch level the reference model
-       gives, both directions (planned)
+     - every tile test checks each level's direction against the reference
+       model's estimator; tile ``test=directed`` runs an automatic search
+       that must switch both ways
    * - 5
      - Software starts tile 0 at level k + 1 while tile 40 is still at level
        k. Tile 0's remote VISIT reaches tile 40, which records it a level
@@ -69,8 +82,8 @@ breaks to show that the model catches it.
      - A message carries its depth. remote_in holds ``rin_ready`` low for a
        message of a level not yet started and during a swap. The message counts
        and swap done are reported to software.
-     - tile ``test=remote``, next-level messages before START and during
-       SWAP (planned); messages model, rule 8
+     - tile ``test=remote`` and ``test=random``, next-level messages offered
+       before START and during SWAP; messages model, rule 8
    * - 6
      - ``rst_n`` alone with two page requests outstanding. After the reset
        the router delivers 128 old beats, which are steered to the new
@@ -78,16 +91,19 @@ breaks to show that the model catches it.
      - high
      - A DRAIN command empties the NoC channels first. The router's tile-side
        ports reset with ``rst_n``, as the integration notes require.
-     - tile ``test=reset`` and ``test=drain``, reset in mid-traffic after a
-       drain and an access in the first cycle after it (planned)
+     - tile ``test=drain``: ``rst_n`` after a drain, ``rst_n`` alone and both
+       resets in mid-level, each followed by a search, with the bench's
+       router reset by ``rst_n``. Tile ``test=reset``: each reset in each
+       cycle of a register access, and an access in the first cycle after
+       it.
    * - 7
      - A graph with a 300-vertex path. An 8-bit depth wraps at level 256, and
        the new vertices are recorded at depth 0.
      - medium
      - Depth is 16 bits in messages, records and commands, and a level past
        65,535 stops the search with an error.
-     - tile ``test=directed``, a level started at depth 255 and one at the last
-       depth (planned)
+     - tile ``test=directed``, levels 253 to 258, and 65,533 to 65,535 with
+       the depth error
    * - 8
      - The remote pass ran after the local one at one message a cycle, so a
        level with remote share r ran at most 1 / ((1 - r) / 6.8 + r), 4.3 at
@@ -95,9 +111,10 @@ breaks to show that the model catches it.
      - high
      - The local and remote streams run at the same time, and the plan states
        the workload's remote share. The remote ports still bound the dense
-       bottom-up levels, and the whole-search estimate stays below target
-       (Mohaka-BFS plan, section Throughput). Open.
-     - tile ``test=workload`` with the stated remote share (planned)
+       bottom-up levels at 4.3 probes a cycle (Mohaka-BFS plan, section
+       Throughput). Open: 2.40 measured against 5.5.
+     - tile ``test=workload`` at a 10% remote share, 2.40 probes a cycle (run
+       function-1)
    * - 9
      - A sparse top-down frontier of degree 32 costs 6.0 response beats for 32
        probes, so the channel caps the rate at 5.33, and at 4.0 for degree
@@ -106,16 +123,19 @@ breaks to show that the model catches it.
      - The offset fetcher merges contiguous ranges into whole pages. The plan
        states the bound, the workload's degree and that the rate is taken
        over whole searches.
-     - tile ``test=workload``; Mohaka-BFS plan, section Throughput
+     - tile ``test=workload`` prints the response beats of each level;
+       Mohaka-BFS plan, section Throughput
    * - 10
      - The 45 um spine holds the page buffers only unrotated and stacked (93.6
        um), which leaves an 11.75 um strip beside them for a crossbar of about
        13,000 cells and 2,400 flops.
      - medium
      - The page buffers stand beside pairs 0 and 1 and the crossbar alone at
-       the center. The first synthesis corrects the top's cell estimate.
-     - top floorplan and placement run, with the crossbar's placed area and
-       the spine's congestion (planned)
+       the center. The first synthesis gave 63,463 top cells, and the spine
+       was widened to 90.88 um (commit 10266c6).
+     - tile floorplan and placement (commit 10266c6). The crossbar's placed
+       area and the spine's congestion are not recorded in a run: not
+       covered.
    * - 11
      - A bottom-up level fetched the offset and every edge beat of each
        unvisited vertex. With a large frontier most vertices are claimed by
@@ -125,8 +145,9 @@ breaks to show that the model catches it.
      - Each vertex has a head beat with its first eight in-neighbors. A
        bottom-up level reads head beats first and fetches the offsets and
        tails only of vertices still unclaimed.
-     - tile ``test=workload``, bottom-up rate and CHECKs per unvisited vertex
-       (planned)
+     - tile ``test=directed`` and ``test=random``, bottom-up searches that
+       read heads and tails; ``test=workload`` prints the probes per
+       unvisited vertex of each bottom-up level
    * - 12
      - A level ends with one record in a bank's last beat. The three unused
        slots are zero and read as vertex 0 of tile 0, parent 0, depth 0, a
@@ -135,8 +156,8 @@ breaks to show that the model catches it.
      - high
      - Record bit 62 is a valid bit, 0 in unused slots, and a partial beat is
        flushed before level done.
-     - tile ``test=smoke`` and ``test=directed``, partial beats of one to three
-       records (planned); messages model, rules 1 and 2
+     - tile ``test=directed``, a search from root 0 of tile 0, which must
+       leave a partial beat; messages model, rules 1 and 2
    * - 13
      - Software aborts a search with remote messages still in the network
        toward the tile. They arrive after the reset and CLEAR and are taken as
@@ -145,7 +166,9 @@ breaks to show that the model catches it.
      - During DRAIN every remote message is accepted, counted and discarded.
        Software resets only when the sums of REMOTE_SENT and REMOTE_RECEIVED
        over all tiles agree.
-     - tile ``test=drain`` (planned); messages model, rules 3 and 7
+     - tile ``test=drain``, 5 to 40 remote messages offered during DRAIN,
+       which must be taken and counted in REMOTE_RECEIVED; messages model,
+       rules 3 and 7
    * - 14
      - A remote VISIT of a new vertex is accepted just before SWAP and is still
        in the feeder when N is copied to F. It is decided after the swap, so
@@ -153,8 +176,9 @@ breaks to show that the model catches it.
      - high
      - SWAP holds ``rin_ready`` low and waits until every accepted message has
        been decided and its records written.
-     - tile ``test=remote``, a message accepted after level done and just
-       before SWAP (planned); messages model, rules 4 and 6
+     - tile ``test=remote``, a message offered after level done with the
+       record port held, and every message of a level after level done;
+       messages model, rules 4 and 6
    * - 15
      - A directed graph with an edge v -> u and none back. Bottom-up read u's
        out-neighbors, so it claimed u from a frontier vertex with no edge to u,
@@ -162,5 +186,47 @@ breaks to show that the model catches it.
      - high
      - Bottom-up levels read their own in-edge arrays (in head, in offset, in
        edge). Software points them at the out arrays for an undirected graph.
-     - tile ``test=directed`` on a directed graph with bottom-up forced
-       (planned); messages model, rule 5
+     - tile ``test=directed``, a directed graph searched bottom-up, top-down
+       and automatically; ``test=remote`` with directed remote edges;
+       messages model, rule 5
+
+Changes since the review
+------------------------
+
+These changes came from later work and have not had the same review yet.
+Until they do, only the tests named here cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change
+     - cause
+     - test or run
+   * - The bank's VISITs and CHECKs wait in separate queues of 8, so a VISIT
+       and a CHECK issue in one cycle and a CHECK passes a VISIT held for an
+       R slot.
+     - Bank ``test=backpressure_mixed`` showed no claim for 500 cycles while
+       a VISIT waited at the head of the single buffer (commit 6abf8d8).
+     - bank ``test=backpressure_mixed`` and ``test=random``
+   * - PENDING_DEPTH is 16, so decide compares 18 word addresses.
+     - The bank is far below its estimated size at every accepted depth
+       (commit f990846).
+     - bank tests at PENDING_DEPTH 4, 8 and 16; run bank-signoff-1
+   * - The crossbar's picks are registered with the window, and the round
+       trip grows from 8 to 9 cycles.
+     - placed timing of the top (commit 86cd85b)
+     - ``make roundtrip``, 9 cycles for every bank
+   * - Remote VISITs fill the empty lanes of passing streamer beats.
+     - The workload's bottom-up level 5 took 183,216 cycles (run function-1).
+     - tile ``test=workload``, ``test=remote``
+   * - The spine is 90.88 um wide, not 45 um.
+     - The top has 63,463 cells, not 16,000 (commit 10266c6).
+     - tile floorplan and placement (commit 10266c6); the floorplan check
+       fails on the planned 45 um
+   * - Port readies and valids drop from the first reset edge, not
+       combinationally from the reset ports.
+     - ``rst_n`` to the AXI outputs at -403 ps in placed timing (commit
+       a5cbdce)
+     - tile ``test=reset`` and ``test=drain`` once the RTL follows; not yet
+       run on it

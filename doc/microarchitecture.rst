@@ -42,9 +42,10 @@ Bank
 decide and output register, with one V read-modify-write (a VISIT or a claim)
 and one F read (a CHECK) each cycle.
 
-The pending table keeps two victim registers. A full table writes entries
-back in consecutive cycles, so two written-back words can need the compare at
-once, and one victim register was seen to give double records. V and N are
+The pending table has PENDING_DEPTH entries, 16 in the built bank, and keeps
+two victim registers. A full table writes entries back in consecutive
+cycles, so two written-back words can need the compare at once, and one
+victim register was seen to give double records. V and N are
 both written at write-back with the same mask, which gives the same N at
 SWAP because SWAP flushes the table first. The read stage selects the probed
 bit from the SRAM word, so decide compares addresses and ORs one bit for each
@@ -53,11 +54,12 @@ so a CHECK may pass a VISIT that waits for an R slot. That is safe because F
 does not change during a level. The scanner takes a V or F read only in a
 cycle with no probe, claim or seed waiting.
 
-* ``prb_``: one probe a cycle, no ready. The bank has an input buffer of 8
-  probes and returns one ``prb_credit`` pulse for each probe that leaves it.
-  The crossbar starts with 8 credits after reset. A VISIT and a CHECK can
-  leave the buffers in one cycle, and the second one's credit then follows a
-  cycle later.
+* ``prb_``: one probe a cycle, no ready. Behind the port register the bank
+  has a VISIT queue and a CHECK queue of 8 probes each, bypassed when empty,
+  and returns one ``prb_credit`` pulse for each probe that leaves them. The
+  crossbar starts with 8 credits after reset, so either queue can hold every
+  probe in flight. A VISIT and a CHECK can leave the queues in one cycle, and
+  the second one's credit then follows a cycle later.
 * ``clm_in_``: one claim a cycle, valid and ready. A claim is VISIT(u,
   parent) with u's local index. Claims and probes that both need V go claim
   first.
@@ -111,11 +113,15 @@ edge_stream    two ``sram_page`` buffers; gives the feeder a beat of 8 slots a c
                ``claimed_vertex[8][16:0]`` of the claim register
 probe_feeder   merges edge_stream's beats and remote_in's VISITs (valid/ready, target shard
                index 17 bits, parent 23 bits) into the crossbar's 8 lanes (valid/ready for a
-               beat, ``lane_valid[7:0]``, 41-bit slots)
+               beat, ``lane_valid[7:0]``, 41-bit slots); remote VISITs wait in a queue of 8
+               and fill the empty lanes of passing beats, and get a beat of their own only
+               when no beat passes, the queue is full or the oldest has waited 16 cycles
 probe_xbar     per-bank queues of 8 entries taking up to two slots a cycle from a two-beat
-               window, output registers to ``prb_`` with credits; the claim register, which
-               captures each bank's ``clm_out_`` and steers claims to ``clm_in_`` of u's bank
-               with the full parent ID, and gives the claimed u to edge_stream
+               window; the picks are registered with the window and the queues write the
+               picked probes a cycle later; output registers to ``prb_`` with credits; the
+               claim register, which captures each bank's ``clm_out_`` and steers claims to
+               ``clm_in_`` of u's bank with the full parent ID, and gives the claimed u to
+               edge_stream
 record_pack    takes ``rcd_`` of all banks with credits, adds bank and tile bits and the valid
                bit, packs four records a beat onto ``rec_``, flushes a partial beat when no
                record has arrived for 8 cycles or when asked
@@ -139,3 +145,16 @@ the slave toggles a request register in its own domain, the ``clk`` side
 compares it with its copy, does the access and toggles an acknowledge that
 the slave compares in turn. Both clocks come from one source, so these paths
 are timed as synchronous and no synchronizer is needed.
+
+Resets
+------
+
+``rst_n`` arrives late in the cycle and would reach every register through
+one tree, so ``bfs_tile`` registers it once for each top unit and once for
+the banks, and every unit resets from its own copy. ``axi_rst_n`` is
+registered once more before it reaches the ``clk`` side of the register
+transfer. The ports' readies and valids must be gated by these copies, never
+by the reset ports themselves. A reset port timed against its own clock
+leaves no time to reach an output of the other clock or to cross the die,
+so the Mohaka-BFS tile interface, section Resets, lets the outputs drop from
+the first reset edge.

@@ -6,12 +6,13 @@ of 131,072 vertices and runs breadth-first search over it one level at a time,
 top-down from the frontier or bottom-up over the unvisited vertices. It is
 built in ASAP7 for 1.06 GHz (943 ps) as a top level, ``bfs_tile``, holding
 eight copies of one hardened partition, ``bfs_bank``, along a vertical spine.
-We plan about 192,000 placed cells and 50 SRAM macros: 22,000 cells a
-partition, 16,000 at the top and 38,000 unique. What is seen at the ports and
-registers is specified in the Mohaka-BFS tile interface, and the units and
-the signals between them in the Mohaka-BFS microarchitecture. This note is
-the specification restated as our plan, with the floorplan, the clocking and
-the budgets derived from them.
+The specification estimates about 192,000 placed cells and 50 SRAM macros:
+22,000 cells a partition, 16,000 at the top and 38,000 unique. The syntheses
+gave far smaller banks and a far larger top (section Where the design
+stands). What is seen at the ports and registers is specified in the
+Mohaka-BFS tile interface, and the units and the signals between them in the
+Mohaka-BFS microarchitecture. This note is the specification restated as our
+plan, with the floorplan, the clocking and the budgets derived from them.
 
 Function
 --------
@@ -52,7 +53,11 @@ macro                  count use                       size (um)
 The spine adds the two ``fakeram7_64x256`` page buffers (33.25 x 46.8 um),
 for 50 macros in the tile. The pending table holds PENDING_DEPTH entries, 8
 planned and 4 to 16 accepted, and moves the bank's size more than anything
-else.
+else. We set it to 16, the accepted depth nearest the planned 22,000 cells.
+The bank synthesizes to 5,525, 6,712 and 9,039 cells at 4, 8 and 16 entries
+(commit f990846), so the specification's 22,000 was an estimate that even the
+deepest table stays far below. With the separate VISIT and CHECK queues the
+signed-off bank has 9,181 cells (run bank-signoff-1).
 
 Clocks, modes and interfaces
 ----------------------------
@@ -96,27 +101,39 @@ With A_cells the standard-cell and tap area, the core is
 
     A_core = (A_macro + A_cells) / 0.56,  W = sqrt(1.5 A_core),  H = W / 1.5.
 
-A_cells is the figure that the first synthesis fills in. Until then we start
-from an outline of 112 x 75 um (8,400 um²), which holds
-0.56 x 8,400 - 2,060 = 2,644 um² of cells and taps, 0.12 um² a cell for
-22,000 cells. Macros take 24.5% of that core, so the cells must fit in the
-remaining 31.5% at that utilization.
+A_cells is the figure that the synthesis fills in. We first planned an
+outline of 112 x 75 um (8,400 um²), which holds 0.56 x 8,400 - 2,060 =
+2,644 um² of cells and taps, 0.12 um² a cell for 22,000 cells.
+
+The floorplan script now sets the outline from the synthesized netlist at
+56%, with flops counted at the size of their scan twins and the taps
+estimated. For the signed-off bank it gives a die of 102.762 x 69.39 um, a
+core of 100.60 x 67.23 um (1.50:1) and a die aspect of 1.48 (run
+bank-signoff-1). Utilization rises to 56.9% after placement (commit 10266c6)
+and to 59.8% after the clock tree and repair (run bank-signoff-1).
 
 The SRAM pins are all on M4 along one side edge (x = 0 in the LEF), and M4 is
-horizontal. We therefore place every macro unrotated (R0 or MY) so that its
-pins stay reachable on M4.
+horizontal. Every macro stands unturned (R0 or MY). We first turned the
+bitmaps by 90 and 270 degrees to stack two of them in the bank's height. The
+router then found no access point for 444 of their pins, and after the pins
+were aligned to tracks 1,431 violations were left, because the macro's own M4
+rails end 48 nm behind each pin (run bank-signoff-1).
 
-* V0 over V1 on the far (east) edge, pins facing the logic: 67.2 um of the
-  75 um edge, which leaves 3.9 um at each end.
-* N0 over N1 in a second column beside them, with a pin channel between the
-  columns. The macros block only M1 to M4, so V's pins leave the channel on
-  M5 and M6 over N.
-* The two columns use about 22 um of the bank's width (2 x 8.36 um and the
-  channel). F stands on the north edge beside the N column and R on the
-  south edge near the ports, both with their pins facing the logic.
+* The core is 67.2 um high, too low for two bitmaps (2 x 33.6 um) and their
+  halos in one column. The four bitmaps therefore stand staggered in four
+  columns west of F: V0 and N0 on the north edge, V1 and N1 on the south
+  edge, each facing the logic pocket beside its neighbor. N0 is mirrored to
+  face F.
+* F stands on the far (east) edge and R 16.2 um in from the ports, with
+  room for the port logic in front of it. Both face west.
+* Each macro is moved by less than an M5 pitch so that its pins lie midway
+  between M5 tracks and are reached along M4 alone. A via on the pin would
+  come too near the ends of the macro's rails.
 
-The ports sit at the middle of the spine-facing (west) edge. The bank routes
-on M1 to M6 and has its power pins on M6.
+With this placement the detailed router ends with 0 violations (run
+bank-signoff-1). The ports take the middle 60% of the spine-facing (west)
+edge on M4, with ``clk`` at its center. The bank routes on M1 to M6 and has
+its power pins on M6.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -135,19 +152,29 @@ A crossbar register on the far side of the crossbar's region (25 um beyond
 the center) reaches an end pair's ports over 25 + 120 + 22.5 = 167.5 um,
 about 165 um. This is the length that sets the port budgets below.
 
-The spine is 45 x 315 um (14,175 um²). Its two page buffers stand unrotated
-and stacked (93.6 um) beside pairs 0 and 1, with the streamer in the 11.75 um
-strip beside them. The NoC and AXI logic, the record packer and the page
-requests take the north end, the offset fetcher sits between the buffers and
-the crossbar, the crossbar alone takes about 50 um at the center, and the
-remote ports take the south end. The macros use 22% of the spine, and the
-first synthesis and placement give the crossbar's real area.
+The first tile floorplan (commit 10266c6) took the top's 63,463 synthesized
+cells, four times the 16,000 estimated. At 60% of the spine's free rows they
+need a spine of 90.88 um, so the floorplan script widened it from 45 um. With
+the bank outline of that run (96.66 x 65.34 um, PENDING_DEPTH 8) the die is
+286.4 x 278.1 um, and the plain channels between stacked banks are 4.86 um.
+The signed-off bank is 102.762 x 69.39 um, which makes the tile
+4 x 69.39 + 3 x 4.86 + 2 x 1.08 = 294.3 um high. That floorplan has not
+been run.
+
+The planned spine was 45 x 315 um (14,175 um²). Its two page buffers stand
+unrotated and stacked (93.6 um) beside pairs 0 and 1, and the strips on either
+side of them are routing channels for the banks' pins. The NoC and AXI logic,
+the record packer and the page requests take the north end, the offset
+fetcher sits between the buffers and the crossbar, the crossbar's registers
+are held to a region 60 um high at the center, between pairs 1 and 2, and the
+remote ports take the south end. The crossbar synthesizes to 17,855 cells
+(section Where the design stands), not the 13,000 planned.
 
 Each bank has 376 signal ports. Across the spine just north of the crossbar
 run the buses of four banks, about 1,500 wires, while the 45 um spine has 703
 tracks on M7 and 937 on M5. The buses therefore use M5 to M7 in the spine and
 spread over the banks on M7 (1,750 tracks over each bank column), which the
-banks leave free.
+banks leave free. The widened spine has about twice those tracks.
 
 Clock plan
 ----------
@@ -210,10 +237,12 @@ outputs: ``prb_credit``,    output   283 ps      0 ps   The wire and repeater af
 =========================== ======== =========== ====== ================================================
 
 Inside the bank this leaves 632 ps from an input port to its register and
-from an output register to its port. The bank's constraints drive its inputs
-with an 80 ps transition (the far-end slew with the repeater is 75 ps) and
-load its outputs with 32 fF (100 um of M7 at twice the capacitance, plus the
-repeater's input). In ``shift`` the scan ports get 30% of 10 ns.
+from an output register to its port. The bank's constraints drive every
+input from a ``BUFx4`` and load every output with 32 fF (100 um of M7 at
+twice the capacitance, plus the repeater's input). The SRAM cells take twice
+the derate, 10%, because their views are typical only. In ``shift`` the scan
+ports get 30% of 10 ns. The sign-off configuration holds the same budgets,
+driver and load, and the bank meets them (run bank-signoff-1).
 
 Round trip
 ----------
@@ -224,30 +253,37 @@ without contention, registered ports and the SRAM read included.
 ===== ========================================= ==========================================
 cycle stage                                     note
 ===== ========================================= ==========================================
-1     crossbar queue write
-2     crossbar output register at the spine
+1     crossbar picks, registered with the
+      window
+2     crossbar queue write
+3     crossbar output register at the spine
       center
 \-    spine register toward an end pair         not planned: the crossing takes 213 ps
-3     bank input port register                  the input buffer is bypassed when empty
-4     SRAM issue                                address sampled at the end of the cycle
-5     registered read data                      218 ps access in the typical view (estimate)
-6     decide                                    table and victim compare, forwarding
-7     bank output port register
+4     bank input port register                  the input queue is bypassed when empty
+5     SRAM issue                                address sampled at the end of the cycle
+6     registered read data                      218 ps access in the typical view (estimate)
+7     decide                                    table and victim compare, forwarding
+8     bank output port register
 \-    spine register back                       not planned
-8     claim captured at the top
+9     claim captured at the top
 ===== ========================================= ==========================================
 
-That is 8 cycles and 4 of margin. A monitor on the crossbar input and the top's
-claim register measures it for each bank in simulation. If the input buffer
-were a plain register stage it would add one cycle, still within the limit.
+That is 9 cycles and 3 of margin. ``make roundtrip`` measures it with a
+monitor on the crossbar input and the top's claim register, for each bank.
+It gave 8 cycles for every bank first (commit 832fb9a) and 9 after the
+crossbar's picks were registered for timing (commit 86cd85b).
 
 The SRAM access of 218 ps and setup of 50 ps come from typical-only Liberty
 views. The read stage's slack of about 660 ps (943 - 28 - 218 - 36) is
-therefore an estimate, and the slow corner will take part of it. The decide stage holds PENDING_DEPTH + 2 compares of the 8-bit word
-address (the table and two victims). We take the vertex's bit out of every
+therefore an estimate, and the slow corner will take part of it.
+
+The decide stage holds PENDING_DEPTH + 2 compares of the 8-bit word address
+(the table and two victims). We take the vertex's bit out of every
 entry in parallel with the compares, so the stage needs an AND-OR over
 PENDING_DEPTH + 3 single bits after them rather than a 64-bit OR. We expect
-about 12 logic levels at 8 entries.
+about 12 logic levels at 8 entries. At 16 entries the routed bank closes with
++105.1 ps of setup slack at SS (run bank-signoff-1). Paths through the SRAMs
+rest on their typical views, so that slack is an estimate.
 
 Throughput
 ----------
@@ -317,6 +353,13 @@ at the crossbar's 6.8. Closing the gap needs a decision above this plan:
 either remote ports that move two messages a cycle, or a workload with a
 smaller remote share. Until then the target stands open.
 
+The workload run measures 2.40 probes a cycle over about 276,800 level
+cycles (run function-1), against the estimate of 3.3. The feeder first gave
+each waiting remote VISIT a beat of its own, and bottom-up level 5 took
+183,216 cycles (2.22 probes a cycle for the search). With remote VISITs packed
+into the open lanes of passing beats it takes 132,986, against 123,978
+estimated above.
+
 Testbench workload
 ~~~~~~~~~~~~~~~~~~
 
@@ -356,6 +399,11 @@ outline:
   message of an aborted search reaches the next one. During a drain every
   remote message is accepted, counted and discarded.
 * The router's tile-side ports reset with ``rst_n``.
+* Ready and valid outputs drop from the first clock edge at which the reset
+  is low, never combinationally from a reset port. Placed timing had
+  ``rst_n`` to the AXI outputs at -403 ps with no logic in the path, because
+  a ``clk`` launch meets half of ``axi_clk`` outside at each end (commit
+  a5cbdce).
 
 Direction rule
 --------------
@@ -373,8 +421,12 @@ to 3 top-down, 4 and 5 bottom-up and 6 top-down again.
 Power
 -----
 
-* Bank grid: M1 and M2 rails, M5 and M6 straps, a ring around each SRAM's M4
-  pins, pins on M6. The bank takes 1% of the 3% static drop.
+* Bank grid: M1 and M2 rails, M5 and M6 straps, pins on M6. The core's M5
+  straps cross the SRAMs' M4 supply rails. Over the SRAMs they stand at a
+  1.8 um pitch, because at the core's 5.4 um the macros' current came in over
+  too few vias and the drop was 1.13% on VDD at R. The bank takes 1% of the 3%
+  static drop and measures 0.50% (run bank-signoff-1, estimate). Its power on
+  the workload's activity is 48.0 mW (estimate).
 * Top grid: the spine's own M1 to M6 grid and an M8 and M9 mesh over the whole
   tile that lands on the banks' M6 pins. The top takes 2%, from bump feed
   points of a stated pitch.
@@ -544,18 +596,70 @@ What the models leave out
   scanner's reads of V, CLEAR, and the parent values (the first decided VISIT
   must record, which fixes the parent).
 * Both models run at the smallest sizes at which requests collide. The
-  bank's PENDING_DEPTH of 8 and its 64-bit words are left to the bank
-  testbench.
+  bank's PENDING_DEPTH (16, with 4 and 8 in the testbench's runs) and its
+  64-bit words are left to the bank testbench.
+* Neither model has the bank's separate VISIT and CHECK queues, which came
+  later.
 
-Each counterexample above is also a test case for the testbenches.
+The design review names the test that covers each finding.
 
 Where the design stands
 -----------------------
 
-This plan, the tile interface and microarchitecture notes, the port lists
-and the two protocol models are written, and the models pass. The RTL, the
-testbenches, the constraints and the flow are being written. The standard-cell
-area, the measured round trip and the measured rate come from the first
-synthesis and the first testbench runs, and they replace the estimates here.
-The sustained rate is estimated below its target (section Throughput) and needs
-a decision above this plan.
+The bank is signed off. The top is synthesized and placed but not closed,
+and the tile is not signed off. Each figure below names its run record, or
+the commit that states it or whose RTL was measured. Figures marked as
+estimates rest on the SRAMs' typical-only views or their stated power.
+
+=================================== ================= ========================== ====================
+figure                              target            measured                   run or commit
+=================================== ================= ========================== ====================
+bank cells (PENDING_DEPTH 16)       22,000 (estimate) 9,181                      bank-signoff-1
+bank die                            1.5:1, 56%        102.762 x 69.39 um, 1.48,  bank-signoff-1
+                                                      59.8% after repair
+bank setup at SS                    >= 0              +105.1 ps (estimate)       bank-signoff-1
+bank hold at FF                     >= 0              +6.2 ps                    bank-signoff-1
+bank static drop                    <= 1%             0.50% (estimate)           bank-signoff-1
+bank power on the workload                            48.0 mW (estimate)         bank-signoff-1
+bank router violations              0                 0                          bank-signoff-1
+top cells                           16,000 (estimate) 63,463, then 65,882        10266c6, a5cbdce
+spine width                         45 um (planned)   90.88 um                   10266c6
+plain channels                      <= 10 um          4.86 um                    10266c6
+top setup at SS, placed             >= 0              -428 ps, then -403 ps      10266c6, a5cbdce
+top setup TNS at SS, placed         0                 -216.1 ns, then -15.0 ns   86cd85b
+                                                      (360 endpoints)
+farthest-bank round trip            <= 12 cycles      9 cycles, every bank       86cd85b
+sustained rate                      >= 5.5            2.40 probes a cycle        function-1
+bank mutants killed                 85%, 70% control  28 of 30, 19 of 20         function-1
+tile mutants killed                 85%, 70% control  21 of 30, 15 of 20         function-1
+=================================== ================= ========================== ====================
+
+The bank passed the whole sign-off run (``SIGNOFF PASS bfs_bank``) at
+PENDING_DEPTH 16, with the unturned SRAMs, the fine M5 straps over them, two
+victim registers in the pending table and separate VISIT and CHECK queues of 8
+probes, so that a VISIT and a CHECK issue in one cycle.
+
+The top's 65,882 cells come from synthesis of commit a5cbdce. Synthesized with
+the units kept apart (67,007 cells in all), the crossbar has 17,855 cells, the
+front end (work queue, offset fetcher, page requests and streamer) 32,403, of
+which 13,207 are flops and clock gates, the record packer 4,094 and the feeder
+3,683. The crossbar alone is above the top's whole estimate.
+
+Placed timing at SS first had -428 ps of worst slack (commit 10266c6).
+Registered reset copies, a registered ``axi_rst_n``, staged crossbar picks and
+precomputed offset-walk flags took the TNS from -216.1 ns to -15.0 ns, with
+360 failing endpoints (commit 86cd85b). The worst remaining paths, at -403 ps,
+run from the reset ports to output ports with no logic between them (commit
+a5cbdce). The Mohaka-BFS tile interface, section Resets, now lets the
+outputs drop from the first reset edge, which removes those paths. The RTL
+change that follows it has not been placed yet.
+
+The sustained rate stays open at 2.40 probes a cycle against 5.5. The remote
+ports alone bound it at 4.3 at the workload's 10% remote share (section
+Throughput), so the target needs remote ports that move two messages a cycle
+or a workload with a smaller remote share. The tile testbench kills too
+few mutants (21 of 30 against the 85% bar) and is being improved.
+
+Not run yet: the top's clock tree, routing and sign-off, flat timing across
+both levels, the top's static drop, the SLVT share, the scan shift simulation
+through every chain, and a tile floorplan with the signed-off bank.
