@@ -52,22 +52,28 @@ module axi_regs (
   logic        read_response_valid;
   logic        read_response_error;
   logic [31:0] read_data;
+  logic        write_refused;
+  logic        read_refused;
+  logic        ports_open;
 
   logic        write_ready;
   logic        read_ready;
   logic        issue;
   logic        issue_write;
   logic        complete;
+  logic        refuse;
+  logic        write_answer;
+  logic        read_answer;
 
   // CHANNEL HANDSHAKES
-  // Readies and response valids are gated with both resets, so they are low from the first cycle of
-  // either reset and no transfer happens at a reset edge.
-  assign axi_awready = !write_address_full && rst_n && axi_rst_n;
-  assign axi_wready = !write_data_full && rst_n && axi_rst_n;
-  assign axi_arready = !read_address_full && rst_n && axi_rst_n;
-  assign axi_bvalid = write_response_valid && rst_n && axi_rst_n;
+  // Readies and response valids are gated with a registered copy of both resets, never with the ports,
+  // because a reset port has no time left to reach an output. They drop after the first edge of either reset.
+  assign axi_awready = !write_address_full && ports_open;
+  assign axi_wready = !write_data_full && ports_open;
+  assign axi_arready = !read_address_full && ports_open;
+  assign axi_bvalid = write_response_valid && ports_open;
   assign axi_bresp = write_response_error ? RESP_SLVERR : RESP_OKAY;
-  assign axi_rvalid = read_response_valid && rst_n && axi_rst_n;
+  assign axi_rvalid = read_response_valid && ports_open;
   assign axi_rresp = read_response_error ? RESP_SLVERR : RESP_OKAY;
   assign axi_rdata = read_data;
 
@@ -78,6 +84,11 @@ module axi_regs (
   assign issue_write = write_ready && (!read_ready || !last_write);
   assign complete = in_flight && (request_toggle == acknowledge_toggle);
 
+  // An access refused by rst_n is answered here and never passed on
+  assign refuse = issue_write ? write_refused : read_refused;
+  assign write_answer = (complete && request_write) || (issue && refuse && issue_write);
+  assign read_answer = (complete && !request_write) || (issue && refuse && !issue_write);
+
   assign request_address = request_write ? write_address : read_address;
 
   // RESET FOR THE CLK SIDE
@@ -87,12 +98,17 @@ module axi_regs (
     slave_rst_n <= axi_rst_n;
   end
 
+  // PORT GATE
+  always_ff @(posedge axi_clk) begin
+    ports_open <= rst_n && axi_rst_n;
+  end
+
   // REQUEST TOGGLE
   // axi_rst_n zeroes this toggle and the clk side's acknowledge alike, so no request is repeated or invented
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       request_toggle <= 1'b0;
-    end else if (issue) begin
+    end else if (issue && !refuse) begin
       request_toggle <= !request_toggle;
     end
   end
@@ -115,6 +131,8 @@ module axi_regs (
       read_response_valid <= 1'b0;
       read_response_error <= 1'b0;
       read_data <= '0;
+      write_refused <= 1'b0;
+      read_refused <= 1'b0;
     end else begin
       if (axi_awvalid && axi_awready) begin
         write_address_full <= 1'b1;
@@ -131,24 +149,31 @@ module axi_regs (
       end
 
       if (issue) begin
+        last_write <= issue_write;
+      end
+      if (issue && !refuse) begin
         in_flight <= 1'b1;
         request_write <= issue_write;
-        last_write <= issue_write;
       end
 
       if (complete) begin
         in_flight <= 1'b0;
-        if (request_write) begin
-          write_address_full <= 1'b0;
-          write_data_full <= 1'b0;
-          write_response_valid <= 1'b1;
-          write_response_error <= response_error;
-        end else begin
-          read_address_full <= 1'b0;
-          read_response_valid <= 1'b1;
-          read_response_error <= response_error;
-          read_data <= response_data;
-        end
+      end
+
+      // response from the clk side, or SLVERR for a refused access
+      if (write_answer) begin
+        write_address_full <= 1'b0;
+        write_data_full <= 1'b0;
+        write_response_valid <= 1'b1;
+        write_response_error <= response_error || write_refused;
+        write_refused <= 1'b0;
+      end
+      if (read_answer) begin
+        read_address_full <= 1'b0;
+        read_response_valid <= 1'b1;
+        read_response_error <= response_error || read_refused;
+        read_data <= read_refused ? 32'd0 : response_data;
+        read_refused <= 1'b0;
       end
 
       if (axi_bvalid && axi_bready) begin
@@ -158,11 +183,14 @@ module axi_regs (
         read_response_valid <= 1'b0;
       end
 
-      // rst_n undoes every access whose response is not out yet, so those answer SLVERR with zero data
+      // rst_n undoes every access whose response is not out yet, so those answer SLVERR with zero data.
+      // The readies fall one edge late, so an address taken at that edge is refused as well.
       if (!rst_n) begin
         write_response_error <= 1'b1;
         read_response_error <= 1'b1;
         read_data <= '0;
+        write_refused <= (write_address_full && !write_answer) || (axi_awvalid && axi_awready);
+        read_refused <= (read_address_full && !read_answer) || (axi_arvalid && axi_arready);
       end
     end
   end

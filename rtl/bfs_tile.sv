@@ -247,18 +247,18 @@ module bfs_tile
 
   // RESET COPIES
   // rst_n comes late in the cycle and would reach every register through one tree, so the logic and the banks
-  // take registered copies. The ports' readies and valids are gated with both the port and the copy: low in the
-  // first cycle of rst_n, and low until the logic behind them has left reset.
+  // take registered copies. The units gate their port readies and valids with their own copy, never with the
+  // port, so those drop after the first edge of rst_n and stay low until the logic behind them has left reset.
   always_ff @(posedge clk) begin
     core_rst_n <= {12{rst_n}};
     bank_rst_n <= rst_n;
   end
 
-  assign page_req_valid = rst_n && core_page_req_valid;
-  assign page_rsp_ready = rst_n && core_page_rsp_ready;
-  assign rec_valid = rst_n && core_rec_valid;
-  assign rin_ready = rst_n && core_rin_ready;
-  assign rout_valid = rst_n && core_rout_valid;
+  assign page_req_valid = core_page_req_valid;
+  assign page_rsp_ready = core_page_rsp_ready;
+  assign rec_valid = core_rec_valid;
+  assign rin_ready = core_rin_ready;
+  assign rout_valid = core_rout_valid;
 
   // SCAN
   // The chains are stitched in layout. Bank chains take their scan_in bits here, the top's four start there.

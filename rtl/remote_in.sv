@@ -37,6 +37,8 @@ module remote_in
   logic [QUEUE_DEPTH-1:0][MESSAGE_W-1:0] entry;
   logic [QUEUE_DEPTH-1:0]                entry_current;
   logic [QUEUE_DEPTH-1:0]                entry_shallower;
+  logic [QUEUE_DEPTH-1:0]                stored_current;
+  logic [QUEUE_DEPTH-1:0]                stored_shallower;
   logic                                  message_current;
   logic                                  message_shallower;
   logic [MESSAGE_W-1:0]                  message;
@@ -48,7 +50,11 @@ module remote_in
   logic [DEPTH_LSB-1:0]                  head;
   logic                                  head_valid;
   logic                                  head_deeper;
-  logic                                  port_open;
+  logic [1:0]                            kept;
+  logic                                  kept_deeper;
+  logic                                  next_head_deeper;
+  logic                                  next_level_open;
+  logic                                  port_ready;
   logic                                  level_open;
   logic                                  deciding;
   logic                                  pass;
@@ -94,9 +100,12 @@ module remote_in
 
     assign entry[e] = value;
 
+    assign stored_current[e] = value[DEPTH_LSB +: DEPTH_W] == level_depth;
+    assign stored_shallower[e] = value[DEPTH_LSB +: DEPTH_W] < level_depth;
+
     always_ff @(posedge clk) begin
-      entry_current[e] <= write ? message_current : value[DEPTH_LSB +: DEPTH_W] == level_depth;
-      entry_shallower[e] <= write ? message_shallower : value[DEPTH_LSB +: DEPTH_W] < level_depth;
+      entry_current[e] <= write ? message_current : stored_current[e];
+      entry_shallower[e] <= write ? message_shallower : stored_shallower[e];
     end
   end
 
@@ -123,11 +132,13 @@ module remote_in
   // The head is decided only while a level runs outside the swap, or during drain. level_open
   // trails the level state by one cycle because the depth flags were compared one cycle earlier,
   // and level_depth moves only while no level runs.
+  assign next_level_open = level_running && !swap_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level_open <= 1'b0;
     end else begin
-      level_open <= level_running && !swap_hold;
+      level_open <= next_level_open;
     end
   end
 
@@ -138,16 +149,23 @@ module remote_in
   assign pop = pass || drop || discard;
 
   // PORT READY
-  // A deeper message at the head closes the port until its level opens.
+  // A deeper message at the head closes the port until its level opens. The ready is registered from
+  // the queue's next state, so the port sees a flop and the reset copy only. The next head is a kept
+  // entry unless the queue empties, so the port's message reaches the flop through its compare alone.
+  assign kept = count - 2'(pop);
+  assign kept_deeper = !stored_current[read_pointer ^ pop] && !stored_shallower[read_pointer ^ pop];
+  assign next_head_deeper = kept != '0 ? kept_deeper : accept && !message_current && !message_shallower;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_open <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
-      port_open <= next_count != 2'(QUEUE_DEPTH) && (drain || (level_running && !swap_hold));
+      port_ready <= next_count != 2'(QUEUE_DEPTH) && (drain || next_level_open)
+                    && !(next_head_deeper && next_level_open);
     end
   end
 
-  assign rin_ready = rst_n && port_open && !(head_deeper && level_open);
+  assign rin_ready = rst_n && port_ready;
 
   // VISIT OUTPUT AND SKID
   // A decision needs only the skid register free, so visit_ready from the feeder steers the two
