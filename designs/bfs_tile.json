@@ -89,6 +89,7 @@
       "+test=drain +seed=1",
       "+test=reset +seed=1",
       "+test=axi +seed=1",
+      "+test=corner +seed=1",
       "+test=workload"
     ]
   },

@@ -1166,6 +1166,54 @@ module bfs_bank_tb;
       visit(fresh_vertex(), random_id());
     end
     swap_level(3);
+
+    // in the middle of CLEAR, SWAP and SCAN, then CLEAR in the first cycle after reset, from a clean state
+    for (int k = 0; k < 3; k++) begin
+      cut_command(k == 0 ? CMD_CLEAR : k == 1 ? CMD_SWAP : CMD_SCAN, DEPTH_W'(4 + k));
+    end
+  endtask
+
+  task automatic cut_command(logic [CMD_W-1:0] code, logic [DEPTH_W-1:0] depth);
+    int unsigned root;
+    int unsigned frontier [$];
+    ctl_depth = depth;
+    for (int i = 0; i < 60; i++) begin
+      visit(fresh_vertex(), random_id());
+    end
+    quiesce("before a command that a reset cuts");
+    work_pace = 300;
+    fork
+      command(code);
+    join_none
+    step(20 + stimulus.below(200));
+    if (!command_running) begin
+      fail($sformatf("command %0d finished before the reset that should cut it", code));
+    end
+    reset_left = RESET_CYCLES;
+    command_code = CMD_CLEAR;
+    command_arg = '0;
+    command_request = 1;
+    while (command_request || command_running) begin
+      step();
+    end
+    work_pace = 1000;
+    step(2);
+    if (sts_found !== '0) begin
+      fail($sformatf("sts_found is %0d after command %0d, reset and CLEAR", sts_found, code));
+    end
+    quiesce("after the cut command");
+    scan(1);
+
+    // the next search starts from a clean bank
+    root = fresh_vertex();
+    command(CMD_SEED, {6'd2, 14'(root), 3'd0});
+    swap_level(depth + 1);
+    frontier_list(frontier);
+    for (int i = 0; i < 30; i++) begin
+      visit(fresh_vertex(), random_id());
+      check(frontier[i % frontier.size()], random_id());
+    end
+    swap_level(depth + 2);
   endtask
 
   // MAIN

@@ -378,19 +378,16 @@ module bfs_tile_tb;
   end
 
   // RESET MONITORS
-  // Every ready and valid output is 0 in each cycle in which its reset is low, the first one included.
+  // Every ready and valid output of the clk ports is 0 from the first edge of clk at which rst_n is low until
+  // the reset ends, the first cycle of rst_n excepted.
   bit reset_seen;
   int core_low_cycles;
 
   always @(posedge clk) begin
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
-    if (!rst_n && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
+    if (!rst_n && core_low_cycles > 0 && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
       fail($sformatf("clk port output not 0 in cycle %0d of rst_n: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b",
                      core_low_cycles + 1, page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid));
-    end
-    if ((!rst_n || !axi_rst_n) && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b00000) begin
-      fail($sformatf("AXI output not 0 while a reset is low (rst_n %b axi_rst_n %b): awready %b wready %b bvalid %b arready %b rvalid %b",
-                     rst_n, axi_rst_n, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
     end
     if (rst_n && axi_rst_n) begin
       reset_seen <= 1;
@@ -401,6 +398,33 @@ module bfs_tile_tb;
                        axi_bvalid, axi_arready, axi_rvalid));
       end
     end
+  end
+
+  // The AXI outputs are 0 from the first edge of axi_clk at which axi_rst_n is low. The slave samples rst_n at
+  // the edges of axi_clk and takes no address from the first edge at which it sees rst_n low until the first
+  // at which it sees it high; the edges of the last rst_n bound the checks of its accesses.
+  bit axi_low_before;
+  bit core_low_before;
+  longint unsigned core_seen_low_cycle;
+  longint unsigned core_seen_high_cycle;
+
+  always @(posedge axi_clk) begin
+    if (axi_low_before && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b00000) begin
+      fail($sformatf("AXI output not 0 after an edge of axi_rst_n: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    end
+    if (core_low_before && ((axi_awvalid && axi_awready) || (axi_arvalid && axi_arready))) begin
+      fail($sformatf("AXI address taken while the slave sees rst_n low: awvalid %b awready %b arvalid %b arready %b",
+                     axi_awvalid, axi_awready, axi_arvalid, axi_arready));
+    end
+    if (!rst_n && !core_low_before) begin
+      core_seen_low_cycle = cycle;
+    end
+    if (rst_n && core_low_before) begin
+      core_seen_high_cycle = cycle;
+    end
+    axi_low_before = !axi_rst_n;
+    core_low_before = !rst_n;
   end
 
   // SETTINGS
@@ -417,6 +441,8 @@ module bfs_tile_tb;
   int switches_down;
   int switches_up;
   bit axi_reset_pending;
+  int late_records;
+  localparam int RECORD_ALONE_CYCLES = 200;  // message taken to record beat: pipeline, 8 idle cycles, margin
 
   function automatic string direction_word(bit bottom_up);
     if (bottom_up) begin
@@ -748,6 +774,25 @@ module bfs_tile_tb;
       expect_register(REG_VISITED, 0, "after CLEAR");
       expect_register(REG_REMOTE_SENT, 0, "after CLEAR");
       expect_register(REG_REMOTE_RECEIVED, 0, "after CLEAR");
+
+      // a bottom-up level from the empty frontier that CLEAR leaves: nothing found, no edges spent
+      if (plan.empty_level) begin
+        write_ok(REG_DIR_CTRL, DIR_BOTTOM_UP);
+        board.pending_level = 0;
+        run_command(CMD_START, ST_LEVEL_DONE, status);
+        board.level_open = 0;
+        if (!status[ST_DIRECTION]) begin
+          fail($sformatf("START with DIR_CTRL bottom-up ran top-down (STATUS %h)", status));
+        end
+        expect_register(REG_FOUND, 0, "after a level from an empty frontier");
+        write_ok(REG_DIR_CTRL, plan.dir_ctrl);
+        run_command(CMD_SWAP, ST_SWAP_DONE, status);
+        if (plan.dir_ctrl == DIR_AUTO && status[ST_DIRECTION]) begin
+          fail($sformatf("a bottom-up level that found nothing must turn top-down (STATUS %h)", status));
+        end
+        expect_register(REG_LEVEL, 1, "after START and SWAP from an empty frontier");
+        write_ok(REG_LEVEL, 0);
+      end
       board.record_level = 0;
       run_command(CMD_SEED, ST_SEED_DONE, status);
       expect_register(REG_FOUND, root_local, "after SEED");
@@ -814,6 +859,15 @@ module bfs_tile_tb;
         waits_before = remote_in_waits;
         issue(CMD_START, access);
         start_cycle = access.address_cycle > access.data_cycle ? access.address_cycle : access.data_cycle;
+        if (plan.hold_level >= 0 && plan.hold_level <= level) begin
+          hold_records = 1;
+          fork
+            begin
+              repeat (plan.hold_cycles) @(posedge clk);
+              hold_records = 0;
+            end
+          join_none
+        end
         read_ok(REG_STATUS, status);
         if (status[ST_SWAP_DONE]) begin
           fail($sformatf("swap done still set after START (STATUS %h)", status));
@@ -892,13 +946,15 @@ module bfs_tile_tb;
         // a remote VISIT after level done, with the record port held
         holding = 0;
         if (late.size() > 0) begin
-          hold_records = 1;
-          holding = !plan.late_all;
+          hold_records = !plan.late_unheld;
+          holding = !plan.late_all && !plan.late_unheld;
           repeat (20) @(posedge clk);
           offer_messages(late, 0, late.size());
           if (plan.late_all) begin
             repeat (200) @(posedge clk);
             hold_records = 0;
+          end else if (plan.late_unheld) begin
+            record_alone(graph, level);
           end else begin
             $display("level %0d: remote VISIT %h offered after level done, with the record port held",
                      hardware_level, late[0]);
@@ -1022,6 +1078,24 @@ module bfs_tile_tb;
       end
       wait_quiet(1000);
       completed = 1;
+    endtask
+
+    // The record of a VISIT taken after level done fills a beat alone. No record follows it, so the packer
+    // must send the beat after 8 idle cycles, and well before any SWAP asks for it.
+    task record_alone(Graph graph, int level);
+      longint unsigned taken;
+      wait_quiet(5000);
+      taken = cycle;
+      while (board.records_at[level + 1] != graph.local_at[level + 1]) begin
+        @(posedge clk);
+        if (cycle > taken + RECORD_ALONE_CYCLES) begin
+          fail($sformatf("record of a remote VISIT after level done not written %0d cycles after the message was taken (%0d of %0d records of depth %0d)",
+                         RECORD_ALONE_CYCLES, board.records_at[level + 1], graph.local_at[level + 1],
+                         board.hardware_depth(level + 1)));
+          break;
+        end
+      end
+      late_records++;
     endtask
 
     // DRAIN AND RESET IN MID-TRAFFIC
@@ -1291,6 +1365,78 @@ module bfs_tile_tb;
       search_once(graph, plan, "one peer, directed, messages after level done");
     endtask
 
+    task test_corner();
+      Graph graph;
+      SearchPlan plan;
+      Density trial;
+      int degrees[$];
+      int sizes[$];
+      longint degree_fixed;
+      longint frontier_fixed;
+      longint unvisited_fixed;
+      longint unvisited_estimate;
+      bit ambiguous;
+      bit chosen;
+
+      // remote ranges of 12 and 25 beats that end in a beat's last slot, and a short one behind them
+      degrees = '{96, 200, 13};
+      graph = hub_graph(rng, 5, 200, 4, degrees);
+      plan = new();
+      plan.root = 0;
+      set_traffic(90, 90, 80, 60, 80, 10, 40, 0);
+      search_once(graph, plan, "remote hubs");
+
+      // An empty bottom-up level first, then ALPHA just below the ratio at which level 1 turns bottom-up, so
+      // that the direction shows every edge counted as spent.
+      graph = random_graph(rng, 9, 300, 4, 0, 0, 0, 0, 0);
+      plan = new();
+      do begin
+        plan.root = rng.below(graph.count);
+        graph.search(plan.root);
+      end while (graph.local_at[1] == 0);
+      degree_fixed = (longint'(graph.local_edges) << 8) / graph.count;
+      frontier_fixed = graph.local_at[1] * degree_fixed;
+      unvisited_fixed = (longint'(graph.local_edges) << 8) - (graph.frontier_degree(0) << 8) - frontier_fixed;
+      plan.alpha = unvisited_fixed / frontier_fixed + 1;
+      do begin
+        plan.alpha--;
+        trial = new(graph.local_edges, graph.count, plan.alpha, plan.beta);
+        trial.seed(1);
+        chosen = trial.next(0, graph.frontier_degree(0), graph.local_at[1], ambiguous, unvisited_estimate);
+      end while (plan.alpha > 1 && (chosen || ambiguous));
+      if (chosen || ambiguous || frontier_fixed * plan.alpha + 2048 * 256 <= unvisited_fixed) begin
+        fail($sformatf("no ALPHA puts level 1 near the turn (f %0d, U %0d in 8.8)", frontier_fixed, unvisited_fixed));
+      end
+      plan.empty_level = 1;
+      random_traffic();
+      search_once(graph, plan, $sformatf("after an empty bottom-up level, ALPHA %0d", plan.alpha));
+
+      // Bottom-up with the record port mostly closed, so that claims wait for record slots. Every vertex has
+      // one in-neighbor in the level before its own, so a claim that is lost is a record that is missing.
+      sizes = '{1, 100, 900};
+      graph = layered_graph(rng, 30, sizes, 50, 0, 1, 0);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      plan.hold_level = 1;
+      plan.hold_cycles = 1000;
+      set_traffic(100, 100, 100, 100, 100, 20, 20, 0);
+      search_once(graph, plan, "bottom-up, records slow");
+
+      // a remote VISIT after level done whose record goes out alone
+      graph = random_graph(rng, 12, 500, 6, 0, 2, 300, 25, 4);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.late_message = 1;
+      plan.late_unheld = 1;
+      set_traffic(100, 100, 100, 60, 80, 10, 40, 0);
+      late_records = 0;
+      search_once(graph, plan, "remote VISITs after level done");
+      if (late_records == 0) begin
+        fail("no level had a remote VISIT that alone finds its target");
+      end
+    endtask
+
     task test_drain();
       Graph graph;
       SearchPlan plan;
@@ -1467,12 +1613,12 @@ module bfs_tile_tb;
         if (access.dropped || !access.done) begin
           fail($sformatf("%s: the access was never answered", what));
         end
-        if (access.address_cycle < core_reset_begin && access.response_cycle >= core_reset_begin &&
+        if (access.address_cycle < core_seen_low_cycle && access.response_cycle > core_seen_low_cycle &&
           access.response != RESP_SLVERR) begin
         fail($sformatf("%s: access taken before the reset answered %b after it, expected SLVERR", what,
                        access.response));
       end
-      if (access.address_cycle > core_reset_release && access.response != RESP_OKAY) begin
+      if (access.address_cycle > core_seen_high_cycle && access.response != RESP_OKAY) begin
         fail($sformatf("%s: access taken after the reset answered %b", what, access.response));
       end
       if (!access.write && access.response == RESP_OKAY && access.read_data != ID_VALUE) begin
@@ -1482,7 +1628,7 @@ module bfs_tile_tb;
           fail($sformatf("%s: read answered SLVERR returned %h, expected zero", what, access.read_data));
         end
         read_ok(REG_ALPHA, value);
-        if (access.write && access.address_cycle > core_reset_release) begin
+        if (access.write && access.address_cycle > core_seen_high_cycle) begin
           if (value != written) begin
             fail($sformatf("%s: ALPHA %0d, expected the value written after reset %0d", what, value, written));
           end
@@ -1616,6 +1762,14 @@ module bfs_tile_tb;
       if (response != RESP_SLVERR) begin
         fail($sformatf("write of ALPHA while busy answered %b", response));
       end
+      for (int command = 0; command < 8; command += command == 0 ? 6 : 1) begin
+        write_register(REG_COMMAND, command, response);
+        read_ok(REG_STATUS, status);
+        if (response != RESP_OKAY || status[ST_COMMAND_ERROR] || !status[ST_BUSY]) begin
+          fail($sformatf("COMMAND %0d while busy answered %b (STATUS %h), expected OKAY, busy and no command error",
+                         command, response, status));
+        end
+      end
       write_register(REG_COMMAND, CMD_SWAP, response);
       if (response != RESP_SLVERR) begin
         fail($sformatf("SWAP while busy answered %b", response));
@@ -1656,6 +1810,15 @@ module bfs_tile_tb;
       if (board.records_at[2] != graph.local_at[2]) begin
         fail($sformatf("%0d records of depth 2, reference %0d", board.records_at[2], graph.local_at[2]));
       end
+
+      // a SWAP with no START since the last one leaves LEVEL and FOUND
+      read_ok(REG_LEVEL, value);
+      if (value != 2) begin
+        fail($sformatf("LEVEL %0d after two levels, expected 2", value));
+      end
+      run_command(CMD_SWAP, ST_SWAP_DONE, status);
+      expect_register(REG_LEVEL, 2, "after a second SWAP with no START between");
+      expect_register(REG_FOUND, graph.local_at[2], "after a second SWAP");
       run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
       read_status_bit(ST_REMOTE_ERROR, 0, "after CLEAR");
     endtask
@@ -1746,6 +1909,7 @@ module bfs_tile_tb;
       "random": software.test_random();
       "remote": software.test_remote();
       "drain": software.test_drain();
+      "corner": software.test_corner();
       "reset": software.test_reset();
       "axi": software.test_axi();
       "workload": software.test_workload();

@@ -768,6 +768,26 @@ package tile_model_pkg;
     return graph;
   endfunction
 
+  // Vertices 0 to hubs - 1 carry the given numbers of remote edges to one peer, in that order, and the
+  // root 0 links to the others, so that their remote ranges follow each other in one batch of level 1.
+  // No other vertex has a remote edge, so each range starts where the one before it ends.
+  function automatic Graph hub_graph(Rng rng, int tile, int count, int degree, int remote_degrees[$]);
+    Graph graph;
+    graph = new(tile, count, 1, 1024, 0);
+    graph.random_arcs(rng, count * degree / 2, 0, 0);
+    for (int h = 1; h < remote_degrees.size(); h++) begin
+      graph.link(0, h);
+    end
+    foreach (remote_degrees[h]) begin
+      for (int i = 0; i < remote_degrees[h]; i++) begin
+        graph.link(h, graph.peer_vertex(0, rng.below(1024)));
+      end
+    end
+    graph.build();
+    graph.first_vertex = 0;
+    return graph;
+  endfunction
+
   // SEARCH PLAN
   class SearchPlan;
     int root;
@@ -779,6 +799,10 @@ package tile_model_pkg;
     int early_start_pct;      // share offered between swap done and START
     bit late_message;         // one message held back until level done, with records held
     bit late_all;             // every message after START held back until level done
+    bit late_unheld;          // the held-back message goes with the record port open, its record before any SWAP
+    bit empty_level;          // a bottom-up START with an empty frontier between CLEAR and SEED
+    int hold_level;           // first level whose records are held for hold_cycles after START, -1 for none
+    int hold_cycles;
     bit check_probes;
     int drain_level;          // level that is drained, -1 for none
     int reset_level;          // level in which rst_n is asserted, -1 for none
@@ -794,6 +818,7 @@ package tile_model_pkg;
       drain_level = -1;
       reset_level = -1;
       axi_reset_level = -1;
+      hold_level = -1;
       check_probes = 1;
     endfunction
   endclass
