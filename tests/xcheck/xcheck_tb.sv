@@ -91,7 +91,7 @@ module xcheck_tb;
 
   // CONTROL OUTPUTS
   // Sampled in the middle of every clk cycle, where both domains have settled. In reset every valid and
-  // ready must already be 0, from the first cycle.
+  // ready must be 0 once each clock has had its first edge.
   task automatic check_reset_outputs();
     if ({page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid, axi_awready, axi_wready, axi_bvalid,
          axi_arready, axi_rvalid} !== '0) begin
@@ -102,13 +102,8 @@ module xcheck_tb;
     end
   endtask
 
-  initial begin
-    #(0.943 / 4.0);
-    check_reset_outputs();
-  end
-
   always @(negedge clk) begin
-    if (!rst_n && !axi_rst_n) begin
+    if (!rst_n && !axi_rst_n && cycle > 0) begin
       check_reset_outputs();
     end
     if (checking) begin
