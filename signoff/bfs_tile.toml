@@ -32,9 +32,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "bfs_bank"
-lef = "build/bank/views/bfs_bank.lef"
+lef = "build/bank/views_final/bfs_bank.lef"
 gds = "build/bank/final/bfs_bank.gds"
-lib = { slow = "build/bank/views/bfs_bank_SS.lib", typical = "build/bank/views/bfs_bank_TT.lib", fast = "build/bank/views/bfs_bank_FF.lib" }
+lib = { slow = "build/bank/views_final/bfs_bank_SS.lib", typical = "build/bank/views_final/bfs_bank_TT.lib", fast = "build/bank/views_final/bfs_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
