@@ -245,7 +245,8 @@ foreach inst $macros {
 
 # CHAINS
 # Each chain runs from scan_in through SI and QN pins to scan_out, through
-# any buffers that the stitch or repair has put between them.
+# any buffers or inverters that the stitch or repair has put between them
+# (repair also uses the clock inverters there).
 # Together the chains hold every scan flop once.
 proc next_in_chain {net depth} {
     foreach iterm [$net getITerms] {
@@ -258,8 +259,7 @@ proc next_in_chain {net depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]
-            || [$iterm isInputSignal] && [string match {INV*} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKBUF|CKINV|HB)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 set found [next_in_chain $out [expr {$depth - 1}]]
@@ -284,7 +284,7 @@ proc reaches_port {net port depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKBUF|CKINV|HB)} [[$inst getMaster] getName]]} {
             if {[reaches_port [[$inst findITerm Y] getNet] $port [expr {$depth - 1}]]} {
                 return 1
             }
