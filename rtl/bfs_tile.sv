@@ -261,8 +261,10 @@ module bfs_tile
   assign rout_valid = core_rout_valid;
 
   // SCAN
-  // The chains are stitched in layout. Bank chains take their scan_in bits here, the top's four start there.
-  assign scan_out = '0;
+  // Bank chains run from scan_in[4b+3:4b] to scan_out[4b+3:4b] through bank b. The top's own four chains,
+  // on bits 35:32, are stitched in layout, so those outputs are tied low here.
+  assign scan_out = {4'b0000, bank_scan_out[7], bank_scan_out[6], bank_scan_out[5], bank_scan_out[4],
+                     bank_scan_out[3], bank_scan_out[2], bank_scan_out[1], bank_scan_out[0]};
 
   // REGISTER PORT
   axi_regs u_axi_regs (
