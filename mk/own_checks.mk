@@ -1,0 +1,183 @@
+# OWN CHECKS
+# Checks that sign-off does not make, on each level's final layout and on the
+# parasitics that sign-off extracted from it. Each prints PASS or FAIL with
+# its figure, and fails when it cannot run.
+OWN_BUILD := $(BUILD)/own_checks
+OWN_THREADS := 4
+OWN_TIMER ?= sta -no_splash -exit
+OWN_MODES := func shift
+OWN_LEVELS := bank tile
+SIGNED_bank := $(BUILD)/signoff/$(DESIGN_bank)
+SIGNED_tile := $(BUILD)/signoff/$(DESIGN_tile)
+
+.PHONY: $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) vt-share-$(level)) \
+        flat-timing own-checks signoff own-faults
+
+# LIBERTY FOR TIMING
+# OpenSTA passes no rising edge through the clock gate while its SE is held
+# at 1 (shift mode), so the gated registers would go untimed. The run-time
+# copies of the sequential libraries drop that arc's condition.
+$(OWN_BUILD)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+timing_cells = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(OWN_BUILD)/liberty/asap7sc7p5t_SEQ_%,$(call cell_libs,$(1)))
+TIMING_CELLS := $(foreach corner,$(CORNERS),$(call timing_cells,$(corner)))
+
+# Libraries of level $(1) at corner $(2): the bank's own view follows the corner.
+timing_libs = $(call timing_cells,$(2)) $(subst _SS.lib,_$(2).lib,$(MACRO_LIBS_$(1)))
+
+# A level's sign-off outputs must be newer than its final layout.
+define signed_off
+test -f $(DIR_$(1))/final/$(DESIGN_$(1)).def || { echo "$(2): FAIL, cannot run: no final layout $(DIR_$(1))/final/$(DESIGN_$(1)).def"; exit 1; }; \
+test $(SIGNED_$(1))/layout/final.v -nt $(DIR_$(1))/final/$(DESIGN_$(1)).def \
+  || { echo "$(2): FAIL, cannot run: sign-off outputs in $(SIGNED_$(1)) are missing or older than the final layout"; exit 1; }
+endef
+
+# SCAN CHAINS
+# Each chain shifts random bits with scan_en high, in the final netlist with
+# cell models from Liberty. Chain lengths come from the scan stitch log; the
+# tile's chains 0 to 31 run through the banks, four to a bank.
+SCAN_MODELS_bank := tb/cells/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS_bank),tb/macros/$(macro).sv)
+SCAN_MODELS_tile := $(SCAN_MODELS_bank) tb/macros/fakeram7_64x256.sv
+SCAN_BLOCKS_tile := --netlist-blocks $(DIR_bank)/final/$(DESIGN_bank).v \
+                    --block-log $(DIR_bank)/scan_stitch/scan_stitch.log --block-copies 8
+
+$(foreach level,$(OWN_LEVELS),scan-chains-$(level)): scan-chains-%:
+	@python3 scripts/check_scan_chains.py --label "scan chains $*" --top $(DESIGN_$*) \
+	  --netlist $(DIR_$*)/final/$(DESIGN_$*).v $(SCAN_BLOCKS_$*) --clocks $(CLOCKS_$*) \
+	  --stitch-log $(DIR_$*)/scan_stitch/scan_stitch.log --libs $(call cell_libs,TT) --models $(SCAN_MODELS_$*) \
+	  --bench tests/scan/scan_tb.sv --out $(OWN_BUILD)/$*/scan --threads $(OWN_THREADS)
+
+# CLOCK SLEW
+# No SDC sets a clock-path transition limit, so sign-off's ASAP7 limit for
+# clock pins, 60 ps at the typical corner, binds every pin of the tree. The
+# slow and fast corners are reported.
+clock_slew = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_TYPICAL=TT CHECK_LIMIT_PS=60 \
+  CHECK_LIBS='$(call timing_libs,$(1),$(3))' CHECK_TOP=$(DESIGN_$(1)) \
+  CHECK_NETLIST=$(SIGNED_$(1))/layout/final.v CHECK_SPEF=$(SIGNED_$(1))/parasitics/$(3).spef \
+  CHECK_SDC=$(or $(4),constraints/$(DESIGN_$(1)).$(2).sdc) \
+  $(OWN_TIMER) scripts/check_clock_slew.tcl > $(OWN_BUILD)/$(1)/clock_slew_$(2)_$(3)$(5).log 2>&1
+
+# Run $(2) must exit 0 and print PASS on its line starting with $(3); it logs to $(1).
+define judged
+if $(2) && grep -q "^$(3).*: PASS" $(1); then \
+  grep "^$(3)" $(1); \
+else \
+  grep "^$(3)" $(1) || echo "$(3): FAIL, cannot run, see $(1)"; failed=1; \
+fi
+endef
+
+$(foreach level,$(OWN_LEVELS),clock-slew-$(level)): clock-slew-%: $(TIMING_CELLS)
+	@mkdir -p $(OWN_BUILD)/$*
+	@$(call signed_off,$*,clock slew $*)
+	@failed=0; \
+	$(foreach mode,$(OWN_MODES),$(foreach corner,$(CORNERS),\
+	  $(call judged,$(OWN_BUILD)/$*/clock_slew_$(mode)_$(corner).log,$(call clock_slew,$*,$(mode),$(corner)),clock slew $(mode) $(corner));)) \
+	worst=$$(awk '/^clock slew/ { corner = $$4; sub(":", "", corner); \
+	  for (i = 1; i < NF; i++) if ($$i == "worst" && $$(i + 1) > most[corner]) most[corner] = $$(i + 1) } \
+	  END { printf "worst %s ps at TT (limit 60), %s at SS, %s at FF", most["TT"], most["SS"], most["FF"] }' \
+	  $(OWN_BUILD)/$*/clock_slew_*_??.log); \
+	if [ $$failed = 0 ]; then echo "clock slew $*: PASS, $$worst"; else echo "clock slew $*: FAIL, $$worst"; exit 1; fi
+
+# SLVT SHARE
+$(foreach level,$(OWN_LEVELS),vt-share-$(level)): vt-share-%:
+	@python3 scripts/check_vt_share.py --label "SLVT share $*" --limit 35 $(DIR_$*)/final/$(DESIGN_$*).v
+
+# FLAT TIMING
+# Both levels' netlists, the tile's parasitics and the bank's for each copy;
+# the mirrored copies share the bank's netlist and parasitics. Setup at the
+# slow corner, hold at the slow and fast ones.
+FLAT_CHECKS_SS := setup hold
+FLAT_CHECKS_FF := hold
+flat_libs = $(call timing_cells,$(1)) $(filter-out %/$(DESIGN_bank)_SS.lib,$(MACRO_LIBS_tile)) $(MACRO_LIBS_bank)
+flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CHECKS='$(FLAT_CHECKS_$(2))' CHECK_LIBS='$(call flat_libs,$(2))' \
+  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_tile)/layout/final.v $(SIGNED_bank)/layout/final.v' \
+  CHECK_SPEF=$(SIGNED_tile)/parasitics/$(2).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
+  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(2).spef CHECK_SDC=constraints/$(DESIGN_tile).$(1).sdc \
+  CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' \
+  $(OWN_TIMER) scripts/flat_timing.tcl > $(OWN_BUILD)/tile/flat_timing_$(1)_$(2).log 2>&1
+
+flat-timing: $(TIMING_CELLS)
+	@mkdir -p $(OWN_BUILD)/tile
+	@$(call signed_off,tile,flat timing)
+	@$(call signed_off,bank,flat timing)
+	@failed=0; \
+	$(foreach mode,$(OWN_MODES),$(foreach corner,SS FF,\
+	  $(call judged,$(OWN_BUILD)/tile/flat_timing_$(mode)_$(corner).log,$(call flat_timing,$(mode),$(corner)),flat timing $(mode) $(corner));)) \
+	worst=$$(awk '/^flat timing/ { for (i = 1; i < NF; i++) if ($$(i + 1) == "WNS") { \
+	    value = $$(i + 2) + 0; if (!($$i in least) || value < least[$$i]) least[$$i] = value } } \
+	  END { printf "setup WNS %s ps, hold WNS %s ps", least["setup"], least["hold"] }' \
+	  $(OWN_BUILD)/tile/flat_timing_*.log); \
+	if [ $$failed = 0 ]; then echo "flat timing: PASS, $$worst"; else echo "flat timing: FAIL, $$worst"; exit 1; fi
+
+# ALL CHECKS
+# Every check runs, each into a log of its own, and a summary line is printed
+# for each. The target fails if any check fails.
+OWN_CHECKS := $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) vt-share-$(level)) \
+              flat-timing roundtrip xcheck check-floorplan check-floorplan-tile
+
+# Records $(2) as PASS or FAIL in the summary, with the last line of its log $(1).
+define summarize
+if { $(3); } > $(1) 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+echo "$$verdict $(2): $$(grep -v '^make' $(1) | tail -1)" >> $(OWN_BUILD)/summary.txt
+endef
+
+own-checks:
+	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/summary.txt
+	@$(foreach check,$(OWN_CHECKS),$(call summarize,$(OWN_BUILD)/$(check).log,$(check),$(MAKE) --no-print-directory $(check));)
+	@cat $(OWN_BUILD)/summary.txt
+	@! grep -q '^FAIL' $(OWN_BUILD)/summary.txt
+
+# SIGN-OFF
+# Each level is built and signed off, the bank first, since the tile reads its
+# views. Only SIGNOFF PASS counts: an open item fails here too. The tile's
+# back end names its last target in SIGNOFF_BUILD_tile.
+SIGNOFF_BUILD_bank ?= gds-bank views-final-bank
+SIGNOFF_BUILD_tile ?= gds-tile
+
+define signoff_level
+$(call summarize,$(OWN_BUILD)/build-$(1).log,build $(DESIGN_$(1)),$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1))); \
+$(call summarize,$(OWN_BUILD)/signoff-$(1).log,signoff $(DESIGN_$(1)),\
+  signoff run signoff/$(DESIGN_$(1)).toml --out build/signoff/$(DESIGN_$(1)) && grep -q '^SIGNOFF PASS' $(OWN_BUILD)/signoff-$(1).log)
+endef
+
+signoff:
+	@mkdir -p $(OWN_BUILD) && rm -f $(OWN_BUILD)/summary.txt
+	@$(foreach level,$(OWN_LEVELS),$(call signoff_level,$(level));)
+	@$(foreach check,$(OWN_CHECKS),$(call summarize,$(OWN_BUILD)/$(check).log,$(check),$(MAKE) --no-print-directory $(check));)
+	@cat $(OWN_BUILD)/summary.txt
+	@! grep -q '^FAIL' $(OWN_BUILD)/summary.txt
+
+# FAULTS
+# Each check must fail on a bad copy of the bank: two chains cut (one inside,
+# one at its scan_in port), a clock-path transition limit of 20 ps in the
+# SDC, RVT cells turned into SLVT ones, and a clock period of 800 ps.
+FAULTS := $(OWN_BUILD)/faults
+
+# Passes when the command $(2), a check of $(1), fails.
+define must_fail
+if $(2); then echo "$(1): the check passed a bad input"; exit 1; else echo "$(1): failed, as it must"; fi
+endef
+
+own-faults: $(TIMING_CELLS)
+	@mkdir -p $(FAULTS)/bank
+	@sed -e '0,/\.SI([^)]*)/s//.SI(scan_en)/' -e 's/\.A(scan_in\[3\])/.A(scan_en)/' \
+	  $(DIR_bank)/final/bfs_bank.v > $(FAULTS)/bfs_bank.scan.v
+	@$(call must_fail,scan chains,python3 scripts/check_scan_chains.py --label "scan chains (cut)" --top bfs_bank \
+	  --netlist $(FAULTS)/bfs_bank.scan.v --clocks $(CLOCKS_bank) --stitch-log $(DIR_bank)/scan_stitch/scan_stitch.log \
+	  --libs $(call cell_libs,TT) --models $(SCAN_MODELS_bank) --bench tests/scan/scan_tb.sv \
+	  --out $(FAULTS)/scan --threads $(OWN_THREADS))
+	@{ cat $(SDC_bank); echo 'set_max_transition -clock_path 20 [get_clocks clk]'; } > $(FAULTS)/bfs_bank.slew.sdc
+	@$(call must_fail,clock slew,$(call clock_slew,bank,func,TT,$(FAULTS)/bfs_bank.slew.sdc,_limit20) \
+	  ; grep "^clock slew" $(OWN_BUILD)/bank/clock_slew_func_TT_limit20.log; \
+	  grep -q ": PASS" $(OWN_BUILD)/bank/clock_slew_func_TT_limit20.log)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(DIR_bank)/final/bfs_bank.v > $(FAULTS)/bfs_bank.slvt.v
+	@$(call must_fail,SLVT share,python3 scripts/check_vt_share.py --label "SLVT share (all SLVT)" $(FAULTS)/bfs_bank.slvt.v)
+	@sed 's/-period 943/-period 800/' $(SDC_bank) > $(FAULTS)/bfs_bank.period.sdc
+	@$(call must_fail,flat timing,CHECK_MODE=func CHECK_CORNER=SS CHECK_CHECKS='setup hold' \
+	  CHECK_LIBS='$(call timing_libs,bank,SS)' CHECK_TOP=bfs_bank CHECK_NETLIST=$(SIGNED_bank)/layout/final.v \
+	  CHECK_SPEF=$(SIGNED_bank)/parasitics/SS.spef CHECK_BLOCK= CHECK_BLOCK_COPIES=0 CHECK_BLOCK_SPEF= \
+	  CHECK_SDC=$(FAULTS)/bfs_bank.period.sdc CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' \
+	  $(OWN_TIMER) scripts/flat_timing.tcl > $(FAULTS)/flat_timing.log 2>&1 \
+	  ; grep "^flat timing" $(FAULTS)/flat_timing.log; grep -q ": PASS" $(FAULTS)/flat_timing.log)
