@@ -59,7 +59,7 @@ MACRO_LEFS_bank := $(foreach m,$(MACROS_bank),$(LEF_DIR)/$(m).lef)
 SDC_bank := constraints/bfs_bank.func.sdc
 
 # TILE
-# The bank is a hardened macro here, by the views of the placed bank.
+# The bank is a hardened macro here, by the views of the routed bank.
 DESIGN_tile := bfs_tile
 TILE_FILES ?= rtl/bfs_pkg.sv $(filter-out rtl/bfs_pkg.sv rtl/bfs_bank.sv rtl/bank_%,$(sort $(wildcard rtl/*.sv)))
 TILE_PARAMS ?=
@@ -67,8 +67,8 @@ FILES_tile = $(TILE_FILES)
 PARAMS_tile = $(TILE_PARAMS)
 RESETS_tile := rst_n axi_rst_n
 CLOCKS_tile := clk axi_clk
-MACRO_LIBS_tile := $(LIB_DIR)/fakeram7_64x256.lib $(DIR_bank)/views/bfs_bank_SS.lib
-MACRO_LEFS_tile := $(LEF_DIR)/fakeram7_64x256.lef $(DIR_bank)/views/bfs_bank.lef
+MACRO_LIBS_tile := $(LIB_DIR)/fakeram7_64x256.lib $(DIR_bank)/views_final/bfs_bank_SS.lib
+MACRO_LEFS_tile := $(LEF_DIR)/fakeram7_64x256.lef $(DIR_bank)/views_final/bfs_bank.lef
 SDC_tile := constraints/bfs_tile.func.sdc
 
 flow_env = FLOW_DESIGN=$(DESIGN_$(1)) FLOW_LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -203,7 +203,7 @@ clean-bank:
 	rm -rf $(DIR_bank)
 
 # TILE TARGETS
-synth-tile: views-bank
+synth-tile: views-final-bank
 
 place-tile: tile-global_place
 

@@ -1,0 +1,296 @@
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session. The bank's views are named by corner too.
+define_corners SS FF
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner SS $lib
+    read_liberty -corner FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $lib]
+}
+set_dont_use $::env(FLOW_DONT_USE)
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/tile/settings.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out $::env(FLOW_OUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREE SETTINGS
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set max_skew 30                     ;# ps, within the port skew that sign-off allows
+set max_clock_slew 45               ;# ps at SS, for 60 ps at TT with room
+set_wire_rc -clock -layer $clock_wire_layer
+
+# PORT BUFFERS
+buffer_ports -inputs
+detailed_placement
+
+# MACROS
+set banks {}
+set buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "bfs_bank"} {
+        lappend banks $inst
+    } elseif {$master eq "fakeram7_64x256"} {
+        lappend buffers $inst
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc new_net {name} {
+    global block
+    odb::dbNet_create $block $name
+}
+
+# A clock buffer at x, y in um, placed for the legalizer to settle.
+proc trunk_buffer {name x y in_net out_net} {
+    global block db dbu clock_buffer
+    set inst [odb::dbInst_create $block [$db findMaster $clock_buffer] $name]
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# PAGE BUFFER CLOCKS
+# The tree builder would put the page buffers on a macro tree of their own
+# and clock them well before the registers. Their clock pins are taken off
+# here and hung on the nearest leaf of the register tree once it stands.
+set clk_net [[$block findBTerm clk] getNet]
+foreach buffer $buffers {
+    [$buffer findITerm clk] disconnect
+}
+
+# CLOCK TRUNK
+# The clock enters at the middle of the north edge. A balanced trunk of
+# buffers runs down the spine to one tap beside each pair of banks, level
+# with the banks' clock pins in the middle of their spine-facing edges, so
+# that a tap reaches both banks of its pair by a straight wire.
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set pair_ys {}
+foreach bank $banks {
+    lappend pair_ys [expr {[lindex [centre $bank] 1] / double($dbu)}]
+}
+set pair_ys [lsort -real -decreasing -unique $pair_ys]
+if {[llength $pair_ys] != $pairs} {
+    error "cts: banks stand in [llength $pair_ys] rows, not $pairs"
+}
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# A tap that would fall on a page buffer goes to the west of it.
+proc clear_of_buffers {x y} {
+    global buffers dbu sram_halo
+    foreach buffer $buffers {
+        set box [$buffer getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - $sram_halo}]
+        set x1 [expr {[$box xMax] / double($dbu) + $sram_halo}]
+        set y0 [expr {[$box yMin] / double($dbu) - $sram_halo}]
+        set y1 [expr {[$box yMax] / double($dbu) + $sram_halo}]
+        if {$x > $x0 - 2.0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x0 - 3.0}]
+        }
+    }
+    return $x
+}
+
+set port_net $clk_net
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+    lappend sinks $iterm
+}
+set trunk_in [new_net clk_trunk_root_out]
+trunk_buffer clk_trunk_root $middle_x [expr {$core_top - 2.0}] $clk_net $trunk_in
+set middle_y [expr {([lindex $pair_ys 0] + [lindex $pair_ys end]) / 2}]
+set spine_net [new_net clk_trunk_spine_out]
+trunk_buffer clk_trunk_spine [clear_of_buffers $middle_x $middle_y] $middle_y $trunk_in $spine_net
+set tap_nets {}
+for {set half 0} {$half < 2} {incr half} {
+    set ys [lrange $pair_ys [expr {2 * $half}] [expr {2 * $half + 1}]]
+    set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+    set branch_net [new_net clk_trunk_branch${half}_out]
+    trunk_buffer clk_trunk_branch$half [clear_of_buffers $middle_x $y] $y $spine_net $branch_net
+    foreach y $ys {
+        set pair [lsearch -real $pair_ys $y]
+        set tap_net [new_net clk_tap${pair}_out]
+        trunk_buffer clk_tap$pair [clear_of_buffers $middle_x $y] $y $branch_net $tap_net
+        lappend tap_nets $tap_net
+    }
+}
+
+# Each sink on the port's net moves to the tap of the nearest pair.
+set tap_sinks [lrepeat $pairs 0]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set y [expr {[lindex [centre $inst] 1] / double($dbu)}]
+    set best 0
+    for {set pair 1} {$pair < $pairs} {incr pair} {
+        if {abs($y - [lindex $pair_ys $pair]) < abs($y - [lindex $pair_ys $best])} {
+            set best $pair
+        }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $best]
+    lset tap_sinks $best [expr {[lindex $tap_sinks $best] + 1}]
+}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    puts [format "cts: tap %d at y %.2f um drives %d clock pins" $pair [lindex $pair_ys $pair] [lindex $tap_sinks $pair]]
+}
+global_connect
+detailed_placement
+
+# CLOCK TREE
+# The tree builder takes the trunk as given and builds below the taps, the
+# axi_clk tree and the trees behind the clock gates, which it balances
+# against the taps' own. Named nets (-clk_nets) would leave the gated trees
+# unbalanced, by up to 400 ps here. The banks' inner latency comes from
+# their Liberty (min and max clock tree path), so the builder clocks their
+# pins that much ahead.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -max_skew $max_skew -max_slew $max_clock_slew
+
+# PAGE BUFFERS ON THE REGISTER TREE
+# Each page buffer's clock pin joins the nearest leaf buffer of the tap tree
+# below it, which also clocks registers.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer || [string match clk_t* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        lappend leaves [list $inst $net]
+    }
+}
+foreach buffer $buffers {
+    set pin [$buffer findITerm clk]
+    lassign [$pin getAvgXY] found px py
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [centre [lindex $leaf 0]] lx ly
+        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of the register tree for [$buffer getName]"
+    }
+    $pin connect [lindex $best 1]
+    puts [format "cts: %s clocked from %s, %.1f um away" [$buffer getName] [[lindex $best 0] getName] \
+              [expr {$best_distance / double($dbu)}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Shift paths get hold repair only while scan_en is free, so its case
+# analysis is lifted for the repairs. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# The tester drives the inputs in shift mode with no minimum delay.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCKS
+# A bank's registers are clocked at its pin plus its inner latency, which
+# the arrival at the pin leaves out. Both are set against the top's own
+# registers.
+set register_mean [mean_clock_arrival clk SS]
+puts [format "cts: mean clock arrival at the top's registers %.1f ps" $register_mean]
+foreach inst [concat $banks $buffers] {
+    set pin [get_pins [$inst getName]/clk]
+    with_output_to_variable text {report_arrival -scene SS -digits 1 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+        puts "cts: no clock arrival read at [get_full_name $pin]"
+        continue
+    }
+    puts [format "cts: %s arrives %.1f ps from the registers' mean" [get_full_name $pin] \
+              [expr {($early + $late) / 2 - $register_mean}]]
+}
+
+# AXI CLOCK DELAY
+# axi_clk is clk divided outside the tile, and the two trees meet on the
+# paths between the register port and the core. Its small tree is delayed
+# at its root by a chain of buffers until its mean arrival matches clk's.
+set axi_net [[$block findBTerm axi_clk] getNet]
+lassign [[$block findBTerm axi_clk] getFirstPinLocation] found axi_x axi_y
+set axi_chain 0
+while {[mean_clock_arrival axi_clk SS] < [mean_clock_arrival clk SS] - 15} {
+    set chain_net [new_net axi_clk_delay${axi_chain}_out]
+    foreach iterm [$axi_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    trunk_buffer axi_clk_delay$axi_chain [expr {double($axi_x) / $dbu}] [expr {$core_top - 2.0}] $axi_net $chain_net
+    incr axi_chain
+    estimate_parasitics -placement
+    if {$axi_chain >= 40} {
+        break
+    }
+}
+global_connect
+puts [format "cts: axi_clk delayed by %d buffers, mean arrival %.1f ps against clk's %.1f ps" $axi_chain \
+          [mean_clock_arrival axi_clk SS] [mean_clock_arrival clk SS]]
+
+report_clock_skew -digits 1 > $out/skew.rpt
+report_clock_latency -digits 1 > $out/latency.rpt
+puts "clock tree:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# TIMING REPAIR
+# The top's RTL misses the clock by far and is being mended, so setup gets
+# a few rounds only. Hold is padded to 6 ps.
+set hold_margin 6
+repair_design
+repair_timing -setup -max_passes 2 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+foreach corner {SS FF} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_clock_skew -digits 1 >> $out/skew.rpt
+puts "repaired:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $out/$::env(FLOW_DESIGN).odb
+write_def $out/$::env(FLOW_DESIGN).def
+write_verilog $out/$::env(FLOW_DESIGN).v

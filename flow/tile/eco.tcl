@@ -1,0 +1,133 @@
+# CORNERS
+define_corners SS FF
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner SS $lib
+    read_liberty -corner FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $lib]
+}
+set_dont_use $::env(FLOW_DONT_USE)
+read_db $::env(FLOW_IN)
+source flow/tile/settings.tcl
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set out $::env(FLOW_OUT)
+set design $::env(FLOW_DESIGN)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set max_utilization 91
+set route_time_limit 1800
+
+# ROUTED TIMING
+# The route stage's own extraction, since extracting here would drop the
+# router's patches from the database that this stage writes. A route with
+# shorts has none, and then no round opens: hold on wires that are not yet
+# legal would only be padded again after the next route.
+set spef [file rootname $::env(FLOW_IN)].spef
+set extracted [file exists $spef]
+if {$extracted} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+puts "routed:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ECO ROUND
+# Setup waits for the mended RTL, so a round opens only for hold, at the
+# fast corner on extracted wires. Cells that stand are locked while the
+# new and resized ones are legalized, and only nets whose pins changed or
+# moved are routed again.
+if {$extracted && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+    if {[catch {repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves -max_utilization $max_utilization} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            lappend changed $inst
+        }
+    }
+
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] cells new, resized or moved, [dict size $nets] nets routed again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+    detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement
+    check_antennas -report_file $out/antenna.rpt
+} elseif {$extracted} {
+    puts "eco: routed hold meets, nothing to repair"
+} else {
+    puts "eco: the route left shorts and no extraction, nothing to repair"
+}
+
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+
+# REPORTS
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    puts "eco: no extraction: $message"
+} else {
+    write_spef $out/$design.spef
+    read_spef $out/$design.spef
+}
+foreach corner {SS FF} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+puts "eco:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area

@@ -1,0 +1,95 @@
+# CORNERS
+define_corners SS FF
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner SS $lib
+    read_liberty -corner FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $lib]
+}
+set_dont_use $::env(FLOW_DONT_USE)
+read_db $::env(FLOW_IN)
+source flow/tile/settings.tcl
+
+# CONSTRAINTS
+# As after the tree, with scan_en free so that shift paths keep their hold
+# repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set out $::env(FLOW_OUT)
+set design $::env(FLOW_DESIGN)
+
+# GLOBAL ROUTE
+# Signals and clocks stay on M2 to M7. M8 and M9 hold the supply mesh, and
+# M1 the rails and cell pins. Overflow is reported, not fatal: the detailed
+# router works it out or leaves markers.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# NO REPAIR ON GLOBAL ROUTES
+# Repair here buffered the detours of the congested routes with some
+# 22,000 cells, which filled the spine's rows past what the router can
+# reach (572,948 markers after its first pass). Slew, load and hold are
+# left as the tree stage repaired them.
+foreach corner {SS FF} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/setup_global_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/hold_global_$corner.rpt
+}
+
+# ANTENNAS
+if {[check_antennas] > 0} {
+    repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+# Bounded in time: a route that does not close leaves its markers in the
+# report for the next floorplan.
+set route_time_limit 900
+detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+check_antennas -report_file $out/antenna.rpt
+
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+
+# ROUTED TIMING
+# Extraction refuses a layout with shorts (RCX-0577). The reports then
+# stand on the global routes, and no SPEF is written.
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    puts "route: no extraction: $message"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $out/$design.spef
+    read_spef $out/$design.spef
+}
+foreach corner {SS FF} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+        > $out/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_clock_skew -digits 1 > $out/skew.rpt
+puts "routed:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
