@@ -73,7 +73,12 @@ module offset_fetch_beats
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_W'(fill_valid) - COUNT_W'(pop);
+      // Pop arrives late, so it picks between the two counts rather than entering an adder.
+      if (pop) begin
+        count <= fill_valid ? count : count - 1'b1;
+      end else begin
+        count <= fill_valid ? count + 1'b1 : count;
+      end
     end
   end
 

@@ -50,11 +50,15 @@ module offset_fetch_walk
   logic [31:0]           walk_remaining;
   logic [4:0]            walk_beats;         // offset beats of the batch still in the buffer
   logic [4:0]            walk_head;          // lowest of them, one-hot
+  logic [7:0]            head_vertices;      // vertices of walk_remaining still owed by the head beat
   logic [4:0]            beats_left;
+  logic [4:0]            next_head;
+  logic [7:0]            next_vertices;
+  logic [4:0]            batch_head;
+  logic [7:0]            batch_vertices;
 
   logic [4:0]            beat_onehot;
   logic [1:0]            beat_index;
-  logic [7:0]            beat_vertices;
   logic [7:0]            live;
   logic [7:0]            slot_onehot;
   logic [7:0]            live_below;         // a live slot lies below this one
@@ -110,6 +114,24 @@ module offset_fetch_walk
   assign need = beats_needed(batch_mask);
   assign beats_left = walk_beats & ~walk_head;
 
+  // NEXT HEAD BEAT
+  // The head beat's vertices are kept in their own register, loaded ahead from the batch or from the
+  // next beat owed, so the beat pop does not wait on a select by walk_head.
+  always_comb begin
+    batch_head = need & (~need + 5'd1);
+    batch_vertices = '0;
+    next_head = beats_left & (~beats_left + 5'd1);
+    next_vertices = '0;
+    for (int r = 0; r < 4; r++) begin
+      if (batch_head[r]) begin
+        batch_vertices = batch_mask[8 * r +: 8];
+      end
+      if (next_head[r]) begin
+        next_vertices = walk_remaining[8 * r +: 8];
+      end
+    end
+  end
+
   // STEP
   // The buffer head is always the lowest beat still owed. Vertices whose two offsets are equal
   // have no edges and are skipped without a step of their own.
@@ -121,8 +143,7 @@ module offset_fetch_walk
         beat_index = 2'(r);
       end
     end
-    beat_vertices = beat_onehot[4] ? 8'd0 : walk_remaining[8 * beat_index +: 8];
-    live = beat_vertices & ~{1'b0, beat_zero};
+    live = head_vertices & ~{1'b0, beat_zero};
     // lowest live slot by a prefix OR, not by a carry chain
     for (int k = 0; k < 8; k++) begin
       live_below[k] = |(live & ((8'd1 << k) - 8'd1));
@@ -140,7 +161,7 @@ module offset_fetch_walk
   end
 
   assign step = walk_valid && walk_head != '0 && beat_valid
-                && (live == '0 || ((slot != 3'd7 || second_valid) && pair_free));
+                && (live == '0 || ((!slot_onehot[7] || second_valid) && pair_free));
   assign emit = step && live != '0;
   assign beat_pop = step && live_after == '0;
   assign batch_pop = batch_valid && (!walk_valid || walk_beats == '0);
@@ -153,13 +174,15 @@ module offset_fetch_walk
       walk_remaining <= '0;
       walk_beats <= '0;
       walk_head <= '0;
+      head_vertices <= '0;
     end else if (batch_pop) begin
       walk_valid <= 1'b1;
       walk_remote <= batch_remote;
       walk_window <= batch_window;
       walk_remaining <= batch_mask;
       walk_beats <= need;
-      walk_head <= need & (~need + 5'd1);
+      walk_head <= batch_head;
+      head_vertices <= batch_vertices;
     end else if (walk_valid && walk_beats == '0) begin
       walk_valid <= 1'b0;
     end else if (step) begin
@@ -167,16 +190,18 @@ module offset_fetch_walk
       // netlist as a shift by a negative amount, which the simulator truncates to the byte's index.
       if (live_after == '0) begin
         walk_beats <= beats_left;
-        walk_head <= beats_left & (~beats_left + 5'd1);
+        walk_head <= next_head;
+        head_vertices <= next_vertices;
         for (int r = 0; r < 4; r++) begin
           if (!beat_onehot[4] && beat_index == 2'(r)) begin
             walk_remaining[8 * r +: 8] <= '0;
           end
         end
       end else begin
+        head_vertices <= head_vertices & live_below;
         for (int r = 0; r < 4; r++) begin
           if (beat_index == 2'(r)) begin
-            walk_remaining[8 * r +: 8] <= beat_vertices & live_below;
+            walk_remaining[8 * r +: 8] <= head_vertices & live_below;
           end
         end
       end
@@ -271,5 +296,9 @@ module offset_fetch_walk
   assign {token_remote, token_vertex, token_address, token_span, token_low, token_high, token_last_slot} = token_out;
 
   assign empty = !walk_valid && !pair_valid && !degree_valid && !token_valid;
+
+  // CHECKS
+  head_vertices_match : assert property (@(posedge clk) disable iff (!rst_n)
+    head_vertices == ((walk_head[3:0] == '0) ? 8'd0 : walk_remaining[8 * beat_index +: 8]));
 
 endmodule
