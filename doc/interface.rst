@@ -50,10 +50,10 @@ out offset      VERTEX_COUNT + 1 words, word v at beat base + v/8, slot v mod 8:
                 the index in the out edge array of v's first local out-neighbor
 out edge        every local out-neighbor of every vertex, the first eight included,
                 word i at beat base + i/8, slot i mod 8
-in head, offset, the same three arrays for local in-neighbors, used by bottom-up levels
-edge
-remote offset,  a plain CSR of the neighbors in other tiles (no head array), used in
-edge            both directions
+in arrays       in head, in offset and in edge: the same three arrays for local
+                in-neighbors, used by bottom-up levels
+remote arrays   remote offset and remote edge: a plain CSR of the neighbors in other
+                tiles (no head array), used in both directions
 =============== ===================================================================
 
 For an undirected graph software points the in registers at the out arrays.
@@ -103,32 +103,32 @@ table says ``axi_clk``. Every valid/ready channel follows the AXI rule: a
 beat moves in a cycle where both are 1, valid does not wait for ready, and
 once valid is 1 the data holds until the beat moves.
 
-============================ ===== ==== ========================================================
-port                         dir   bits meaning
-============================ ===== ==== ========================================================
-``clk``                      in    1    core clock, 943 ps
-``axi_clk``                  in    1    ``clk`` divided by two outside the tile, rising edges on
-                                        rising edges of ``clk``
-``rst_n``                    in    1    synchronous reset of the ``clk`` domain, active low
-``axi_rst_n``                in    1    synchronous reset of the ``axi_clk`` domain, active low
-``page_req_valid``/``ready`` out/in 1   edge-page request handshake
-``page_req_data``            out   64   [31:0] beat address, [37:32] beats minus one (1 to 64),
-                                        [63:38] zero
-``page_rsp_valid``/``ready`` in/out 1   response handshake
-``page_rsp_data``            in    256  one beat, slot k in bits [32k+31:32k]
-``page_rsp_last``            in    1    last beat of a request
-``rec_valid``/``ready``      out/in 1   record write handshake
-``rec_data``                 out   256  four records
-``rin_valid``/``ready``      in/out 1   remote message in
-``rin_data``                 in    64   message
-``rout_valid``/``ready``     out/in 1   remote message out
-``rout_data``                out   64   message
-``axi_aw*``, ``axi_w*``,     —     —    AXI4-Lite slave on ``axi_clk``: awaddr[11:0], awprot,
-``axi_b*``, ``axi_ar*``,                wdata[31:0], wstrb[3:0], bresp, araddr[11:0], arprot,
-``axi_r*``                              rdata[31:0], rresp, with their valid and ready
-``scan_en``                  in    1    scan shift enable
-``scan_in``/``scan_out``     in/out 36  scan chains, 32 in the banks and 4 in the top
-============================ ===== ==== ========================================================
+============================ ====== ==== ========================================================
+port                         dir    bits meaning
+============================ ====== ==== ========================================================
+``clk``                      in     1    core clock, 943 ps
+``axi_clk``                  in     1    ``clk`` divided by two outside the tile, rising edges on
+                                         rising edges of ``clk``
+``rst_n``                    in     1    synchronous reset of the ``clk`` domain, active low
+``axi_rst_n``                in     1    synchronous reset of the ``axi_clk`` domain, active low
+``page_req_valid``/``ready`` out/in 1    edge-page request handshake
+``page_req_data``            out    64   [31:0] beat address, [37:32] beats minus one (1 to 64),
+                                         [63:38] zero
+``page_rsp_valid``/``ready`` in/out 1    response handshake
+``page_rsp_data``            in     256  one beat, slot k in bits [32k+31:32k]
+``page_rsp_last``            in     1    last beat of a request
+``rec_valid``/``ready``      out/in 1    record write handshake
+``rec_data``                 out    256  four records
+``rin_valid``/``ready``      in/out 1    remote message in
+``rin_data``                 in     64   message
+``rout_valid``/``ready``     out/in 1    remote message out
+``rout_data``                out    64   message
+``axi_aw*``, ``axi_w*``,     —      —    AXI4-Lite slave on ``axi_clk``: awaddr[11:0], awprot,
+``axi_b*``, ``axi_ar*``,                 wdata[31:0], wstrb[3:0], bresp, araddr[11:0], arprot,
+``axi_r*``                               rdata[31:0], rresp, with their valid and ready
+``scan_en``                  in     1    scan shift enable
+``scan_in``/``scan_out``     in/out 36   scan chains, 32 in the banks and 4 in the top
+============================ ====== ==== ========================================================
 
 Page requests are answered in order, each with exactly its number of beats,
 the last one marked by ``page_rsp_last``. The tile holds ``page_rsp_ready``
@@ -145,38 +145,38 @@ answer SLVERR, and a read of one returns zero. A write to a configuration
 register (RW in the table) while the tile is busy is ignored and answers
 SLVERR. Every other access answers OKAY.
 
-====== ============== ===== ===========================================================
-offset name           type  contents
-====== ============== ===== ===========================================================
-0x000  ID             RO    0x4D420001
-0x004  TILE_ID        RW    [5:0] this tile's number
-0x008  COMMAND        WO    [2:0] 1 CLEAR, 2 SEED, 3 START, 4 SWAP, 5 DRAIN
-0x00C  STATUS         RO    [0] busy, [1] clear done, [2] seed done, [3] level done,
-                            [4] swap done, [5] drain done, [6] depth error,
-                            [7] command error, [8] remote error, [9] direction of the
-                            current level (1 bottom-up)
-0x010  LEVEL          RW    [15:0] depth of the current frontier
-0x014  ROOT           RW    [22:0] root vertex of SEED
-0x018  ALPHA          RW    [15:0] top-down to bottom-up ratio, reset value 14
-0x01C  BETA           RW    [15:0] bottom-up to top-down ratio, reset value 24
-0x020  DIR_CTRL       RW    [1:0] 0 automatic, 1 always top-down, 2 always bottom-up
-0x024  VERTEX_COUNT   RW    [17:0] vertices in the shard, at most 131,072
-0x028  LOCAL_EDGES    RW    local edge total of the out graph
-0x040  OUT_HEAD       RW    beat address of the out head array
-0x044  OUT_OFFSET     RW    beat address of the out offset array
-0x048  OUT_EDGE       RW    beat address of the out edge array
-0x04C  IN_HEAD        RW    beat address of the in head array
-0x050  IN_OFFSET      RW    beat address of the in offset array
-0x054  IN_EDGE        RW    beat address of the in edge array
-0x058  REMOTE_OFFSET  RW    beat address of the remote offset array
-0x05C  REMOTE_EDGE    RW    beat address of the remote edge array
-0x080  REMOTE_SENT    RO    messages sent since the last CLEAR
-0x084  REMOTE_RECEIVED RO   messages decided since the last CLEAR, drain included
-0x088  FOUND          RO    [17:0] vertices found since the last START, SEED or CLEAR
-0x08C  VISITED        RO    [17:0] vertices visited since CLEAR
-0x090  LEVEL_CYCLES   RO    cycles from the last START to its level done
-0x094  PROBES         RO    probes issued to the banks since the last START
-====== ============== ===== ===========================================================
+====== =============== ===== ===========================================================
+offset name            type  contents
+====== =============== ===== ===========================================================
+0x000  ID              RO    0x4D420001
+0x004  TILE_ID         RW    [5:0] this tile's number
+0x008  COMMAND         WO    [2:0] 1 CLEAR, 2 SEED, 3 START, 4 SWAP, 5 DRAIN
+0x00C  STATUS          RO    [0] busy, [1] clear done, [2] seed done, [3] level done,
+                             [4] swap done, [5] drain done, [6] depth error,
+                             [7] command error, [8] remote error, [9] direction of the
+                             current level (1 bottom-up)
+0x010  LEVEL           RW    [15:0] depth of the current frontier
+0x014  ROOT            RW    [22:0] root vertex of SEED
+0x018  ALPHA           RW    [15:0] top-down to bottom-up ratio, reset value 14
+0x01C  BETA            RW    [15:0] bottom-up to top-down ratio, reset value 24
+0x020  DIR_CTRL        RW    [1:0] 0 automatic, 1 always top-down, 2 always bottom-up
+0x024  VERTEX_COUNT    RW    [17:0] vertices in the shard, at most 131,072
+0x028  LOCAL_EDGES     RW    local edge total of the out graph
+0x040  OUT_HEAD        RW    beat address of the out head array
+0x044  OUT_OFFSET      RW    beat address of the out offset array
+0x048  OUT_EDGE        RW    beat address of the out edge array
+0x04C  IN_HEAD         RW    beat address of the in head array
+0x050  IN_OFFSET       RW    beat address of the in offset array
+0x054  IN_EDGE         RW    beat address of the in edge array
+0x058  REMOTE_OFFSET   RW    beat address of the remote offset array
+0x05C  REMOTE_EDGE     RW    beat address of the remote edge array
+0x080  REMOTE_SENT     RO    messages sent since the last CLEAR
+0x084  REMOTE_RECEIVED RO    messages decided since the last CLEAR, drain included
+0x088  FOUND           RO    [17:0] vertices found since the last START, SEED or CLEAR
+0x08C  VISITED         RO    [17:0] vertices visited since CLEAR
+0x090  LEVEL_CYCLES    RO    cycles from the last START to its level done
+0x094  PROBES          RO    probes issued to the banks since the last START
+====== =============== ===== ===========================================================
 
 The configuration registers reset to zero except ALPHA and BETA. All registers
 hold their values through ``axi_rst_n`` alone, and reset with ``rst_n``.
@@ -228,7 +228,7 @@ Requests that meet
 ============================================ ==================================================
 case                                         outcome
 ============================================ ==================================================
-two VISITs to one vertex in one level         exactly one record; the VISIT decided first in
+two VISITs to one vertex in one level        exactly one record; the VISIT decided first in
                                              the vertex's bank wins, and which one that is
                                              is free
 a VISIT and a claim to one word or vertex    as two VISITs: each sees the other's update
