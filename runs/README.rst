@@ -1,0 +1,22 @@
+Runs
+====
+
+One row a run that decided something, failed ones too. Times are at SS with
+OCV and uncertainty; hold is the worst of SS and FF. A record of each run is
+in the folder of its name.
+
+=================== ===== ===================== ================ ============ ========= ========== ========== ===============
+run                 level stage reached         WNS              TNS          hold      overflow   markers    area
+=================== ===== ===================== ================ ============ ========= ========== ========== ===============
+bank-place          bank  global placement      +100.7 ps        0            +29 ps    0          —          1,301 um2 cells
+bank-signoff-1      bank  GDS, whole sign-off   +105.1 ps        0            +6.2 ps   0          0          7,131 um2 die
+tile-place-1        tile  global placement      -428 ps          -174 ns      —         8,248      —          79,600 um2 die
+tile-place-1        tile  after pipelining      -403.8 ps        -15.0 ns     —         —          —          65,882 cells
+tile-signoff-1      tile  GDS, whole sign-off   -470.9 ps        -191 ns      -57.6 ps  7,804      164,607    86,200 um2 die
+tile-place-2        tile  global placement      -77.5 ps         -0.48 ns     -7.2 ps   —          —          98,360 um2 die
+=================== ===== ===================== ================ ============ ========= ========== ========== ===============
+
+tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
+offset-walk fix (commit of "Tile floorplan: spine rows at 40%"); its WNS is
+-14.9 ps at global placement and -77.5 ps after legalization. It has no record
+of its own beyond the commit message. Function runs are in ``function-1``.
