@@ -606,10 +606,11 @@ The design review names the test that covers each finding.
 Where the design stands
 -----------------------
 
-The bank is signed off. The top is synthesized and placed but not closed,
-and the tile is not signed off. Each figure below names its run record, or
-the commit that states it or whose RTL was measured. Figures marked as
-estimates rest on the SRAMs' typical-only views or their stated power.
+The bank is signed off. The top is placed on the signed-off bank, with timing
+close to met, but its only routed database did not route and the tile is not
+signed off. Each figure below names its run record under runs/, or the
+commit that states it. Figures marked as estimates rest on the SRAMs'
+typical-only views or their stated power.
 
 =================================== ================= ========================== ====================
 figure                              target            measured                   run or commit
@@ -622,16 +623,18 @@ bank hold at FF                     >= 0              +6.2 ps                   
 bank static drop                    <= 1%             0.50% (estimate)           bank-signoff-1
 bank power on the workload                            48.0 mW (estimate)         bank-signoff-1
 bank router violations              0                 0                          bank-signoff-1
-top cells                           16,000 (estimate) 63,463, then 65,882        10266c6, a5cbdce
-spine width                         45 um (planned)   90.88 um                   10266c6
-plain channels                      <= 10 um          4.86 um                    10266c6
-top setup at SS, placed             >= 0              -428 ps, then -403 ps      10266c6, a5cbdce
-top setup TNS at SS, placed         0                 -216.1 ns, then -15.0 ns   86cd85b
-                                                      (360 endpoints)
-farthest-bank round trip            <= 12 cycles      9 cycles, every bank       86cd85b
+bank SLVT share                     <= 35%            2.3%                       bank-signoff-1
+bank clock slew at TT               <= 60 ps          48.3 ps                    bank-signoff-1
+top cells                           16,000 (estimate) 63,463, then 65,340        tile-place-1, -2
+spine width                         45 um (planned)   126.52 um                  tile-place-2
+plain channels                      <= 10 um          4.86 um                    tile-place-2
+top setup at SS, placed             >= 0              -428 ps, then -77.5 ps     tile-place-1, -2
+top setup TNS at SS, placed         0                 -174 ns, then -0.48 ns     tile-place-1, -2
+top route (spine rows at 60%)       0 markers         164,607 markers            tile-signoff-1
+farthest-bank round trip            <= 12 cycles      9 cycles, every bank       function-1
 sustained rate                      >= 5.5            2.40 probes a cycle        function-1
-bank mutants killed                 85%, 70% control  28 of 30, 19 of 20         function-1
-tile mutants killed                 85%, 70% control  21 of 30, 15 of 20         function-1
+bank mutants killed                 85%, 70% control  29 of 30, 19 of 20         CI
+tile mutants killed                 85%, 70% control  24 of 30, 18 of 20         CI
 =================================== ================= ========================== ====================
 
 The bank passed the whole sign-off run (``SIGNOFF PASS bfs_bank``) at
@@ -639,27 +642,25 @@ PENDING_DEPTH 16, with the unturned SRAMs, the fine M5 straps over them, two
 victim registers in the pending table and separate VISIT and CHECK queues of 8
 probes, so that a VISIT and a CHECK issue in one cycle.
 
-The top's 65,882 cells come from synthesis of commit a5cbdce. Synthesized with
-the units kept apart (67,007 cells in all), the crossbar has 17,855 cells, the
-front end (work queue, offset fetcher, page requests and streamer) 32,403, of
-which 13,207 are flops and clock gates, the record packer 4,094 and the feeder
-3,683. The crossbar alone is above the top's whole estimate.
+The top's cells are far above the estimate. Synthesized with the units kept
+apart, the crossbar has 17,855 cells, the front end (work queue, offset
+fetcher, page requests and streamer) 32,403, of which 13,207 are flops and
+clock gates, the record packer 4,094 and the feeder 3,683. The spine grew
+from the planned 45 um to 126.52 um to hold them with its rows at 40%, which
+the failed first route showed to be needed.
 
-Placed timing at SS first had -428 ps of worst slack (commit 10266c6).
-Registered reset copies, a registered ``axi_rst_n``, staged crossbar picks and
-precomputed offset-walk flags took the TNS from -216.1 ns to -15.0 ns, with
-360 failing endpoints (commit 86cd85b). The worst remaining paths, at -403 ps,
-run from the reset ports to output ports with no logic between them (commit
-a5cbdce). The Mohaka-BFS tile interface, section Resets, now lets the
-outputs drop from the first reset edge, which removes those paths. The RTL
-change that follows it has not been placed yet.
+Placed timing at SS first had -428 ps of worst slack. The worst paths ran
+from the reset ports to output ports with no logic between them, which the
+interface note's Resets section now removes, and through deep logic in the
+offset fetcher and the crossbar, which was pipelined. The tile now places at
+-14.9 ps at global placement and -77.5 ps after legalization.
 
 The sustained rate stays open at 2.40 probes a cycle against 5.5. The remote
 ports alone bound it at 4.3 at the workload's 10% remote share (section
 Throughput), so the target needs remote ports that move two messages a cycle
-or a workload with a smaller remote share. The tile testbench kills too
-few mutants (21 of 30 against the 85% bar) and is being improved.
+or a workload with a smaller remote share. The tile testbench kills 24 of 30
+mutants against the bar of 26.
 
-Not run yet: the top's clock tree, routing and sign-off, flat timing across
-both levels, the top's static drop, the SLVT share, the scan shift simulation
-through every chain, and a tile floorplan with the signed-off bank.
+Not run yet: the route and sign-off of the tile on the wider spine, flat
+timing across both levels, the top's static drop, SLVT share, clock slew and
+scan shift. RTL freeze is not declared.
