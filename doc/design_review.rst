@@ -132,7 +132,7 @@ bank-signoff-1, and ``make test-bank`` passes all of them at PENDING_DEPTH 4,
      - medium
      - The page buffers stand beside pairs 0 and 1 and the crossbar alone at
        the center. The first synthesis gave 63,463 top cells, and the spine
-       was widened to 90.88 um (commit 10266c6).
+       was widened to 126.52 um (run tile-place-2).
      - tile floorplan and placement (commit 10266c6). The crossbar's placed
        area and the spine's congestion are not recorded in a run: not
        covered.
@@ -220,10 +220,10 @@ Until they do, only the tests named here cover them.
    * - Remote VISITs fill the empty lanes of passing streamer beats.
      - The workload's bottom-up level 5 took 183,216 cycles (run function-1).
      - tile ``test=workload``, ``test=remote``
-   * - The spine is 90.88 um wide, not 45 um.
+   * - The spine is 126.52 um wide, not 45 um.
      - The top has 63,463 cells, not 16,000 (commit 10266c6).
-     - tile floorplan and placement (commit 10266c6); the floorplan check
-       fails on the planned 45 um
+     - tile floorplan and placement (runs tile-place-1 and tile-place-2);
+       the floorplan check holds the spine to its new width
    * - Port readies and valids drop from the first reset edge, not
        combinationally from the reset ports.
      - ``rst_n`` to the AXI outputs at -403 ps in placed timing (commit

@@ -152,14 +152,14 @@ A crossbar register on the far side of the crossbar's region (25 um beyond
 the center) reaches an end pair's ports over 25 + 120 + 22.5 = 167.5 um,
 about 165 um. This is the length that sets the port budgets below.
 
-The first tile floorplan (commit 10266c6) took the top's 63,463 synthesized
+The first tile floorplan (run tile-place-1) took the top's 63,463 synthesized
 cells, four times the 16,000 estimated. At 60% of the spine's free rows they
-need a spine of 90.88 um, so the floorplan script widened it from 45 um. With
-the bank outline of that run (96.66 x 65.34 um, PENDING_DEPTH 8) the die is
-286.4 x 278.1 um, and the plain channels between stacked banks are 4.86 um.
-The signed-off bank is 102.762 x 69.39 um, which makes the tile
-4 x 69.39 + 3 x 4.86 + 2 x 1.08 = 294.3 um high. That floorplan has not
-been run.
+needed a spine of 90.88 um, so the floorplan script widened it from 45 um.
+That layout did not route (run tile-signoff-1): the spine rows stood about
+70% full after the clock tree and its hold buffers. The floorplan now fills
+the spine rows to 40%, which with the signed-off bank (102.762 x 69.39 um)
+gives a 126.52 um spine and a die of 334.21 x 294.30 um (run tile-place-2).
+The plain channels between stacked banks are 4.86 um.
 
 The planned spine was 45 x 315 um (14,175 um²). Its two page buffers stand
 unrotated and stacked (93.6 um) beside pairs 0 and 1, and the strips on either
