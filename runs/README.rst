@@ -14,6 +14,7 @@ tile-place-1        tile  global placement      -428 ps          -174 ns      �
 tile-place-1        tile  after pipelining      -403.8 ps        -15.0 ns     —         —          —          65,882 cells
 tile-signoff-1      tile  GDS, whole sign-off   -470.9 ps        -191 ns      -57.6 ps  7,804      164,607    86,200 um2 die
 tile-place-2        tile  global placement      -77.5 ps         -0.48 ns     -7.2 ps   —          —          98,360 um2 die
+tile-route-2        tile  detailed route, GDS   -240.8 ps        -18.0 ns     -4.2 ps   37         28,005     98,360 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
