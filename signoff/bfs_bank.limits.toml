@@ -1,7 +1,7 @@
 # Mohaka-BFS bank partition (bfs_bank): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000                    # twice the planned 22,000 cells of one partition
+cells = 20000                    # twice the corrected 10,000 cells of one partition (9,181 synthesized at PENDING_DEPTH 16)
 
 [timing]
 
@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "core_area_um2"         # 56% utilization over the core: (1,728 + 2,060 um2) / 0.56 = 6,763 um2
+min = 6700
+max = 6830
