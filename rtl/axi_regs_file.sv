@@ -22,6 +22,7 @@ module axi_regs_file (
   output logic [1:0]  direction_control,
   output logic [17:0] vertex_count,
   output logic [31:0] local_edges,
+  output logic [31:0] remote_edges,
   output logic [31:0] out_head_base,
   output logic [31:0] out_offset_base,
   output logic [31:0] out_edge_base,
@@ -68,6 +69,7 @@ module axi_regs_file (
   localparam logic [9:0] ADDR_DIR_CTRL = 10'h008;
   localparam logic [9:0] ADDR_VERTEX_COUNT = 10'h009;
   localparam logic [9:0] ADDR_LOCAL_EDGES = 10'h00A;
+  localparam logic [9:0] ADDR_REMOTE_EDGES = 10'h00B;
   localparam logic [9:0] ADDR_OUT_HEAD = 10'h010;
   localparam logic [9:0] ADDR_OUT_OFFSET = 10'h011;
   localparam logic [9:0] ADDR_OUT_EDGE = 10'h012;
@@ -164,6 +166,10 @@ module axi_regs_file (
       end
       ADDR_LOCAL_EDGES: begin
         read_value = local_edges;
+        configuration = 1'b1;
+      end
+      ADDR_REMOTE_EDGES: begin
+        read_value = remote_edges;
         configuration = 1'b1;
       end
       ADDR_OUT_HEAD: begin
@@ -273,6 +279,7 @@ module axi_regs_file (
       direction_control <= '0;
       vertex_count <= '0;
       local_edges <= '0;
+      remote_edges <= '0;
       out_head_base <= '0;
       out_offset_base <= '0;
       out_edge_base <= '0;
@@ -290,6 +297,7 @@ module axi_regs_file (
         ADDR_DIR_CTRL: direction_control <= new_value[1:0];
         ADDR_VERTEX_COUNT: vertex_count <= new_value[17:0];
         ADDR_LOCAL_EDGES: local_edges <= new_value;
+        ADDR_REMOTE_EDGES: remote_edges <= new_value;
         ADDR_OUT_HEAD: out_head_base <= new_value;
         ADDR_OUT_OFFSET: out_offset_base <= new_value;
         ADDR_OUT_EDGE: out_edge_base <= new_value;

@@ -104,6 +104,7 @@ module bfs_tile
   logic [1:0]                           direction_control;
   logic [17:0]                          vertex_count;
   logic [31:0]                          local_edges;
+  logic [31:0]                          remote_edges;
   logic [31:0]                          out_head_base;
   logic [31:0]                          out_offset_base;
   logic [31:0]                          out_edge_base;
@@ -320,6 +321,7 @@ module bfs_tile
     .direction_control (direction_control),
     .vertex_count      (vertex_count),
     .local_edges       (local_edges),
+    .remote_edges      (remote_edges),
     .out_head_base     (out_head_base),
     .out_offset_base   (out_offset_base),
     .out_edge_base     (out_edge_base),
@@ -430,6 +432,7 @@ module bfs_tile
     .level_bottom_up(level_bottom_up),
     .drain          (stream_drain),
     .vertex_count   (vertex_count),
+    .remote_none    (remote_edges == '0),
     .wrk_valid      (bank_wrk_valid),
     .wrk_data       (bank_wrk_data),
     .wrk_credit     (bank_wrk_credit),

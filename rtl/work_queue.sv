@@ -14,6 +14,7 @@ module work_queue
   input  logic                         level_bottom_up,
   input  logic                         drain,
   input  logic [17:0]                  vertex_count,
+  input  logic                         remote_none,      // REMOTE_EDGES is zero: the shard has no remote edge
 
   // SCANNED WORDS OF THE BANKS
   input  logic [BANKS-1:0]             wrk_valid,
@@ -46,6 +47,7 @@ module work_queue
   logic [BANKS-1:0][63:0]              head_frontier;
   logic [BANKS-1:0][63:0]              head_unvisited;
 
+  logic                                remote_off;
   logic                                scanning;
   logic [7:0]                          group;
   logic                                group_below;      // group lies below VERTEX_COUNT
@@ -128,9 +130,11 @@ module work_queue
       group_at <= 1'b0;
       scan_finished <= 1'b0;
       wrk_credit <= '0;
+      remote_off <= 1'b0;
     end else begin
       wrk_credit <= {BANKS{group_pop}};
       if (level_start) begin
+        remote_off <= remote_none;
         scanning <= 1'b1;
         group <= '0;
         group_below <= vertex_count[17:9] != '0;
@@ -214,7 +218,7 @@ module work_queue
     .group_valid   (group_valid),
     .group_index   (group),
     .window_bits   (frontier_window),
-    .window_live   (frontier_live),
+    .window_live   (remote_off ? '0 : frontier_live),
     .window_partial(window_partial),
     .partial_mask  (partial_mask),
     .group_pop     (group_pop),
