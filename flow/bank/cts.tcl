@@ -80,9 +80,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # TIMING REPAIR
-# Hold is padded to 6 ps, which flat timing of the tile takes back.
+# Hold is padded to 10 ps: flat timing of the tile takes back up to 6 ps
+# inside a bank, and the specification's closure keeps 5 ps on every
+# endpoint at FF.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

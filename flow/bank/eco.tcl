@@ -29,7 +29,7 @@ set out $::env(FLOW_OUT)
 set design $::env(FLOW_DESIGN)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set setup_margin 5
-set hold_margin 6
+set hold_margin 10             ;# as after the tree
 
 # ROUTED TIMING
 # The route stage's own extraction, since extracting here would drop the

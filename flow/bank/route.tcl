@@ -27,7 +27,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set out $::env(FLOW_OUT)
 set setup_margin 5
-set hold_margin 6
+set hold_margin 10             ;# as after the tree
 
 # GLOBAL ROUTE
 # Signals and clocks stay on M2 to M6, under the top's own layers. Overflow

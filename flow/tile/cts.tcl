@@ -485,8 +485,9 @@ report_tns -digits 1
 
 # TIMING REPAIR
 # The top's RTL misses the clock by far and is being mended, so setup gets
-# a few rounds only. Hold is padded to 6 ps.
-set hold_margin 6
+# a few rounds only. Hold is padded to 8 ps, so that 5 ps remain at FF
+# on every endpoint once the wires are extracted.
+set hold_margin 8
 repair_design
 repair_timing -setup -max_passes 2 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -44,10 +44,15 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ECO ROUND
-# A setup or hold miss on extracted wires opens a round. Cells that stand
+# A setup miss on extracted wires, or hold under its margin, opens a round.
+# The margin keeps 5 ps at FF on every endpoint: scan shift paths from a
+# flop's output straight into the next one's scan input came out of the
+# route with 0.2 ps (run tile-signoff-7), since the tree stage had padded
+# them against placement's wire estimates only. Cells that stand
 # are locked while the new and resized ones are legalized, and only nets
 # whose pins changed or moved are routed again.
-if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0)} {
+set hold_margin 8
+if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -55,7 +60,7 @@ if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::ti
     remove_fillers
     global_route -start_incremental -allow_congestion
     eco_repair_setup 0
-    eco_repair_hold 0
+    eco_repair_hold $hold_margin
 
     set changed {}
     foreach inst [$block getInsts] {
