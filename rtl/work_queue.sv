@@ -210,15 +210,17 @@ module work_queue
     .empty         (local_empty)
   );
 
+  // With no remote edge in the shard the remote list drops every group unread, as in a drain,
+  // and gives only its closing token.
   work_queue_extract u_remote (
     .clk           (clk),
     .rst_n         (rst_n),
     .level_start   (level_start),
-    .discard       (drain),
+    .discard       (drain || remote_off),
     .group_valid   (group_valid),
     .group_index   (group),
     .window_bits   (frontier_window),
-    .window_live   (remote_off ? '0 : frontier_live),
+    .window_live   (frontier_live),
     .window_partial(window_partial),
     .partial_mask  (partial_mask),
     .group_pop     (group_pop),
