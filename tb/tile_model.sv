@@ -12,6 +12,7 @@ package tile_model_pkg;
   localparam logic [11:0] REG_DIR_CTRL = 12'h020;
   localparam logic [11:0] REG_VERTEX_COUNT = 12'h024;
   localparam logic [11:0] REG_LOCAL_EDGES = 12'h028;
+  localparam logic [11:0] REG_REMOTE_EDGES = 12'h02C;
   localparam logic [11:0] REG_OUT_HEAD = 12'h040;
   localparam logic [11:0] REG_OUT_OFFSET = 12'h044;
   localparam logic [11:0] REG_OUT_EDGE = 12'h048;
