@@ -1251,6 +1251,7 @@ module bfs_tile_tb;
       expect_register(REG_DIR_CTRL, 0, "after reset");
       expect_register(REG_VERTEX_COUNT, 0, "after reset");
       expect_register(REG_LOCAL_EDGES, 0, "after reset");
+      expect_register(REG_REMOTE_EDGES, 0, "after reset");
       for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
         expect_register(address, 0, "after reset");
       end
@@ -1613,6 +1614,7 @@ module bfs_tile_tb;
     task reset_values_after_core_reset();
       expect_register(REG_ALPHA, ALPHA_RESET, "after rst_n");
       expect_register(REG_VERTEX_COUNT, 0, "after rst_n");
+      expect_register(REG_REMOTE_EDGES, 0, "after rst_n");
       expect_register(REG_VISITED, 0, "after rst_n");
     endtask
 
@@ -1862,6 +1864,7 @@ module bfs_tile_tb;
         check_field(REG_DIR_CTRL, 32'h0000_0003);
         check_field(REG_VERTEX_COUNT, 32'h0003_FFFF);
         check_field(REG_LOCAL_EDGES, 32'hFFFF_FFFF);
+        check_field(REG_REMOTE_EDGES, 32'hFFFF_FFFF);
         for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
           check_field(address, 32'hFFFF_FFFF);
         end
@@ -1886,24 +1889,27 @@ module bfs_tile_tb;
 
       // byte strobes
       write_ok(REG_LOCAL_EDGES, 32'h1122_3344);
-      for (int i = 0; i < 8; i++) begin
+      write_ok(REG_REMOTE_EDGES, 32'h5566_7788);
+      for (int i = 0; i < 16; i++) begin
         logic [3:0] strobe;
         logic [31:0] data;
         logic [31:0] expected;
-        read_ok(REG_LOCAL_EDGES, expected);
+        logic [11:0] address;
+        address = i[0] ? REG_REMOTE_EDGES : REG_LOCAL_EDGES;
+        read_ok(address, expected);
         strobe = rng.below(16);
         data = rng.next();
-        write_register(REG_LOCAL_EDGES, data, response, strobe);
+        write_register(address, data, response, strobe);
         for (int b = 0; b < 4; b++) begin
           if (strobe[b]) begin
             expected[8 * b +: 8] = data[8 * b +: 8];
           end
         end
-        expect_register(REG_LOCAL_EDGES, expected, $sformatf("after a write with strobe %b", strobe));
+        expect_register(address, expected, $sformatf("after a write with strobe %b", strobe));
       end
 
       // unmapped addresses and read-only registers
-      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
+      unmapped = '{12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
       foreach (unmapped[i]) begin
         read_register(unmapped[i], value, response);
         if (response != RESP_SLVERR || value != 0) begin
