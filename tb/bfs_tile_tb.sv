@@ -334,6 +334,13 @@ module bfs_tile_tb;
         write_current.response = axi_bresp;
         write_current.response_cycle = cycle;
         write_current.done = 1;
+        if (write_current.address == REG_REMOTE_EDGES && axi_bresp == RESP_OKAY) begin
+          for (int b = 0; b < 4; b++) begin
+            if (write_current.strobe[b]) begin
+              board.remote_edges[8 * b +: 8] = write_current.data[8 * b +: 8];
+            end
+          end
+        end
         write_current = null;
         b_take = 0;
       end
@@ -388,6 +395,9 @@ module bfs_tile_tb;
 
   always @(posedge clk) begin
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
+    if (!rst_n) begin
+      board.remote_edges = 0;
+    end
     if (!rst_n && core_low_cycles > 0 && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
       fail($sformatf("clk port output not 0 in cycle %0d of rst_n: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b",
                      core_low_cycles + 1, page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid));

@@ -924,6 +924,8 @@ package tile_model_pkg;
     int in_stale;
     int in_drained;
     int early_taken;           // taken before they can be decided: at most the port's queue of two
+    logic [31:0] remote_edges; // REMOTE_EDGES as written, 0 after rst_n
+    bit remote_none;           // REMOTE_EDGES was 0 at the last START
     longint unsigned current_taken[$];  // cycles of the messages of the running level taken since START
 
     function new();
@@ -996,6 +998,7 @@ package tile_model_pkg;
         end
         CMD_START: begin
           started = pending_level;
+          remote_none = remote_edges == 0;
           port_closed = 0;
           level_open = 1;
           in_accepted = early_taken;

@@ -68,6 +68,7 @@ module tile_router
     int last_index;
     int beats;
     int latency;
+    string array;
     beats = int'(data[37:32]) + 1;
     page_requests++;
     if (data[63:38] != 0) begin
@@ -82,6 +83,10 @@ module tile_router
       fail($sformatf("page request for beats %h to %h, outside the graph arrays", data[31:0],
                      data[31:0] + beats - 1));
       region = -1;
+    end
+    if (board.remote_none && (region == REGION_REMOTE_OFFSET || region == REGION_REMOTE_EDGE)) begin
+      array = region == REGION_REMOTE_OFFSET ? "offset" : "edge";
+      fail($sformatf("page request %h into the remote %s array in a level started with REMOTE_EDGES 0", data, array));
     end
     latency = rng.range(latency_min, latency_max);
     if (cycle + latency > last_due) begin
@@ -180,6 +185,9 @@ module tile_router
       // remote messages out
       if (rout_open && !(rout_valid === 1'b1 && rout_data === rout_held)) begin
         fail($sformatf("remote message %h withdrawn or changed before it was taken", rout_held));
+      end
+      if (board.remote_none && rout_valid === 1'b1 && !rout_open) begin
+        fail($sformatf("remote message %h offered in a level started with REMOTE_EDGES 0", rout_data));
       end
       if (rout_valid && rout_ready) begin
         remote_out_received++;
