@@ -1431,6 +1431,25 @@ module bfs_tile_tb;
       plan.root = graph.count + rng.below(graph.peer_count);
       plan.late_all = 1;
       search_once(graph, plan, "one peer, directed, messages after level done");
+
+      // Remote edges that only enter the tile, with the root in the peer. REMOTE_EDGES drops to 0 after a search
+      // that had remote edges, so no level may read the remote arrays or send a message, yet the peer's VISITs
+      // must still be taken.
+      graph = new(28, 900, 1, 600, 1);
+      graph.random_arcs(rng, 900 * 5, 0, 600 * 5);
+      for (int i = 0; i < 300; i++) begin
+        graph.arc(graph.peer_vertex(0, rng.below(600)), rng.below(900));
+      end
+      graph.build();
+      plan = new();
+      plan.root = graph.peer_vertex(0, rng.below(600));
+      plan.early_start_pct = 50;
+      set_traffic(90, 90, 80, 50, 80, 10, 40, 0);
+      search_once(graph, plan, "one peer, edges into the tile only");
+      if (graph.remote_edges != 0 || board.in_total == 0) begin
+        fail($sformatf("the search with edges into the tile only had %0d remote edges and %0d messages in",
+                       graph.remote_edges, board.in_total));
+      end
     endtask
 
     task test_corner();
