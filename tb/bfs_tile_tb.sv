@@ -334,6 +334,13 @@ module bfs_tile_tb;
         write_current.response = axi_bresp;
         write_current.response_cycle = cycle;
         write_current.done = 1;
+        if (write_current.address == REG_REMOTE_EDGES && axi_bresp == RESP_OKAY) begin
+          for (int b = 0; b < 4; b++) begin
+            if (write_current.strobe[b]) begin
+              board.remote_edges[8 * b +: 8] = write_current.data[8 * b +: 8];
+            end
+          end
+        end
         write_current = null;
         b_take = 0;
       end
@@ -388,6 +395,9 @@ module bfs_tile_tb;
 
   always @(posedge clk) begin
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
+    if (!rst_n) begin
+      board.remote_edges = 0;
+    end
     if (!rst_n && core_low_cycles > 0 && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
       fail($sformatf("clk port output not 0 in cycle %0d of rst_n: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b",
                      core_low_cycles + 1, page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid));
@@ -474,6 +484,7 @@ module bfs_tile_tb;
       REG_DIR_CTRL: return "DIR_CTRL";
       REG_VERTEX_COUNT: return "VERTEX_COUNT";
       REG_LOCAL_EDGES: return "LOCAL_EDGES";
+      REG_REMOTE_EDGES: return "REMOTE_EDGES";
       REG_OUT_HEAD: return "OUT_HEAD";
       REG_OUT_OFFSET: return "OUT_OFFSET";
       REG_OUT_EDGE: return "OUT_EDGE";
@@ -651,6 +662,7 @@ module bfs_tile_tb;
       write_ok(REG_TILE_ID, graph.tile);
       write_ok(REG_VERTEX_COUNT, graph.count);
       write_ok(REG_LOCAL_EDGES, graph.local_edges + (graph.long_vertex >= 0 ? graph.long_extra : 0));
+      write_ok(REG_REMOTE_EDGES, graph.remote_edges);
       write_ok(REG_OUT_HEAD, graph.base[REGION_OUT_HEAD]);
       write_ok(REG_OUT_OFFSET, graph.base[REGION_OUT_OFFSET]);
       write_ok(REG_OUT_EDGE, graph.base[REGION_OUT_EDGE]);
@@ -1249,6 +1261,7 @@ module bfs_tile_tb;
       expect_register(REG_DIR_CTRL, 0, "after reset");
       expect_register(REG_VERTEX_COUNT, 0, "after reset");
       expect_register(REG_LOCAL_EDGES, 0, "after reset");
+      expect_register(REG_REMOTE_EDGES, 0, "after reset");
       for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
         expect_register(address, 0, "after reset");
       end
@@ -1418,6 +1431,25 @@ module bfs_tile_tb;
       plan.root = graph.count + rng.below(graph.peer_count);
       plan.late_all = 1;
       search_once(graph, plan, "one peer, directed, messages after level done");
+
+      // Remote edges that only enter the tile, with the root in the peer. REMOTE_EDGES drops to 0 after a search
+      // that had remote edges, so no level may read the remote arrays or send a message, yet the peer's VISITs
+      // must still be taken.
+      graph = new(28, 900, 1, 600, 1);
+      graph.random_arcs(rng, 900 * 5, 0, 600 * 5);
+      for (int i = 0; i < 300; i++) begin
+        graph.arc(graph.peer_vertex(0, rng.below(600)), rng.below(900));
+      end
+      graph.build();
+      plan = new();
+      plan.root = graph.peer_vertex(0, rng.below(600));
+      plan.early_start_pct = 50;
+      set_traffic(90, 90, 80, 50, 80, 10, 40, 0);
+      search_once(graph, plan, "one peer, edges into the tile only");
+      if (graph.remote_edges != 0 || board.in_total == 0) begin
+        fail($sformatf("the search with edges into the tile only had %0d remote edges and %0d messages in",
+                       graph.remote_edges, board.in_total));
+      end
     endtask
 
     task test_corner();
@@ -1611,6 +1643,7 @@ module bfs_tile_tb;
     task reset_values_after_core_reset();
       expect_register(REG_ALPHA, ALPHA_RESET, "after rst_n");
       expect_register(REG_VERTEX_COUNT, 0, "after rst_n");
+      expect_register(REG_REMOTE_EDGES, 0, "after rst_n");
       expect_register(REG_VISITED, 0, "after rst_n");
     endtask
 
@@ -1860,6 +1893,7 @@ module bfs_tile_tb;
         check_field(REG_DIR_CTRL, 32'h0000_0003);
         check_field(REG_VERTEX_COUNT, 32'h0003_FFFF);
         check_field(REG_LOCAL_EDGES, 32'hFFFF_FFFF);
+        check_field(REG_REMOTE_EDGES, 32'hFFFF_FFFF);
         for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
           check_field(address, 32'hFFFF_FFFF);
         end
@@ -1884,24 +1918,27 @@ module bfs_tile_tb;
 
       // byte strobes
       write_ok(REG_LOCAL_EDGES, 32'h1122_3344);
-      for (int i = 0; i < 8; i++) begin
+      write_ok(REG_REMOTE_EDGES, 32'h5566_7788);
+      for (int i = 0; i < 16; i++) begin
         logic [3:0] strobe;
         logic [31:0] data;
         logic [31:0] expected;
-        read_ok(REG_LOCAL_EDGES, expected);
+        logic [11:0] address;
+        address = i[0] ? REG_REMOTE_EDGES : REG_LOCAL_EDGES;
+        read_ok(address, expected);
         strobe = rng.below(16);
         data = rng.next();
-        write_register(REG_LOCAL_EDGES, data, response, strobe);
+        write_register(address, data, response, strobe);
         for (int b = 0; b < 4; b++) begin
           if (strobe[b]) begin
             expected[8 * b +: 8] = data[8 * b +: 8];
           end
         end
-        expect_register(REG_LOCAL_EDGES, expected, $sformatf("after a write with strobe %b", strobe));
+        expect_register(address, expected, $sformatf("after a write with strobe %b", strobe));
       end
 
       // unmapped addresses and read-only registers
-      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
+      unmapped = '{12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h100, 12'h400, 12'hFFC};
       foreach (unmapped[i]) begin
         read_register(unmapped[i], value, response);
         if (response != RESP_SLVERR || value != 0) begin

@@ -12,6 +12,7 @@ package tile_model_pkg;
   localparam logic [11:0] REG_DIR_CTRL = 12'h020;
   localparam logic [11:0] REG_VERTEX_COUNT = 12'h024;
   localparam logic [11:0] REG_LOCAL_EDGES = 12'h028;
+  localparam logic [11:0] REG_REMOTE_EDGES = 12'h02C;
   localparam logic [11:0] REG_OUT_HEAD = 12'h040;
   localparam logic [11:0] REG_OUT_OFFSET = 12'h044;
   localparam logic [11:0] REG_OUT_EDGE = 12'h048;
@@ -923,6 +924,8 @@ package tile_model_pkg;
     int in_stale;
     int in_drained;
     int early_taken;           // taken before they can be decided: at most the port's queue of two
+    logic [31:0] remote_edges; // REMOTE_EDGES as written, 0 after rst_n
+    bit remote_none;           // REMOTE_EDGES was 0 at the last START
     longint unsigned current_taken[$];  // cycles of the messages of the running level taken since START
 
     function new();
@@ -995,6 +998,7 @@ package tile_model_pkg;
         end
         CMD_START: begin
           started = pending_level;
+          remote_none = remote_edges == 0;
           port_closed = 0;
           level_open = 1;
           in_accepted = early_taken;
