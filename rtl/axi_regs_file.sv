@@ -56,6 +56,7 @@ module axi_regs_file (
   localparam logic [31:0] ID_VALUE = 32'h4D42_0001;
   localparam logic [15:0] ALPHA_RESET = 16'd14;
   localparam logic [15:0] BETA_RESET = 16'd24;
+  localparam logic [31:0] REMOTE_EDGES_RESET = '1;    // until software gives the total, remote work is assumed
 
   // WORD ADDRESSES
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -279,7 +280,7 @@ module axi_regs_file (
       direction_control <= '0;
       vertex_count <= '0;
       local_edges <= '0;
-      remote_edges <= '0;
+      remote_edges <= REMOTE_EDGES_RESET;
       out_head_base <= '0;
       out_offset_base <= '0;
       out_edge_base <= '0;
