@@ -445,7 +445,51 @@ module bfs_tile_tb;
   int switches_up;
   bit axi_reset_pending;
   int late_records;
+  longint unsigned search_cycles;
   localparam int RECORD_ALONE_CYCLES = 200;  // message taken to record beat: pipeline, 8 idle cycles, margin
+
+  // PORT USE BY LEVEL
+  // Transfers at the ports from the START of a level to the STATUS read that shows its level done.
+  class LevelUse;
+    int level;
+    bit bottom_up;
+    longint unsigned cycles;
+    longint unsigned probes;
+    longint unsigned requests;
+    longint unsigned beats;
+    longint unsigned records;
+    longint unsigned messages_out;
+    longint unsigned messages_in;
+  endclass
+
+  LevelUse level_uses[$];
+
+  // A port binds a level when it carries a transfer in at least 80% of the level's cycles. Each of these ports moves
+  // one transfer a cycle at most, and the level's start and drain and the memory latency before a level's first beats
+  // keep even a saturated port below 1. Where no port reaches 80%, a level of fewer than 2,000 cycles is mostly start
+  // and drain (about 480 cycles for a level with nothing to do), and a longer one is held inside the tile.
+  localparam real PORT_BOUND = 0.80;
+  localparam int SHORT_LEVEL = 2000;
+
+  function automatic string binding_resource(LevelUse level_use);
+    string names[5];
+    longint unsigned counts[5];
+    real busiest;
+    real share;
+    string name;
+    names = '{"response channel", "page request channel", "record port", "remote output port", "remote input port"};
+    counts = '{level_use.beats, level_use.requests, level_use.records, level_use.messages_out, level_use.messages_in};
+    busiest = PORT_BOUND;
+    name = level_use.cycles < SHORT_LEVEL ? "level start and drain" : "inside the tile (crossbar/banks)";
+    foreach (counts[i]) begin
+      share = real'(counts[i]) / real'(level_use.cycles);
+      if (share >= busiest) begin
+        busiest = share;
+        name = names[i];
+      end
+    end
+    return name;
+  endfunction
 
   function automatic string direction_word(bit bottom_up);
     if (bottom_up) begin
@@ -763,6 +807,7 @@ module bfs_tile_tb;
       longint unsigned waits_before;
       longint unsigned level_beats;
       longint unsigned level_waits;
+      LevelUse level_use;
       longint in_degree_sum;
       int unvisited;
       int injected;
@@ -901,6 +946,12 @@ module bfs_tile_tb;
         end
         beats_before = page_beats;
         waits_before = remote_in_waits;
+        level_use = new();
+        level_use.requests = page_requests;
+        level_use.beats = page_beats;
+        level_use.records = record_beats;
+        level_use.messages_out = remote_out_received;
+        level_use.messages_in = remote_in_accepted;
         issue(CMD_START, access);
         start_cycle = access.address_cycle > access.data_cycle ? access.address_cycle : access.data_cycle;
         if (plan.hold_level >= 0 && plan.hold_level <= level) begin
@@ -980,6 +1031,14 @@ module bfs_tile_tb;
         measured = done_cycle - start_cycle;
         level_beats = page_beats - beats_before;
         level_waits = remote_in_waits - waits_before;
+        level_use.level = hardware_level;
+        level_use.bottom_up = bottom_up;
+        level_use.cycles = measured;
+        level_use.requests = page_requests - level_use.requests;
+        level_use.beats = page_beats - level_use.beats;
+        level_use.records = record_beats - level_use.records;
+        level_use.messages_out = remote_out_received - level_use.messages_out;
+        level_use.messages_in = remote_in_accepted - level_use.messages_in;
         board.level_open = 0;
         if (status[ST_DIRECTION] != bottom_up) begin
           fail($sformatf("level %0d runs %s, expected %s (STATUS %h)", level, direction_word(status[ST_DIRECTION]),
@@ -1107,6 +1166,8 @@ module bfs_tile_tb;
           switches_up++;
         end
         if (plan.measure) begin
+          level_use.probes = probes;
+          level_uses.push_back(level_use);
           probes_total += probes;
           level_cycles_total += measured;
           tile_cycles_total += level_cycles;
@@ -1277,6 +1338,7 @@ module bfs_tile_tb;
       began = cycle;
       graph.place(rng);
       run_search(graph, plan, completed);
+      search_cycles = cycle - began;
       $display("search %s: %0d vertices, %0d local edges, %0d remote, %0d levels, %0d records (%0d partial beats), %0d cycles",
                what, graph.count, graph.local_edges, graph.remote_edges, graph.levels, board.records,
                board.partial_beats, cycle - began);
@@ -2021,11 +2083,28 @@ module bfs_tile_tb;
     endtask
 
     // SUSTAINED WORKLOAD
+    // The rated run searches a graph whose edges all lie in the shard, from a root in the tile. Its rate is not a
+    // measure of the remote ports, which move one message a cycle each way.
     task test_workload();
       Graph graph;
-      SearchPlan plan;
+      int count;
+      if (!$value$plusargs("vertices=%d", count)) begin
+        count = 131072;
+      end
+      graph = random_graph(rng, rng.below(64), count, 16, 0, 0, 0, 0, 0);
+      $display("workload: %0d vertices in tile %0d, %0d edge entries (mean degree %.2f), none remote", graph.count,
+               graph.tile, graph.local_edges, real'(graph.local_edges) / real'(graph.count));
+      set_traffic(100, 100, 100, 100, 100, 24, 24, 0);
+      axi_delay_max = 0;
+      measure_search(graph, rng.below(graph.count), "");
+    endtask
+
+    // The 10% remote-share search, with the root in a peer unless +root_here.
+    task test_workload_remote();
+      Graph graph;
       int count;
       int remote_pct;
+      int root;
       real share;
       if (!$value$plusargs("vertices=%d", count)) begin
         count = 131072;
@@ -2039,25 +2118,71 @@ module bfs_tile_tb;
                graph.local_edges, real'(graph.local_edges) / real'(graph.count), graph.remote_edges, share);
       set_traffic(100, 100, 100, 100, 100, 24, 24, 0);
       axi_delay_max = 0;
+      root = $test$plusargs("root_here") ? rng.below(graph.count) : graph.count + rng.below(graph.count / 8);
+      measure_search(graph, root, "remote_");
+      $display("FIGURE remote_messages_out %0d", remote_out_received);
+      $display("FIGURE remote_messages_in %0d", remote_in_accepted);
+      $display("FIGURE remote_share %.3f", share);
+    endtask
+
+    // One whole search with the direction control pinned, then its figures under names that start with prefix.
+    task measure_search(Graph graph, int root, string prefix);
+      SearchPlan plan;
+      real checks;
       plan = new();
-      plan.root = $test$plusargs("root_here") ? rng.below(graph.count) : graph.count + rng.below(graph.count / 8);
+      plan.root = root;
+      plan.dir_ctrl = DIR_AUTO;
+      plan.alpha = 14;
+      plan.beta = 24;
       plan.measure = 1;
       plan.verbose = 1;
       plan.early_start_pct = 50;
       probes_total = 0;
       level_cycles_total = 0;
+      tile_cycles_total = 0;
+      bottom_up_probes = 0;
+      bottom_up_unvisited = 0;
+      bottom_up_in_edges = 0;
+      level_uses.delete();
       search_once(graph, plan, "workload");
-      $display("workload: %0d probes in %0d level cycles (LEVEL_CYCLES sum %0d), %0d remote messages out, %0d in",
-               probes_total, level_cycles_total, tile_cycles_total, remote_out_received, remote_in_accepted);
-      $display("workload: %0d page requests, %0d response beats, %0d cycles with a beat offered and not taken, %0d record beats",
-               page_requests, page_beats, response_waits, record_beats);
-      if (bottom_up_unvisited > 0) begin
-        $display("workload: bottom-up levels issued %.2f probes per unvisited vertex, whose mean in-degree is %.2f",
-                 real'(bottom_up_probes) / real'(bottom_up_unvisited),
-                 real'(bottom_up_in_edges) / real'(bottom_up_unvisited));
+      expect_register(REG_DIR_CTRL, DIR_AUTO, "after the workload search");
+      expect_register(REG_ALPHA, 14, "after the workload search");
+      expect_register(REG_BETA, 24, "after the workload search");
+      if (probes_total == 0 || level_cycles_total == 0) begin
+        fatal($sformatf("the workload search ran %0d probes in %0d level cycles in this tile", probes_total,
+                        level_cycles_total));
+        return;
       end
-      $display("FIGURE probes_per_cycle %.2f", real'(probes_total) / real'(level_cycles_total));
-      $display("FIGURE remote_share %.3f", share);
+
+      // ports by level
+      foreach (level_uses[i]) begin
+        $display("workload level %0d %s: %0d cycles; a cycle %.2f probes, %.2f response beats, %.2f page requests, %.2f record beats, %.2f remote messages out, %.2f in; binding: %s",
+                 level_uses[i].level, direction_word(level_uses[i].bottom_up), level_uses[i].cycles,
+                 real'(level_uses[i].probes) / real'(level_uses[i].cycles),
+                 real'(level_uses[i].beats) / real'(level_uses[i].cycles),
+                 real'(level_uses[i].requests) / real'(level_uses[i].cycles),
+                 real'(level_uses[i].records) / real'(level_uses[i].cycles),
+                 real'(level_uses[i].messages_out) / real'(level_uses[i].cycles),
+                 real'(level_uses[i].messages_in) / real'(level_uses[i].cycles),
+                 binding_resource(level_uses[i]));
+      end
+
+      // whole search
+      $display("workload: %0d cycles from CLEAR to the last swap done, %0d of them in levels (LEVEL_CYCLES sum %0d)",
+               search_cycles, level_cycles_total, tile_cycles_total);
+      $display("workload: %0d probes, %0d page requests, %0d response beats, %0d record beats, %0d remote messages out, %0d in",
+               probes_total, page_requests, page_beats, record_beats, remote_out_received, remote_in_accepted);
+      $display("workload: %0d records, each checked against the reference search", board.records);
+      if (bottom_up_unvisited > 0) begin
+        checks = real'(bottom_up_probes) / real'(bottom_up_unvisited);
+        $display("workload: bottom-up levels issued %.2f local CHECKs per unvisited vertex, whose mean in-degree is %.2f",
+                 checks, real'(bottom_up_in_edges) / real'(bottom_up_unvisited));
+        $display("FIGURE %schecks_per_unvisited %.2f", prefix, checks);
+      end else begin
+        $display("workload: no level ran bottom-up");
+      end
+      $display("FIGURE %sprobes_per_cycle %.2f", prefix, real'(probes_total) / real'(level_cycles_total));
+      $display("FIGURE %ssearch_cycles %0d", prefix, level_cycles_total);
     endtask
 
   endclass
@@ -2074,7 +2199,7 @@ module bfs_tile_tb;
       seed = 1;
     end
     if (!$value$plusargs("cycles=%d", cycle_limit)) begin
-      cycle_limit = test == "workload" ? 1_000_000 : 400_000;
+      cycle_limit = test.substr(0, 7) == "workload" ? 1_000_000 : 400_000;
     end
     if ($value$plusargs("error_lines=%d", error_lines)) begin
       $display("printing up to %0d errors", error_lines);
@@ -2098,6 +2223,7 @@ module bfs_tile_tb;
       "reset": software.test_reset();
       "axi": software.test_axi();
       "workload": software.test_workload();
+      "workload_remote": software.test_workload_remote();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge clk);
