@@ -90,7 +90,8 @@
       "+test=reset +seed=1",
       "+test=axi +seed=1",
       "+test=corner +seed=1",
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_remote"
     ]
   },
   "spec": "doc/interface.rst",
