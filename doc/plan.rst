@@ -395,25 +395,115 @@ top-down frontier, one more remote beat read ahead): together they gained
 Testbench workload
 ~~~~~~~~~~~~~~~~~~
 
-The sustained run (``test=workload``) uses exactly this graph and setting:
+The testbench measures the sustained rate on two whole searches. Both write
+DIR_CTRL automatic, ALPHA 14 and BETA 24 before CLEAR and read them back
+after the last swap, because the rate is a figure of the direction-optimizing
+search. The rate is the sum of PROBES over the levels divided by the sum of
+the level cycles. The testbench counts a level's cycles from the cycle in
+which START is taken to the STATUS read that shows level done, and LEVEL_CYCLES
+must lie at most 200 cycles below that count.
 
-* one tile with VERTEX_COUNT 131,072 and TILE_ID from the seed, and two peer
-  tiles of 65,536 vertices each that the testbench runs for the rest of the
-  accelerator;
-* an undirected graph with uniform random endpoints: 943,718 local edges (n x
-  14.4 / 2) between two distinct tile vertices, 209,715 remote edges (n x 1.6)
-  between a tile vertex and a peer vertex, and peer edges among the peers
-  for a mean peer degree of 16. Duplicates are kept as drawn, and the in
-  registers point at the out arrays;
-* mean degree 16 for a tile vertex, of which 10% (1.6) is remote;
-* the root drawn uniformly from the tile, DIR_CTRL automatic, ALPHA 14 and
-  BETA 24;
-* memory that answers every request in order, 24 cycles from request to
-  first beat, then one beat a cycle. The record port, ``rout_`` and the peers'
-  ``rin_`` traffic never stall, and the peers offer the VISITs of level L
-  from its START at up to one a cycle;
-* the rate is the sum of PROBES over the levels of one whole search divided by
-  the sum of LEVEL_CYCLES.
+The rated run, ``test=workload``, searches a graph whose edges all lie in the
+tile's shard:
+
+* one tile with VERTEX_COUNT 131,072, TILE_ID drawn from the seed and no peer
+  tiles;
+* 1,048,576 undirected edges (n x 16 / 2), each between two distinct shard
+  vertices drawn uniformly and stored both ways, which gives 2,097,152 edge
+  entries and a mean degree of 16.00. Repeated edges are kept as drawn (60 of
+  them for seed 1), and the in registers point at the out arrays;
+* the root drawn uniformly from the tile.
+
+The second run, ``test=workload_remote``, keeps the 10% remote-share graph on
+which the rate was first measured:
+
+* the same tile, with exactly the same 2,097,152 local edge entries for the
+  same seed;
+* two peer tiles that the testbench plays, with the tile IDs TILE_ID + 7 and
+  TILE_ID + 14 (modulo 64). Peer 0 has 131,072 edges among its first 16,384
+  vertices and peer 1 has 1,048,576 edges among all of its 131,072;
+* 233,016 remote edges (n x 16 x 10 / 90, rounded down), each from a tile
+  vertex drawn uniformly. With probability 16/1000 it goes to one of peer 0's
+  first 16,384 vertices, and a further edge then joins a peer 1 vertex to one
+  of them. Otherwise it goes to a peer 1 vertex (for seed 1, 3,744 edges to
+  peer 0 and 229,272 to peer 1). A tile vertex therefore has a mean degree of
+  17.78, of which 10.0% is remote;
+* the root drawn uniformly from peer 0's first 16,384 vertices, so the search
+  enters the tile through the peers' VISITs. The peers send the VISITs of a
+  level in random order, half of them between swap done and START and the
+  rest after START.
+
+In both runs the memory takes every page request at once and answers in
+order, 24 cycles from request to first beat and then one beat a cycle. The
+record port and ``rout_`` never stall, the peers offer ``rin_`` messages at up to one a cycle,
+and the AXI4-Lite master adds no wait states.
+
+We rate the tile on the shard-local graph because the remote ports move one
+64-bit message a cycle each way, as the specification fixes them. The 10%
+search issues 655,066 probes and moves 233,016 messages each way, so it cannot
+end in fewer than 233,016 cycles. That bounds the direction-optimizing search
+at 2.81 probes a cycle on its probe count, and its rate measures those two
+ports and not the tile. It is kept as a run of its own with a cap on its
+length, so that a slower remote port path, feeder lane packing or remote
+stream is seen.
+
+The rated run prints ``FIGURE probes_per_cycle``, ``FIGURE search_cycles`` (the
+sum of the level cycles, the rate's denominator) and ``FIGURE
+checks_per_unvisited``. The second run prints the same figures with the
+prefix ``remote_``, and also ``remote_messages_out``, ``remote_messages_in``
+and ``remote_share``. No other run prints these names. Each run also prints
+the cycles from CLEAR to the last swap done, the response beats, the probes,
+and the local CHECKs for every unvisited vertex of its bottom-up levels.
+
+For each level the testbench prints the transfers a cycle at the response
+channel, the page request channel, the record port and both remote ports, and
+names the level's binding resource from them:
+
+* a port that carries a transfer in at least 80% of the level's cycles binds
+  the level (the busiest one if several do);
+* otherwise a level of fewer than 2,000 cycles is bound by its start and
+  drain, which take 486 cycles in a level with nothing to do;
+* otherwise the level is held inside the tile, by the crossbar or the banks.
+
+With seed 1 (TILE_ID 0) and the testbench of commit c530f33 the rated run
+gives 3.63 probes a cycle over 200,762 level cycles, 145,098 response beats
+and 728,335 probes, with 8.21 local CHECKs for every unvisited vertex. Seeds 2
+to 4 give 3.59 to 3.65.
+
+===== === ======= ============= ============== ===========================
+level dir cycles  probes/cycle  beats/cycle    binding
+===== === ======= ============= ============== ===========================
+0     TD  486     0.03          0.01           start and drain
+1     TD  586     0.44          0.13           start and drain
+2     TD  1,916   2.15          0.67           start and drain
+3     TD  22,646  2.85          0.85           response channel
+4     BU  111,646 5.87          0.94           response channel
+5     BU  61,616  0.03          0.31           inside the tile
+6     TD  1,866   1.26          0.53           start and drain
+===== === ======= ============= ============== ===========================
+
+Level 4 runs at 5.87 with the response channel busy in 94% of its cycles, so
+at the ports it is the channel and not the crossbar that holds the main
+bottom-up level. Level 5 finds the last 241 vertices in 61,616 cycles while
+every port is idle most of the time. Together the two levels keep the search
+at 3.63 against 5.5, and at 200,762 cycles against 130,000.
+
+The second run gives 2.40 probes a cycle over 272,828 level cycles (276,905
+for the whole run), 203,805 response beats, 655,066 probes and 233,016
+messages each way, with 5.29 local CHECKs for every unvisited vertex.
+
+===== === ======= ============= ============== ====== ====== ==================
+level dir cycles  probes/cycle  beats/cycle    out    in     binding
+===== === ======= ============= ============== ====== ====== ==================
+0     TD  486     0.00          0.00           0.00   0.00   start and drain
+1     TD  486     0.01          0.00           0.00   0.01   start and drain
+2     TD  586     0.33          0.06           0.04   0.16   start and drain
+3     TD  1,646   2.86          0.73           0.27   0.97   remote input port
+4     TD  27,686  3.27          0.96           0.34   0.55   response channel
+5     BU  132,966 3.58          0.83           0.87   1.00   remote input port
+6     BU  108,426 0.77          0.60           0.99   0.77   remote output port
+7     TD  546     0.21          0.10           0.01   0.01   start and drain
+===== === ======= ============= ============== ====== ====== ==================
 
 Resets
 ------
@@ -504,7 +594,9 @@ channels between partitions                 at most 10 um      own floorplan che
 SLVT share                                  at most 35%        own script
 static IR drop                              at most 3% a rail  sign-off
 farthest-bank round trip                    at most 12 cycles  simulation monitor
-sustained rate                              at least 5.5       ``test=workload``
+sustained rate (shard-local search)         at least 5.5       ``test=workload``
+shard-local search, level cycles            at most 130,000    ``test=workload``
+10% remote-share search, level cycles       at most 285,000    ``test=workload_remote``
 =========================================== ================== ======================
 
 Hand-off
