@@ -396,7 +396,7 @@ module bfs_tile_tb;
   always @(posedge clk) begin
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
     if (!rst_n) begin
-      board.remote_edges = 0;
+      board.remote_edges = REMOTE_EDGES_RESET;
     end
     if (!rst_n && core_low_cycles > 0 && {page_req_valid, page_rsp_ready, rec_valid, rin_ready, rout_valid} !== 5'b00000) begin
       fail($sformatf("clk port output not 0 in cycle %0d of rst_n: page_req_valid %b page_rsp_ready %b rec_valid %b rin_ready %b rout_valid %b",
@@ -1322,7 +1322,7 @@ module bfs_tile_tb;
       expect_register(REG_DIR_CTRL, 0, "after reset");
       expect_register(REG_VERTEX_COUNT, 0, "after reset");
       expect_register(REG_LOCAL_EDGES, 0, "after reset");
-      expect_register(REG_REMOTE_EDGES, 0, "after reset");
+      expect_register(REG_REMOTE_EDGES, REMOTE_EDGES_RESET, "after reset");
       for (logic [11:0] address = REG_OUT_HEAD; address <= REG_REMOTE_EDGE; address += 4) begin
         expect_register(address, 0, "after reset");
       end
@@ -1705,7 +1705,7 @@ module bfs_tile_tb;
     task reset_values_after_core_reset();
       expect_register(REG_ALPHA, ALPHA_RESET, "after rst_n");
       expect_register(REG_VERTEX_COUNT, 0, "after rst_n");
-      expect_register(REG_REMOTE_EDGES, 0, "after rst_n");
+      expect_register(REG_REMOTE_EDGES, REMOTE_EDGES_RESET, "after rst_n");
       expect_register(REG_VISITED, 0, "after rst_n");
     endtask
 

@@ -31,6 +31,7 @@ package tile_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4D42_0001;
   localparam int ALPHA_RESET = 14;
   localparam int BETA_RESET = 24;
+  localparam logic [31:0] REMOTE_EDGES_RESET = 32'hFFFF_FFFF;
 
   // COMMANDS
   localparam int CMD_CLEAR = 1;
@@ -924,7 +925,7 @@ package tile_model_pkg;
     int in_stale;
     int in_drained;
     int early_taken;           // taken before they can be decided: at most the port's queue of two
-    logic [31:0] remote_edges; // REMOTE_EDGES as written, 0 after rst_n
+    logic [31:0] remote_edges; // REMOTE_EDGES as written, all ones after rst_n
     bit remote_none;           // REMOTE_EDGES was 0 at the last START
     longint unsigned current_taken[$];  // cycles of the messages of the running level taken since START
 
