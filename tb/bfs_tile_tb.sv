@@ -706,7 +706,9 @@ module bfs_tile_tb;
       write_ok(REG_TILE_ID, graph.tile);
       write_ok(REG_VERTEX_COUNT, graph.count);
       write_ok(REG_LOCAL_EDGES, graph.local_edges + (graph.long_vertex >= 0 ? graph.long_extra : 0));
-      write_ok(REG_REMOTE_EDGES, graph.remote_edges);
+      if (!plan.keep_remote_edges) begin
+        write_ok(REG_REMOTE_EDGES, graph.remote_edges);
+      end
       write_ok(REG_OUT_HEAD, graph.base[REGION_OUT_HEAD]);
       write_ok(REG_OUT_OFFSET, graph.base[REGION_OUT_OFFSET]);
       write_ok(REG_OUT_EDGE, graph.base[REGION_OUT_EDGE]);
@@ -1715,11 +1717,15 @@ module bfs_tile_tb;
       AxiAccess access;
       AxiAccess follow;
       AxiAccess read;
+      Graph graph;
+      SearchPlan plan;
       logic [31:0] previous;
       logic [31:0] written;
       logic [31:0] tile_value;
+      logic [31:0] sent;
       longint unsigned release_edge;
       int span;
+      int expected;
       reset_values();
 
       // the longest access, from its offer to its response
@@ -1821,6 +1827,22 @@ module bfs_tile_tb;
         end
         expect_register(REG_BETA, written, "after a read and a write in one cycle");
       end
+
+      // Software that never writes REMOTE_EDGES after rst_n must still get every remote VISIT sent.
+      graph = random_graph(rng, 33, 800, 5, 0, 2, 300, 20, 4);
+      reset_search(0);
+      expect_register(REG_REMOTE_EDGES, REMOTE_EDGES_RESET, "after rst_n, before a search that leaves it");
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.keep_remote_edges = 1;
+      search_once(graph, plan, "after rst_n, REMOTE_EDGES not written");
+      expected = graph.remote_messages();
+      read_ok(REG_REMOTE_SENT, sent);
+      if (expected == 0 || board.out_total != expected || sent != expected) begin
+        fail($sformatf("search after rst_n with REMOTE_EDGES not written: %0d remote messages taken, REMOTE_SENT %0d, reference %0d",
+                       board.out_total, sent, expected));
+      end
+      expect_register(REG_REMOTE_EDGES, REMOTE_EDGES_RESET, "after a search that did not write it");
     endtask
 
     // A read and a write of TILE_ID whose addresses and data are all taken in one cycle of an idle slave.

@@ -486,6 +486,18 @@ package tile_model_pkg;
       return sum;
     endfunction
 
+    // Messages that the tile sends in a whole search: one for every remote edge of a local vertex it reaches.
+    function int remote_messages();
+      int sum;
+      sum = 0;
+      for (int v = 0; v < count; v++) begin
+        if (depth[v] >= 0) begin
+          sum += remote_start[v + 1] - remote_start[v];
+        end
+      end
+      return sum;
+    endfunction
+
     // Messages that the peer tiles send in level L: one for every arc from a peer vertex at depth L into the tile.
     function void peer_messages(int level, int message_depth, ref logic [63:0] list[$]);
       int v;
@@ -835,6 +847,7 @@ package tile_model_pkg;
     bit reset_with_axi;
     bit drain_before_reset;
     int axi_reset_level;      // level in which axi_rst_n alone is asserted, -1 for none
+    bit keep_remote_edges;    // REMOTE_EDGES is left as it is, not written with the graph's count
     bit measure;
     bit verbose;
 
