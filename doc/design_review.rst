@@ -253,3 +253,174 @@ Until they do, only the tests named here cover them.
        the order free (run tile-signoff-5).
      - tile ``test=axi``, a read and a write of TILE_ID waiting together
        after a write, a read and ``axi_rst_n``
+
+Review of the plan's first revision
+-----------------------------------
+
+The plan's first revision (sustained-rate workload, sizes and closure) was
+reviewed once before it was built, and the remote edge total that the
+front-end work added was reviewed once on paper by a reviewer who had only
+the specification and the plan. Rows R1 to R5 are the first review's, rows
+P1 to P10 the second's. The last column names the run or test that covers
+the case, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - finding
+     - severity
+     - response
+     - test or run
+   * - R1
+     - The 2.81 bound is the 10% search's probe count over its remote
+       messages, a property of the direction-optimizing search and not of
+       every design: forced top-down, the same graph issues about 2.3 million
+       probes, a port bound of 10. With the 10% run left without a limit, a
+       feeder that gave each remote VISIT a beat of its own (183,216 cycles in
+       one level instead of 132,986) would pass. The testbench built a mean
+       degree of 17.78, not the 16 stated.
+     - high
+     - The bound is stated for the direction-optimizing search. The 10% run
+       has figure names of its own and the limits cap its cycles at 285,000.
+       The plan's section Testbench workload describes both graphs as the
+       testbench builds them.
+     - tile ``test=workload_remote`` with ``bench_remote_search_cycles``
+       held by the limits (run tile-signoff-8)
+   * - R2
+     - 5.5 is reached only with all eight head CHECKs sent, of which about
+       2.5 decide anything, and a rate without a cycle limit lets a longer
+       search pass: forced top-down gives 5.90 probes a cycle over 355,160
+       cycles, 3.3 times the direction-optimizing search.
+     - high
+     - Every workload run pins DIR_CTRL automatic, ALPHA 14 and BETA 24 and
+       reads them back; the limits cap the shard-local search at 130,000
+       cycles. The plan, section Throughput, states that the rate rests on
+       the eight head CHECKs, that the crossbar binds, and the margin.
+     - tile ``test=workload`` with ``bench_search_cycles`` held by the
+       limits (run tile-signoff-8)
+   * - R3
+     - An outline goal on the die's area at 56% utilization (7,148 um2)
+       would fail a bank at exactly 56% (die 7,526 um2), which passed only
+       because its core ran at 59.2% after repair.
+     - medium
+     - The goal is on the core's area, 6,700 to 6,830 um2, from the
+       synthesized cell and tap area and the macros.
+     - the bank's whole sign-off run (``core_area_um2`` 6,763.5 um2, run
+       bank-signoff-3)
+   * - R4
+     - With cell settings of 20,000 and 130,000 the size check fails only
+       above 30,000 and 195,000, and 195,000 for the top alone exceeds the
+       specification's 192,000 for the whole tile.
+     - medium
+     - No change to the limits: the settings stay at twice the corrected
+       estimates, because synthesis settings alone move a count by half. The
+       README gives the placed total against 192,000, and the plan derives
+       each front-end buffer's depth.
+     - both levels' sign-off runs (size) and the README's targets table
+   * - R5
+     - At a 0% remote share the testbench drew the root in a peer, so the
+       search would never enter the tile; and both runs printed the same
+       figure names, of which the sign-off command keeps one.
+     - medium
+     - The shard-local run draws its root from the tile and fails if no
+       probe ran in the tile; each run prints names of its own.
+     - tile ``test=workload``, a non-zero ``bench_probes_per_cycle`` (run
+       tile-signoff-8)
+   * - P1
+     - The rate is met on a graph with no remote edge, where REMOTE_EDGES at
+       zero removes all remote work; on the 10% graph the tile runs 2.41
+       probes a cycle, and a uniform graph over 64 tiles would be 98%
+       remote. Any remote share above about 6% is bound by the ports.
+     - high
+     - The plan's first revision takes the rate on the shard-local graph for
+       this reason (plan, section Throughput). The README gives both figures
+       side by side and states the condition.
+     - tile ``test=workload`` and ``test=workload_remote``, both held by the
+       limits (run tile-signoff-8)
+   * - P2
+     - A REMOTE_EDGES of zero on a shard with remote edges drops every remote
+       VISIT while the search still ends cleanly. The plan gave no reset
+       value; a count that resets to zero would do that to software that
+       never writes it, or after a core reset.
+     - high
+     - The register resets to all ones, so a tile that is never told runs
+       the remote stream (commit 77e0317). The interface note states its
+       behaviour under each reset and CLEAR. The testbench's reference is a
+       plain search of the graph, which ignores the register.
+     - tile ``test=reset``: a search after ``rst_n`` on a graph with remote
+       edges and no write to REMOTE_EDGES sends every message; ``test=axi``
+       and ``test=drain`` check the reset value
+   * - P3
+     - A write of REMOTE_EDGES between two levels of one search takes effect
+       at the next START, and a zero there loses that level's remote VISITs
+       for good.
+     - medium
+     - The interface note states that START samples the register, that
+       software writes it before the search's first START and keeps it for
+       the whole search, and that a zero means the shard has no remote edge.
+       The tile does not guard against a wrong value.
+     - not covered: no test writes the register during a search
+   * - P4
+     - Remote VISITs can reach a tile whose REMOTE_EDGES is zero (a directed
+       graph whose remote edges only enter it); the register must gate only
+       the outbound walk, and the messages model has no such register.
+     - high
+     - The register acts only on the remote extractor, which then lists no
+       window; ``rin_``, its decisions, the counters, SWAP and drain are
+       unchanged. A level whose frontier has no remote edge already gives
+       the remote stream nothing to send, as the level of vertex e does in
+       the messages model, so the model was not extended.
+     - tile ``test=remote``: a directed search whose remote edges only
+       enter the tile, REMOTE_EDGES 0, every peer VISIT taken; the model: not
+       extended
+   * - P5
+     - The 130,000-cycle cap is below the rated search's probes at 5.5
+       (132,865 cycles for seed 1), seed 2 passes it by 758 cycles, and seed 3
+       would let a search with 16% more probes pass.
+     - medium
+     - The cap is the specification's limit and is not changed. The sign-off
+       run uses seed 1; the plan gives the figures of seeds 1 to 4, so the
+       margin per seed is on record.
+     - tile ``test=workload``, seed 1 (run tile-signoff-8); seeds 2 to 4 in
+       the plan, section Throughput
+   * - P6
+     - About 58% of the counted probes decide nothing (CHECKs after a
+       vertex's first hit), and their number follows timing: the change
+       alone added 4,947 CHECKs on the same graph.
+     - medium
+     - The rate counts every probe that reaches a bank, as the specification
+       defines it; the cycle cap bounds a search that sends more to finish
+       later. No limit on cycles against a fixed work figure was added.
+     - not covered beyond the cycle cap
+   * - P7
+     - One remote edge in the shard brings the remote offset walk back on
+       every dense level, about 3.6 probes a cycle.
+     - medium
+     - Listed as a weakness in the plan and the README. A map of the
+       vertices with remote edges is not built.
+     - not covered: no run of a shard-local graph with one remote edge
+   * - P8
+     - The sign-off, power and drop figures came from the RTL before the
+       change and from the 10% workload's activity; the rated run does about
+       2.5 times the bank accesses.
+     - high
+     - Both levels were rebuilt from the changed RTL, and the power and drop
+       analyses take their activity from the shard-local run.
+     - runs bank-signoff-3 and tile-signoff-8
+   * - P9
+     - The plan described only the 10% graph, under the rated run's name.
+     - medium
+     - The plan's section Testbench workload describes both graphs as the
+       testbench builds them.
+     - the two workload runs (run tile-signoff-8)
+   * - P10
+     - The plan counted 209,715 remote edges and 233,016 messages each way,
+       and its figures disagreed in places (5.29 and 5.31, 2.40 and 2.41).
+     - medium
+     - The graph has 233,016 remote edges (n x 16 x 10 / 90), one message
+       each way per edge; the plan's tables are measured again on the
+       released RTL.
+     - tile ``test=workload_remote``: the reference model counts every
+       remote message (run tile-signoff-8)
