@@ -238,32 +238,62 @@ even when a search is abandoned between two tiles' STARTs.
 Requests that meet
 ------------------
 
+A vertex gets at most one record from CLEAR to the next CLEAR, SEED
+included, whatever VISITs, claims and messages meet on it. Inside the tile
+every VISIT and claim of a vertex goes to its bank, and the first one
+decided there gives the record. The rows below give what that means at the
+ports, and what happens where two requests meet on one register or port.
+
 ============================================ ==================================================
 case                                         outcome
 ============================================ ==================================================
-two VISITs to one vertex in one level        exactly one record; the VISIT decided first in
-                                             the vertex's bank wins, and which one that is
-                                             is free
+two or more VISITs to one vertex in one      exactly one record, FOUND and VISITED count one;
+level (local, remote or both)                its parent is one of theirs, and which one is
+                                             free
+remote messages of the running level to one  the message taken first on ``rin_`` gives the
+vertex, and no local VISIT or claim to it    record
+a claim and a VISIT that reach a bank in     the claim is decided first and gives the record
+one cycle (bank ports ``clm_in_``, ``prb_``)
 a VISIT and a claim to one word or vertex    as two VISITs: each sees the other's update
 two probes to one bitmap word                each sees every earlier update of the word
 a CHECK and a claim to one vertex            free: CHECKs read the frontier, which does not
                                              change during a level
 two CHECKs that claim one vertex u           one record for u, with the parent of the claim
                                              decided first
+SEED of a root that is already visited       no record, seed done
 a remote message of depth L + 1 in level L   decided: treated as a VISIT and counted
 a remote message of a deeper level           waits at the head of the port's queue of two,
                                              undecided and uncounted, until its level starts;
                                              ``rin_ready`` is low while it waits
 a remote message of depth at most L          decided: counted, dropped, and sets remote error
-a remote message during SWAP                 waits undecided until the next START
-a remote message during DRAIN                decided: counted and discarded
-a remote message while no level runs         waits undecided: only START lets it be decided
-records of one level                         any order
+a remote message during SWAP                 not taken, or waits undecided, until the next
+                                             START
+a remote message from DRAIN until CLEAR      decided: counted and discarded
+a remote message while no level runs         not taken (``rin_ready`` low), or waits
+                                             undecided if already queued: only START lets it
+                                             be decided
+records of one level                         any order; every record of depth L + 1 is
+                                             written before the SWAP that ends level L sets
+                                             swap done
+messages on ``rin_`` and on ``rout_``        independent: ``rin_ready`` does not wait on
+                                             ``rout_ready``
+page responses and record writes             independent: ``page_rsp_ready`` stays 1 while
+                                             ``rec_ready`` is low; a stalled record port
+                                             stops the banks and then new page requests
 AXI read and write waiting together          both are done, the kind other than the last
                                              access taken first (section Registers)
 AXI write to a configuration register while  ignored, SLVERR
-busy
+busy (a level running included)
 COMMAND write while busy                     ignored, SLVERR, command error (DRAIN excepted)
+LEVEL write between level done and SWAP      taken; messages decided after it still give the
+                                             old depth, and SWAP adds one to the value
+                                             written
+DIR_CTRL write between swap done and START   taken: START runs the level in the direction
+                                             it gives, and STATUS bit 9 follows at START
+TILE_ID write while a search runs            records and messages formed after it carry the
+                                             new value
+VERTEX_COUNT or LOCAL_EDGES write            taken while not busy; the next SWAP waits until
+                                             the mean degree is computed again
 ============================================ ==================================================
 
 Resets
@@ -296,6 +326,15 @@ ports).
 * Both together reset everything. The minimum length is 4 cycles of ``clk``
   and 2 of ``axi_clk``.
 
-The first cycle after either reset ends may carry a transfer. Beats that the
-router holds for the tile are not the tile's: the router's tile-side ports
-reset with ``rst_n``, and software drains the tile before it resets it.
+A partner may raise its valid in the first cycle after either reset ends,
+and the tile takes the transfer as soon as its ready rises. Let E be the
+first rising edge of ``clk`` at which ``rst_n`` is high again. ``page_rsp_ready``
+rises after edge E + 1, so a response beat can move at edge E + 2 at the
+earliest. The AXI4-Lite readies rise after the first rising edge of
+``axi_clk`` at which the slave samples both ``rst_n`` and ``axi_rst_n`` high,
+so an address can be taken at the next one. The tile's own valids stay low
+until a command gives them work, and ``rin_ready`` stays low until START.
+
+Beats that the router holds for the tile are not the tile's: the router's
+tile-side ports reset with ``rst_n``, and software drains the tile before it
+resets it.
