@@ -80,13 +80,19 @@ a parent in F(L). A level runs two streams at the same time:
 Incoming remote messages of depth L + 1 are VISITs like local ones. A
 message is received at the port into a queue of two, and it is decided
 (counted, and then processed, dropped or discarded) when it reaches the
-queue's head while a level runs or a drain is in progress.
+queue's head while a level runs or a drain is in progress. A level runs from
+START until the next SWAP, CLEAR or DRAIN, so messages are still decided
+after level done. ``rin_ready`` is 1 only while a level runs (it falls
+within two cycles after SWAP is taken) or from DRAIN until CLEAR, and only
+while the queue has room and no message of a deeper level waits at its
+head.
 
 The direction of level L + 1 is chosen at the swap that ends level L. Let n
 be the number of vertices found in level L, E the LOCAL_EDGES register, N the
 VERTEX_COUNT register and d = E / N the mean local degree, computed by the
-tile in 8.8 fixed point. The frontier edges are estimated as f = n x d. The
-unvisited edges are U = E - S - f, where S is the sum of the exact out-degrees
+tile in 8.8 fixed point and held at 0xFFFF when E / N reaches 256. The
+frontier edges are estimated as f = n x d. The unvisited edges are
+U = E - S - f, where S is the sum of the exact out-degrees
 of all frontiers expanded top-down so far plus the estimates f of the
 frontiers that were not (the root counts as expanded when level 0 runs
 top-down). With ALPHA and BETA from their registers:
@@ -133,10 +139,16 @@ port                         dir    bits meaning
 ============================ ====== ==== ========================================================
 
 Page requests are answered in order, each with exactly its number of beats,
-the last one marked by ``page_rsp_last``. The tile holds ``page_rsp_ready``
-low only while it has no room, and never asks for a request that it cannot
-take whole within its buffers. The tile raises ``page_req_valid`` only for a
-request whose beats it has room for.
+the last one marked by ``page_rsp_last``. The tile raises ``page_req_valid``
+only for a request whose beats it has room for, so ``page_rsp_ready`` is 1 in
+every cycle out of reset and never waits on another port. A beat that
+arrives while no request is outstanding is taken and discarded.
+
+The record port sends a beat when its four slots are full, and a partial
+beat when no record has arrived for 8 cycles and before level done, seed
+done, swap done, clear done and drain done. Remote messages of one level
+leave on ``rout_`` in the order of the remote edge array, so their parents
+come in increasing shard index.
 
 Registers
 ---------
@@ -145,12 +157,15 @@ The registers are 32 bits wide at byte addresses of the AXI4-Lite port. Writes
 take the bytes that ``wstrb`` enables. Reads and writes of an unmapped address
 answer SLVERR, and a read of one returns zero. A write to a configuration
 register (RW in the table) while the tile is busy is ignored and answers
-SLVERR. Every other access answers OKAY. Address bits [1:0] and the
-protection type (``axi_awprot``, ``axi_arprot``) are ignored.
+SLVERR. A write to a read-only register is ignored. Every other access
+answers OKAY. Address bits [1:0] and the protection type (``axi_awprot``,
+``axi_arprot``) are ignored.
 
 The slave holds one read and one write at a time and passes one access at a
 time to the registers. A read waits from the cycle in which its address is
-accepted, a write from the cycle in which its address and its data both are.
+accepted, a write from the cycle in which its address and its data both are,
+and either only once the response of the access of its kind before it has
+been taken (``axi_rvalid`` or ``axi_bvalid`` low).
 When a read and a write wait together and no access is in progress, the kind
 other than the last access taken goes first, and the write goes first if
 none has been taken since ``axi_rst_n``. An access that is refused (see
@@ -163,16 +178,18 @@ offset name            type  contents
 ====== =============== ===== ===========================================================
 0x000  ID              RO    0x4D420001
 0x004  TILE_ID         RW    [5:0] this tile's number
-0x008  COMMAND         WO    [2:0] 1 CLEAR, 2 SEED, 3 START, 4 SWAP, 5 DRAIN
+0x008  COMMAND         WO    [2:0] 1 CLEAR, 2 SEED, 3 START, 4 SWAP, 5 DRAIN; reads zero
 0x00C  STATUS          RO    [0] busy, [1] clear done, [2] seed done, [3] level done,
                              [4] swap done, [5] drain done, [6] depth error,
-                             [7] command error, [8] remote error, [9] direction of the
-                             current level (1 bottom-up)
+                             [7] command error, [8] remote error, [9] direction
+                             (1 bottom-up) of the level running or last run, and from
+                             swap done that of the next level
 0x010  LEVEL           RW    [15:0] depth of the current frontier
 0x014  ROOT            RW    [22:0] root vertex of SEED
 0x018  ALPHA           RW    [15:0] top-down to bottom-up ratio, reset value 14
 0x01C  BETA            RW    [15:0] bottom-up to top-down ratio, reset value 24
-0x020  DIR_CTRL        RW    [1:0] 0 automatic, 1 always top-down, 2 always bottom-up
+0x020  DIR_CTRL        RW    [1:0] 0 or 3 automatic, 1 always top-down, 2 always
+                             bottom-up
 0x024  VERTEX_COUNT    RW    [17:0] vertices in the shard, at most 131,072
 0x028  LOCAL_EDGES     RW    local edge total of the out graph
 0x040  OUT_HEAD        RW    beat address of the out head array
@@ -199,8 +216,12 @@ Commands
 
 A write to COMMAND while busy is ignored, answers SLVERR and sets command
 error, except DRAIN, which is taken at any time. A command code of 0, 6 or 7
-answers OKAY and does nothing. Writing a command clears the
-done bits and the command error bit, and sets busy until the command is done.
+answers OKAY and does nothing, and a write with ``wstrb[0]`` at 0 counts as
+code 0. Writing a command clears the done bits and the command error bit, and
+sets busy until the command is done. A command is taken before its write is
+answered, so a STATUS read that follows the answer sees busy or the
+command's done bit. A command can be written in the first access after
+either reset.
 
 ======= ===================================================================================
 command effect
@@ -210,20 +231,29 @@ CLEAR   waits until every decided message has been processed and its records wri
         FOUND, VISITED and both remote counters to zero and the direction to top-down, and
         clears the depth and remote error bits
 SEED    sets FOUND to zero, then, if ROOT's tile field equals TILE_ID, visits ROOT at depth
-        0 with itself as parent and writes its record, which FOUND counts.
+        0 with itself as parent and writes its record, which FOUND counts. A root already
+        visited gets no second record. If the tile field differs, seed done is set at once
+        and busy is never set.
 START   runs level LEVEL. Found vertices get depth LEVEL + 1. With LEVEL = 65,535 it runs
         nothing, and sets depth error and level done. Level done is set when both streams
         are finished, every probe and claim has been decided, every record has been
         written (a partial beat included) and every remote message sent.
-SWAP    holds ``rin_ready`` low, waits until every message already decided has been
-        processed and its records written, makes the next frontier the current one, clears
-        the next frontier, adds one to LEVEL if a level ran since the last SWAP or CLEAR
-        (so the SWAP after SEED leaves LEVEL at 0), chooses the next direction and sets
-        swap done. FOUND keeps its value. LEVEL stays at 65,535 once there.
-DRAIN   stops new page requests, waits until every requested beat has arrived and no
-        output valid is open, and sets drain done. Meanwhile every remote message is
-        taken, counted in REMOTE_RECEIVED and discarded. After DRAIN, SEED, START and
-        SWAP answer SLVERR and set command error until a CLEAR or a reset.
+SWAP    stops deciding remote messages at once and drops ``rin_ready`` within two cycles
+        of ``clk``, at most one cycle after its write is answered. A message taken in
+        those cycles waits undecided. SWAP then waits until every message already decided
+        has been processed and its records written, makes the next frontier the current
+        one, clears the next frontier, adds one to LEVEL if a level ran since the last
+        SWAP or CLEAR (so the SWAP after SEED leaves LEVEL at 0), chooses the next
+        direction and sets swap done. FOUND keeps its value. LEVEL stays at 65,535 once
+        there.
+DRAIN   ends the command in progress, whose done bit is then never set, and stops new
+        page requests. The requests already offered on ``page_req_`` (two at most) stay
+        offered. Every response beat that arrives from then on is taken and discarded.
+        Records already decided and messages already queued are still sent. Drain done is
+        set when no request is outstanding, every record and message has left and no
+        output valid is open. From DRAIN until CLEAR every remote message is taken,
+        counted in REMOTE_RECEIVED and discarded. After DRAIN, SEED, START and SWAP answer
+        SLVERR and set command error until a CLEAR or a reset.
 ======= ===================================================================================
 
 A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
