@@ -131,9 +131,10 @@ port                         dir    bits meaning
 ``rin_data``                 in     64   message
 ``rout_valid``/``ready``     out/in 1    remote message out
 ``rout_data``                out    64   message
-``axi_aw*``, ``axi_w*``,     —      —    AXI4-Lite slave on ``axi_clk``: awaddr[11:0], awprot,
-``axi_b*``, ``axi_ar*``,                 wdata[31:0], wstrb[3:0], bresp, araddr[11:0], arprot,
-``axi_r*``                               rdata[31:0], rresp, with their valid and ready
+``axi_*``                    —      —    AXI4-Lite slave on ``axi_clk``, channels aw, w, b, ar and r:
+                                         awaddr[11:0], awprot, wdata[31:0], wstrb[3:0], bresp,
+                                         araddr[11:0], arprot, rdata[31:0], rresp, with their
+                                         valid and ready
 ``scan_en``                  in     1    scan shift enable
 ``scan_in``/``scan_out``     in/out 36   scan chains, 32 in the banks and 4 in the top
 ============================ ====== ==== ========================================================
@@ -274,57 +275,58 @@ every VISIT and claim of a vertex goes to its bank, and the first one
 decided there gives the record. The rows below give what that means at the
 ports, and what happens where two requests meet on one register or port.
 
-============================================ ==================================================
-case                                         outcome
-============================================ ==================================================
-two or more VISITs to one vertex in one      exactly one record, FOUND and VISITED count one;
-level (local, remote or both)                its parent is one of theirs, and which one is
-                                             free
-remote messages of the running level to one  the message taken first on ``rin_`` gives the
-vertex, and no local VISIT or claim to it    record
-a claim and a VISIT that reach a bank in     the claim is decided first and gives the record
-one cycle (bank ports ``clm_in_``, ``prb_``)
-a VISIT and a claim to one word or vertex    as two VISITs: each sees the other's update
-two probes to one bitmap word                each sees every earlier update of the word
-a CHECK and a claim to one vertex            free: CHECKs read the frontier, which does not
-                                             change during a level
-two CHECKs that claim one vertex u           one record for u, with the parent of the claim
-                                             decided first
-SEED of a root that is already visited       no record, seed done
-a remote message of depth L + 1 in level L   decided: treated as a VISIT and counted
-a remote message of a deeper level           waits at the head of the port's queue of two,
-                                             undecided and uncounted, until its level starts;
-                                             ``rin_ready`` is low while it waits
-a remote message of depth at most L          decided: counted, dropped, and sets remote error
-a remote message during SWAP                 not taken, or waits undecided, until the next
-                                             START
-a remote message from DRAIN until CLEAR      decided: counted and discarded
-a remote message while no level runs         not taken (``rin_ready`` low), or waits
-                                             undecided if already queued: only START lets it
-                                             be decided
-records of one level                         any order; every record of depth L + 1 is
-                                             written before the SWAP that ends level L sets
-                                             swap done
-messages on ``rin_`` and on ``rout_``        independent: ``rin_ready`` does not wait on
-                                             ``rout_ready``
-page responses and record writes             independent: ``page_rsp_ready`` stays 1 while
-                                             ``rec_ready`` is low; a stalled record port
-                                             stops the banks and then new page requests
-AXI read and write waiting together          both are done, the kind other than the last
-                                             access taken first (section Registers)
-AXI write to a configuration register while  ignored, SLVERR
-busy (a level running included)
-COMMAND write while busy                     ignored, SLVERR, command error (DRAIN excepted)
-LEVEL write between level done and SWAP      taken; messages decided after it still give the
-                                             old depth, and SWAP adds one to the value
-                                             written
-DIR_CTRL write between swap done and START   taken: START runs the level in the direction
-                                             it gives, and STATUS bit 9 follows at START
-TILE_ID write while a search runs            records and messages formed after it carry the
-                                             new value
-VERTEX_COUNT or LOCAL_EDGES write            taken while not busy; the next SWAP waits until
-                                             the mean degree is computed again
-============================================ ==================================================
+================================================== ================================================
+case                                               outcome
+================================================== ================================================
+two or more VISITs to one vertex in one level      one record if the vertex was unvisited, counted
+                                                   once in FOUND and VISITED; its parent is one of
+                                                   theirs (local, remote or both), and which one
+                                                   is free
+remote messages of the running level to one vertex the message taken first on ``rin_`` gives the
+                                                   record, if no local VISIT or claim reaches the
+                                                   vertex
+a claim and a VISIT reaching a bank in one cycle   the claim is decided first and gives the record
+                                                   (bank ports ``clm_in_`` and ``prb_``)
+a VISIT and a claim to one word or vertex          as two VISITs: each sees the other's update
+two probes to one bitmap word                      each sees every earlier update of the word
+a CHECK and a claim to one vertex                  free: CHECKs read the frontier, which does not
+                                                   change during a level
+two CHECKs that claim one vertex u                 one record for u, with the parent of the claim
+                                                   decided first
+SEED of a root that is already visited             no record, seed done
+a remote message of depth L + 1 in level L         decided: treated as a VISIT and counted
+a remote message of a deeper level                 waits at the head of the port's queue of two,
+                                                   undecided and uncounted, until its level starts;
+                                                   ``rin_ready`` is low while it waits
+a remote message of depth at most L                decided: counted, dropped, and sets remote error
+a remote message during SWAP                       not taken, or waits undecided, until the next
+                                                   START
+a remote message from DRAIN until CLEAR            decided: counted and discarded
+a remote message while no level runs               not taken (``rin_ready`` low), or waits
+                                                   undecided if already queued: only START lets it
+                                                   be decided
+records of one level                               any order; every record of depth L + 1 is
+                                                   written before the SWAP that ends level L sets
+                                                   swap done
+messages on ``rin_`` and on ``rout_``              independent: ``rin_ready`` does not wait on
+                                                   ``rout_ready``
+page responses and record writes                   independent: ``page_rsp_ready`` stays 1 while
+                                                   ``rec_ready`` is low; a stalled record port
+                                                   stops the banks and then new page requests
+AXI read and write waiting together                both are done, the kind other than the last
+                                                   access taken first (section Registers)
+AXI write to a configuration register while busy   ignored, SLVERR, also while a level runs
+COMMAND write while busy                           ignored, SLVERR, command error (DRAIN excepted)
+LEVEL write between level done and SWAP            taken; messages decided after it still give the
+                                                   old depth, and SWAP adds one to the value
+                                                   written
+DIR_CTRL write between swap done and START         taken: START runs the level in the direction
+                                                   it gives, and STATUS bit 9 follows at START
+TILE_ID write while a search runs                  records and messages formed after it carry the
+                                                   new value
+VERTEX_COUNT or LOCAL_EDGES write                  taken while not busy; the next SWAP waits until
+                                                   the mean degree is computed again
+================================================== ================================================
 
 Resets
 ------
