@@ -1,0 +1,314 @@
+Mohaka-BFS tile integration
+===========================
+
+``bfs_tile`` is one tile of the 64-tile accelerator, delivered as a hard
+block with eight copies of the hardened ``bfs_bank`` inside. It talks to its
+NoC router on the north edge (edge-page read, record write), to software on
+the north edge (AXI4-Lite), and to the other tiles through the router on the
+south edge (remote VISIT messages). Here we give what the chip around it
+must provide. What is seen at each port and register is in the Mohaka-BFS
+tile interface, and the outline, pins and channels in the floorplan note.
+``make handoff`` builds the views that go with this note under
+``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
+netlists, SPEF for each corner, SDC for each level and mode, and the port
+budgets.
+
+Every figure measured on a layout or in simulation names the run in
+``runs/`` that measured it. Figures marked as estimates rest on the SRAMs'
+typical-only views or on their stated power.
+
+Clocks
+------
+
+The tile has two clocks and no asynchronous crossing.
+
+============= ========= ================================================================
+port          period    source
+============= ========= ================================================================
+``clk``       943 ps    core clock of the top and the banks
+``axi_clk``   1,886 ps  ``clk`` divided by two outside the tile, 50% duty cycle
+============= ========= ================================================================
+
+The constraints declare ``axi_clk`` as a clock generated from the ``clk``
+port, divided by two, so each rising edge of ``axi_clk`` falls on a rising
+edge of ``clk`` at the ports, with no offset between them. Paths between the
+two domains are timed as synchronous. Register accesses cross by a toggle
+handshake whose every path is timed, and there is no synchronizer. The AXI4-Lite
+ports are timed on ``axi_clk`` itself, so the AXI master launches and
+captures on ``axi_clk`` (or on the ``clk`` edges on which ``axi_clk`` rises).
+
+The integrator must provide:
+
+* ``clk`` and ``axi_clk`` from one source, with the divider outside the
+  tile.
+* Rising edges of both that reach the two ports together. The crossing
+  paths were timed with coincident edges, so any skew between the ports
+  comes out of their slack. The tile's worst setup endpoint, +12.3 ps at SS,
+  is the AXI slave's read-data register, which a ``clk`` register feeds (run
+  tile-signoff-6). We have not derived the skew that the crossings allow.
+* Clock jitter within the uncertainty that the constraints assume, 28 ps
+  for setup and 8 ps for hold on both clocks.
+* In scan shift, ``axi_clk`` at the same 10 ns as ``clk`` and in phase with
+  it, not divided (section Scan).
+
+The tile's trees add this insertion delay after each clock port, the banks'
+own trees included (run tile-signoff-6). The integrator balances its own
+registers against it.
+
+======= ===================== =====================
+clock   TT                    SS
+======= ===================== =====================
+clk     217.6 to 331.8 ps     286.0 to 445.1 ps
+axi_clk 273.7 to 315.1 ps     365.0 to 421.7 ps
+======= ===================== =====================
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``axi_rst_n`` to ``axi_clk``. Both are
+synchronous and active low, and each is timed as an input of its own clock
+with the budget of section Port budgets (330 ps and 943 ps outside). The tile
+has no reset synchronizer, so the integrator must assert and release each
+reset synchronously to its clock.
+
+===================== =========================== ===================================================
+reset                 minimum length              what it resets
+===================== =========================== ===================================================
+``rst_n`` alone       4 cycles of ``clk``         the whole ``clk`` domain, the banks and the
+                                                  registers; bitmaps are undefined afterwards
+``axi_rst_n`` alone   2 cycles of ``axi_clk``     the AXI4-Lite slave only; an access in flight
+                                                  is dropped without a response
+both                  4 of ``clk``, 2 of          everything
+                      ``axi_clk``
+===================== =========================== ===================================================
+
+With four cycles of ``clk`` the AXI slave, which samples ``rst_n`` on
+``axi_clk``, sees the reset at two of its edges. The testbench applies each
+reset alone and both together at these lengths, in every cycle of a
+register access. The exact effect of each reset is in the Mohaka-BFS tile
+interface, section Resets.
+
+Every ready and valid output drops from the first clock edge at which its
+reset is low, from a register and never combinationally from the reset
+port. After a reset, ``page_rsp_ready`` rises after the second rising edge
+of ``clk`` at which ``rst_n`` is high, and the AXI4-Lite readies after the
+first rising edge of ``axi_clk`` at which the slave samples both resets
+high. ``rin_ready`` stays low until START, and the tile's valids stay low
+until a command gives them work. After ``rst_n`` software writes the
+configuration registers again, since they reset with it, and issues CLEAR
+before SEED.
+
+Drain and reset across tiles
+----------------------------
+
+A search in progress is stopped in every tile together, so that no beat or
+message of it reaches the next one. The sequence:
+
+1. Software writes DRAIN to every tile. DRAIN is taken in any state.
+2. Software waits for drain done in every tile, and until the sums of
+   REMOTE_SENT and REMOTE_RECEIVED over all tiles are equal. The router then
+   holds no message for any tile.
+3. Software then either writes CLEAR to every tile, which starts a new search
+   without a reset, or asserts ``rst_n``. If it resets, it holds the router's
+   tile-side ports in reset with the tile.
+4. After a reset, software writes the configuration registers and CLEAR.
+
+What the router must do at the tile's ports:
+
+* From DRAIN to drain done, accept the page requests still offered (two at
+  most), and deliver every beat of every request it has accepted, each
+  request in order and whole, with ``page_rsp_last`` on its last beat. The
+  tile takes every beat and discards the ones that arrive after DRAIN.
+* Keep taking ``rec_`` and ``rout_`` beats through DRAIN and CLEAR. Records
+  already decided and messages already queued are still sent, and drain
+  done waits for them.
+* Deliver remote messages to the tile through DRAIN and until CLEAR. The
+  tile keeps ``rin_ready`` high then while its queue has room, and counts
+  and discards each message.
+* Reset its tile-side ports with ``rst_n``. At the first edge of ``clk`` at
+  which ``rst_n`` is low it drops ``page_rsp_valid``, ``rin_valid`` and its
+  readies, as the tile drops its own, and it discards every beat and message
+  it holds for the tile. A valid held across the reset would deliver a beat of
+  the old search to the new one.
+* In normal operation, make none of its readies wait on a transfer at
+  another port of the same tile, as the tile's own do not:
+  ``page_rsp_ready`` never waits on ``rec_ready``, and ``rin_ready`` never
+  on ``rout_ready``. A stalled record port stops the banks and then new
+  page requests, and a stalled ``rout_`` holds back level done.
+* Deliver each remote message only to the tile that bits [22:17] of its
+  target name. The router may hold messages for a tile whose ``rin_ready``
+  is low. A tile opens ``rin_`` at START, and software starts every tile's
+  level before it waits on any, so a held message is always taken.
+
+The testbench's model of the router resets its tile-side ports with
+``rst_n`` and is the only router that this sequence has run against.
+
+Scan
+----
+
+The tile has full scan with 36 chains, each from ``scan_in[k]`` to
+``scan_out[k]`` on the south edge. Each chain stays in one clock domain, so
+there are no lockup latches.
+
+=============== ================================= ===================== ==================
+chains          logic                             clock in shift        flops
+=============== ================================= ===================== ==================
+4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703 to 704 a chain
+                ``u_bank7``)                                            (bank-signoff-2)
+32 to 34        the top's own logic               ``clk``               up to 7,869
+                                                                        (tile-signoff-6)
+35              the AXI4-Lite slave               ``axi_clk``           103 (tile-signoff-6)
+=============== ================================= ===================== ==================
+
+Every scan flop drives its successor from its inverted output, so a chain of
+odd length delivers its bits inverted. The length of each chain, and with it
+its polarity, is printed by the scan stitch step of the build
+(``scan_stitch.log`` of each level), and ``make own-checks`` shifts 256
+random bits through every chain of the routed netlist against it.
+
+The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
+10 ns from the tester, in phase. Every input and output has 30% of the
+period outside (3,000 ps, minimum 0). Chain 35 and the AXI4-Lite ports are
+timed on ``axi_clk``, every other port on ``clk``. The clock gates take
+``scan_en`` as their test enable, so every flop shifts. In the functional
+mode ``scan_en`` must be held at 0.
+
+Package bumps and power
+-----------------------
+
+The tile's static drop was analysed with current fed from bumps, never from
+all straps, so its figure holds only if the package gives the tile this
+bump map (Mohaka-BFS plan, section Power). Coordinates are from the lower
+left corner of the die, which is 334.21 x 294.30 um (run tile-signoff-6).
+
+=========================== ========================================================
+item                        value
+=========================== ========================================================
+bumps                       120, 60 VDD and 60 VSS, in 10 columns and 12 rows
+arrangement                 checkerboard, VDD where column + row (from 0) is even
+first bump (VDD)            (19.706, 10.729) um
+column pitch                32.755 um, with columns 1 and 8 on the banks' centre
+                            lines at x = 52.461 and 281.745 um
+row pitch                   24.752 um, a third of the bank pitch
+nearest same-net bump       41.05 um, on the diagonal
+pad                         16 um, landing on the M9 straps of its own net
+                            (1.96 um wide at a 6 um pitch for each net)
+=========================== ========================================================
+
+The drop analysis feeds each bump at three points 6 um apart on every M9
+strap of its net under its pad, 396 points for VDD and 432 for VSS. They
+stand in ``signoff/bfs_tile.toml``, section ``[power]``, written by
+``scripts/bump_sources.py`` from the top's power grid. The command that
+regenerates them after a change of the grid is in that file.
+
+============================= ================= ============== ==================
+figure                        limit             measured       run
+============================= ================= ============== ==================
+top drop, VDD and VSS         2% (the top's     1.29%, 1.49%   tile-signoff-6
+                              share of 3%)      (estimate)
+bank drop                     1%                0.50%          bank-signoff-2
+                                                (estimate)
+tile power on the workload    —                 423.0 mW       tile-signoff-6
+                                                (estimate)
+bank power on the workload    —                 48.0 mW        bank-signoff-2
+                                                (estimate)
+============================= ================= ============== ==================
+
+The map matters. On a 40 um checkerboard centred on the die the top's drop
+was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the ends of
+the bank lines by the die's edges. A package that cannot give a 24.75 um
+row pitch must have the drop analysed again on its own map.
+
+Port budgets
+------------
+
+Every budget is a delay outside the tile, counted from the clock as it
+reaches the tile's registers (the register nearest the tree's mean
+arrival), so the integrator's registers must be balanced to that arrival.
+The minimum is the hold budget. The constraints drive every input from a
+``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
+
+=================================================== ======= ======= =========== ===========
+ports                                               mode    clock   input       output
+=================================================== ======= ======= =========== ===========
+``page_req_*``, ``page_rsp_*``, ``rec_*``           func    clk     0 to 330 ps 0 to 330 ps
+``rin_*``, ``rout_*``                               func    clk     0 to 425 ps 0 to 425 ps
+``axi_*`` (``axi_rst_n`` included)                  func    axi_clk 0 to 943 ps 0 to 943 ps
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   func    clk     0 to 330 ps 0 to 330 ps
+``axi_*``, ``scan_in[35]``, ``scan_out[35]``        shift   axi_clk 0 to 3 ns   0 to 3 ns
+every other port                                    shift   clk     0 to 3 ns   0 to 3 ns
+=================================================== ======= ======= =========== ===========
+
+The AXI4-Lite budget is half of ``axi_clk`` at each end, and the shift
+budget 30% of the 10 ns period. These come from the specification and stand
+in ``signoff/bfs_tile.limits.toml``, which the sign-off command holds the
+constraints to. ``constraints/bfs_tile.func.sdc`` and
+``constraints/bfs_tile.shift.sdc`` apply them.
+
+Inside the tile every bank port is registered in the bank, and the bank's
+budgets are derived in the Mohaka-BFS plan, section Bank port budgets:
+283 ps outside on every input and output in ``func`` (input minimum 40 ps,
+output minimum 0), 30% of 10 ns in ``shift``, inputs driven from a
+``BUFx4_ASAP7_75t_R`` and outputs loaded with 32 fF. ``make handoff`` also
+writes a port-budget SDC for each mode and a generated table of the bank's
+boundary budgets.
+
+SRAM views
+----------
+
+================================ ===== ========== ========================== ================
+macro                            count where      use                        power (estimate)
+================================ ===== ========== ========================== ================
+``fakeregfile_128x64``           32    4 a bank   visited and next-frontier  2.5 mW
+                                                  bits
+``fakeram_256x64``               8     1 a bank   current frontier           3 mW
+``fakeregfile_64x64``            8     1 a bank   record FIFO                1.5 mW
+``fakeram7_64x256``              2     spine      edge pages, ping-pong      5 mW
+================================ ===== ========== ========================== ================
+
+The kit gives these macros a typical Liberty view only. We use that view at
+the slow and fast corners as well, and the constraints derate the macros'
+cells by 10% (twice the 5% OCV of the other cells) early and late, in both
+modes. Every timing figure through an SRAM is therefore an estimate,
+including the bank's SS, TT and FF Liberty views that ``make handoff``
+writes, since their paths through the macros rest on the same view. The
+read access is 218 ps in the typical view.
+
+The power of each macro is the specification's estimate from abstract
+models, given in the sign-off limits. Every power and drop figure uses it,
+and is an estimate.
+
+Simulation uses behavioral models of our own with the kit's pin names,
+because the kit's models have other ports, OR their writes or are empty. In
+them a read and a write of one address at one edge return the old word, and
+the register files write only the bits whose mask bit is 1. The design was
+verified with that behaviour, and a production macro must be checked
+against it.
+
+What was not run, and what rests on estimates
+---------------------------------------------
+
+* The design is not signed off. The bank signs off (run bank-signoff-2).
+  The tile passes every check of the sign-off command but two that stood
+  open at run tile-signoff-7, the top's cell count and the sustained rate
+  (2.40 probes a cycle against 5.5). ``signoff/pending`` lists each open
+  item with its figure.
+* Timing through the SRAMs rests on their typical-only views (section SRAM
+  views). That covers the bank's +105.1 ps of setup at SS (run
+  bank-signoff-2) and the top's +12.3 ps (run tile-signoff-6).
+* The static drop rests on the specification's SRAM power and on the bump
+  map of section Package bumps and power. Dynamic drop and electromigration
+  were not analysed.
+* Power figures rest on the workload's activity in simulation and on the
+  SRAM estimates.
+* The skew that the ``clk`` to ``axi_clk`` crossings allow between the two
+  clock ports has not been derived.
+* Hold at FF has 0.2 ps of margin, on scan inputs (run tile-signoff-6).
+* Scan is checked only by shifting through every chain in simulation. There
+  are no capture-mode constraints, no test patterns and no fault coverage
+  figure.
+* The kit has no antenna rules, so antennas were not checked.
+* The drain and reset sequence has run only against the testbench's model of
+  the router.
+* Four of the tile's 30 drawn mutants survive the testbench (README, section
+  Status).
