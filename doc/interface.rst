@@ -55,7 +55,8 @@ out edge        every local out-neighbor of every vertex, the first eight includ
 in arrays       in head, in offset and in edge: the same three arrays for local
                 in-neighbors, used by bottom-up levels
 remote arrays   remote offset and remote edge: a plain CSR of the neighbors in other
-                tiles (no head array), used in both directions
+                tiles (no head array), used in both directions while REMOTE_EDGES is
+                not zero
 =============== ===================================================================
 
 For an undirected graph software points the in registers at the out arrays.
@@ -193,6 +194,9 @@ offset name            type  contents
                              bottom-up
 0x024  VERTEX_COUNT    RW    [17:0] vertices in the shard, at most 131,072
 0x028  LOCAL_EDGES     RW    local edge total of the out graph
+0x02C  REMOTE_EDGES    RW    entries of the remote edge array, reset value 0xFFFFFFFF;
+                             sampled at START, and with zero the level reads neither
+                             remote array and sends no remote message
 0x040  OUT_HEAD        RW    beat address of the out head array
 0x044  OUT_OFFSET      RW    beat address of the out offset array
 0x048  OUT_EDGE        RW    beat address of the out edge array
@@ -209,8 +213,9 @@ offset name            type  contents
 0x094  PROBES          RO    probes issued to the banks since the last START
 ====== =============== ===== ===========================================================
 
-The configuration registers reset to zero except ALPHA and BETA. All registers
-hold their values through ``axi_rst_n`` alone, and reset with ``rst_n``.
+The configuration registers reset to zero except ALPHA, BETA and
+REMOTE_EDGES. All registers hold their values through ``axi_rst_n`` alone,
+and reset with ``rst_n``.
 
 Commands
 --------
@@ -326,6 +331,8 @@ TILE_ID write while a search runs                  records and messages formed a
                                                    new value
 VERTEX_COUNT or LOCAL_EDGES write                  taken while not busy; the next SWAP waits until
                                                    the mean degree is computed again
+REMOTE_EDGES write between levels                  taken while not busy; it applies from the next
+                                                   START
 ================================================== ================================================
 
 Resets
