@@ -291,8 +291,9 @@ What was not run, and what rests on estimates
 * The design is not signed off. The bank signs off (run bank-signoff-2).
   The tile passes every check of the sign-off command but two that stood
   open at run tile-signoff-7, the top's cell count and the sustained rate
-  (2.40 probes a cycle against 5.5). ``signoff/pending`` lists each open
-  item with its figure.
+  (2.40 probes a cycle against 5.5). The revised limits have since put the
+  top's cell count within its setting. ``signoff/pending`` lists what stays
+  open, each item with its figure.
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). That covers the bank's +105.1 ps of setup at SS (run
   bank-signoff-2) and the top's +12.3 ps (run tile-signoff-6).
