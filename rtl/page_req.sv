@@ -3,7 +3,7 @@ module page_req
   import bfs_pkg::*;
 #(
   parameter int OFFSET_BEATS = 12,                // offset beat buffer of offset_fetch
-  parameter int TRACK_DEPTH = 64,                 // requests in flight
+  parameter int TRACK_DEPTH = 32,                 // requests in flight, one memory latency of single beats
   localparam int LOCAL_BEATS = 96,                // local ring of the page buffers
   localparam int REMOTE_BEATS = 32,               // remote ring of the page buffers
   localparam int LOCAL_ROOM_W = $clog2(LOCAL_BEATS + 1),
