@@ -21,7 +21,7 @@ module remote_out
   output logic        empty
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 2;                 // message_ready is a register, so two keep one a cycle
   localparam int MESSAGE_W = MSG_DEPTH_LSB + DEPTH_W;   // bits [63:62] are zero
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
