@@ -352,6 +352,7 @@ module bfs_tile_tb;
       end
       if (write_current != null && aw_taken && w_taken && !command_passed) begin
         command_passed = 1;
+        write_current.records_passed = board.records;
         if (write_current.address == REG_COMMAND) begin
           quiet_expected = 0;
         end
@@ -719,6 +720,50 @@ module bfs_tile_tb;
       end
     endtask
 
+    // The remote counts and FOUND of a level, from level done on.
+    task level_counts(Graph graph, int level, int injected, inout int offered);
+      logic [31:0] value;
+      offered += injected;
+      wait_sums(offered, 200000);
+      if (board.expected_out_count != 0) begin
+        fail($sformatf("%0d remote messages of level %0d never sent", board.expected_out_count, level));
+      end
+      if (board.in_stale != 0) begin
+        fail($sformatf("%0d stale remote messages accepted in level %0d", board.in_stale, level));
+      end
+      read_ok(REG_FOUND, value);
+      if (value > graph.local_at[level + 1]) begin
+        fail($sformatf("FOUND %0d in level %0d, reference %0d", value, level, graph.local_at[level + 1]));
+      end
+    endtask
+
+    // SWAP written from START on until it is taken, so that the write taken is among the first after busy
+    // falls. Every write before it is refused with SLVERR.
+    task hammer_swap(output AxiAccess access, output int refused);
+      longint unsigned give_up;
+      give_up = cycle + 600000;
+      refused = 0;
+      while (cycle < give_up) begin
+        access = make_access(1, REG_COMMAND, CMD_SWAP, 4'hF);
+        access.command = CMD_SWAP;
+        access.address_delay = rng.below(2);
+        access.data_delay = access.address_delay;
+        access.response_delay = 0;
+        run_access(access);
+        if (access.dropped) begin
+          continue;
+        end
+        if (access.response == RESP_OKAY) begin
+          return;
+        end
+        if (access.response != RESP_SLVERR) begin
+          fail($sformatf("SWAP while busy answered %b", access.response));
+        end
+        refused++;
+      end
+      fatal($sformatf("SWAP refused %0d times and never taken", refused));
+    endtask
+
     // SWAP holds rin_ready low, so no message is taken between its response and the last STATUS read
     // that did not yet show swap done.
     task check_swap_port(AxiAccess swap, int level);
@@ -781,15 +826,27 @@ module bfs_tile_tb;
       bit chosen_bottom_up;
       bit ambiguous;
       bit holding;
+      bit quick;
+      bit hammer;
+      bit post_reads;
+      int refused;
 
       completed = 0;
       graph.search(plan.root);
       board.begin_search(graph, plan.level_offset);
-      configure(graph, plan);
       root_local = plan.root < graph.count;
 
-      // clear, seed and first swap
-      run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
+      // clear, seed and first swap; a CLEAR issued by the search before is only awaited
+      if (plan.cleared) begin
+        wait_status(ST_CLEAR_DONE, 100000, status, done_cycle);
+        if (status[ST_COMMAND_ERROR]) begin
+          fail($sformatf("command error after CLEAR (STATUS %h)", status));
+        end
+        configure(graph, plan);
+      end else begin
+        configure(graph, plan);
+        run_command(CMD_CLEAR, ST_CLEAR_DONE, status);
+      end
       if (status[ST_DIRECTION] || status[ST_DEPTH_ERROR] || status[ST_REMOTE_ERROR]) begin
         fail($sformatf("STATUS %h after CLEAR: direction, depth error and remote error must be 0", status));
       end
@@ -894,7 +951,11 @@ module bfs_tile_tb;
         end
 
         // messages offered since swap done wait undecided and uncounted until START
-        read_ok(REG_REMOTE_RECEIVED, value);
+        quick = plan.eager && level > 0;
+        value = offered;
+        if (!quick) begin
+          read_ok(REG_REMOTE_RECEIVED, value);
+        end
         if (value != offered) begin
           fail($sformatf("REMOTE_RECEIVED %0d before the START of level %0d, %0d offered for the levels before: no message is decided while no level runs",
                          value, level, offered));
@@ -915,6 +976,9 @@ module bfs_tile_tb;
         read_ok(REG_STATUS, status);
         if (status[ST_SWAP_DONE]) begin
           fail($sformatf("swap done still set after START (STATUS %h)", status));
+        end
+        if (quick) begin
+          expect_register(REG_LEVEL, hardware_level, "after a START taken as soon as swap done was read");
         end
         read_ok(REG_REMOTE_RECEIVED, value);
         if (value < offered) begin
@@ -971,9 +1035,22 @@ module bfs_tile_tb;
           join_none
         end
 
-        wait_status(ST_LEVEL_DONE, 600000, status, done_cycle);
-        done_records = board.records_at[level + 1];
-        done_miss = poll_miss_cycle;
+        hammer = plan.hammer_level >= 0 && level >= plan.hammer_level;
+        if (hammer) begin
+          rin_accept_cycles.delete();
+          hammer_swap(access, refused);
+          done_cycle = access.address_cycle > access.data_cycle ? access.address_cycle : access.data_cycle;
+          done_miss = done_cycle;
+          done_records = board.records_at[level + 1];
+          if (access.records_passed != visited + graph.local_at[level + 1]) begin
+            fail($sformatf("SWAP written after %0d refusals was taken in level %0d with %0d of %0d records written",
+                           refused, level, access.records_passed, visited + graph.local_at[level + 1]));
+          end
+        end else begin
+          wait_status(ST_LEVEL_DONE, 600000, status, done_cycle);
+          done_records = board.records_at[level + 1];
+          done_miss = poll_miss_cycle;
+        end
         while (axi_reset_pending) begin
           @(posedge clk);
         end
@@ -981,11 +1058,11 @@ module bfs_tile_tb;
         level_beats = page_beats - beats_before;
         level_waits = remote_in_waits - waits_before;
         board.level_open = 0;
-        if (status[ST_DIRECTION] != bottom_up) begin
+        if (!hammer && status[ST_DIRECTION] != bottom_up) begin
           fail($sformatf("level %0d runs %s, expected %s (STATUS %h)", level, direction_word(status[ST_DIRECTION]),
                          direction_word(bottom_up), status));
         end
-        if (status[ST_COMMAND_ERROR] || status[ST_DEPTH_ERROR]) begin
+        if (!hammer && (status[ST_COMMAND_ERROR] || status[ST_DEPTH_ERROR])) begin
           fail($sformatf("error bits at level done (STATUS %h)", status));
         end
 
@@ -1007,17 +1084,9 @@ module bfs_tile_tb;
           end
         end
 
-        offered += injected;
-        wait_sums(offered, 200000);
-        if (board.expected_out_count != 0) begin
-          fail($sformatf("%0d remote messages of level %0d never sent", board.expected_out_count, level));
-        end
-        if (board.in_stale != 0) begin
-          fail($sformatf("%0d stale remote messages accepted in level %0d", board.in_stale, level));
-        end
-        read_ok(REG_FOUND, value);
-        if (value > graph.local_at[level + 1]) begin
-          fail($sformatf("FOUND %0d in level %0d, reference %0d", value, level, graph.local_at[level + 1]));
+        // With no peer sending, software needs no balance before SWAP, so an eager SWAP reads the counts after it.
+        if (!plan.eager && !hammer) begin
+          level_counts(graph, level, injected, offered);
         end
 
         // the next level's direction
@@ -1036,10 +1105,20 @@ module bfs_tile_tb;
         early_swap = messages.size() * plan.early_swap_pct / 100;
         early_start = early_swap + (messages.size() - early_swap) * plan.early_start_pct / 100;
 
-        offer_messages(messages, 0, early_swap / 2);
-        rin_accept_cycles.delete();
-        issue(CMD_SWAP, access);
+        if (!hammer) begin
+          offer_messages(messages, 0, early_swap / 2);
+          rin_accept_cycles.delete();
+          issue(CMD_SWAP, access);
+        end
         offer_messages(messages, early_swap / 2, early_swap);
+        if (plan.drain_swap_level == level) begin
+          repeat (rng.range(0, 300)) @(posedge clk);
+          drain_search(graph, plan.clear_at_drain);
+          return;
+        end
+        if (plan.eager || hammer) begin
+          level_counts(graph, level, injected, offered);
+        end
         if (holding) begin
           repeat (400) @(posedge clk);
           read_ok(REG_STATUS, status);
@@ -1050,8 +1129,17 @@ module bfs_tile_tb;
         end
         wait_status(ST_SWAP_DONE, 200000, status, done_cycle);
         check_swap_port(access, hardware_level);
+        if (hammer && status[ST_COMMAND_ERROR]) begin
+          fail($sformatf("the SWAP taken after %0d refused ones left command error set (STATUS %h)", refused, status));
+        end
         level_messages = injected;
         injected = messages.size();
+
+        // CLEAR as soon as the last swap done is read; the next search checks what it zeroes
+        post_reads = !plan.eager || (level == graph.levels - 1 && !plan.clear_after);
+        if (plan.clear_after && level == graph.levels - 1) begin
+          issue(CMD_CLEAR, access);
+        end
 
         // the level's results
         visited += graph.local_at[level + 1];
@@ -1066,9 +1154,11 @@ module bfs_tile_tb;
                          board.records_at[level + 1] - done_records, board.hardware_depth(level + 1),
                          board.taken_since(done_miss)));
         end
-        expect_register(REG_VISITED, visited, $sformatf("after level %0d", level));
-        expect_register(REG_FOUND, graph.local_at[level + 1], "after SWAP, which keeps it");
-        expect_register(REG_LEVEL, hardware_level + 1, "after SWAP");
+        if (post_reads) begin
+          expect_register(REG_VISITED, visited, $sformatf("after level %0d", level));
+          expect_register(REG_FOUND, graph.local_at[level + 1], "after SWAP, which keeps it");
+          expect_register(REG_LEVEL, hardware_level + 1, "after SWAP");
+        end
         if (graph.local_at[level + 1] == 0) begin
           ambiguous = 1;
         end
@@ -1084,21 +1174,29 @@ module bfs_tile_tb;
                            graph.local_at[level + 1] * density.degree_fixed * plan.alpha, unvisited_estimate));
           end
         end
-        read_ok(REG_PROBES, value);
-        probes = value;
-        read_ok(REG_LEVEL_CYCLES, value);
-        level_cycles = value;
+        probes = 0;
+        level_cycles = measured;
+        if (post_reads) begin
+          read_ok(REG_PROBES, value);
+          probes = value;
+          read_ok(REG_LEVEL_CYCLES, value);
+          level_cycles = value;
+        end
         expected_probes = graph.frontier_degree(level) + level_messages;
-        if (plan.check_probes && !bottom_up && probes != expected_probes) begin
+        if (post_reads && plan.check_probes && !bottom_up && probes != expected_probes) begin
           fail($sformatf("PROBES %0d after top-down level %0d, expected %0d (local edges %0d, remote VISITs %0d)",
                          probes, level, expected_probes, graph.frontier_degree(level), level_messages));
         end
-        if (plan.check_probes && bottom_up && probes > in_degree_sum + unvisited + level_messages) begin
+        if (post_reads && plan.check_probes && bottom_up && probes > in_degree_sum + unvisited + level_messages) begin
           fail($sformatf("PROBES %0d after bottom-up level %0d, above the bound %0d", probes, level,
                          in_degree_sum + unvisited + level_messages));
         end
-        if (late.size() == 0 && (level_cycles > measured || level_cycles + 200 < measured)) begin
+        if (post_reads && late.size() == 0 && (level_cycles > measured || level_cycles + 200 < measured)) begin
           fail($sformatf("LEVEL_CYCLES %0d, the bench saw between START and level done %0d", level_cycles, measured));
+        end
+        if (hammer) begin
+          $display("level %0d: SWAP taken %0d cycles after level done, %0d writes before it refused", hardware_level,
+                   measured - level_cycles, refused);
         end
         if (!bottom_up && next_bottom_up) begin
           switches_down++;
@@ -1155,7 +1253,7 @@ module bfs_tile_tb;
 
     // DRAIN AND RESET IN MID-TRAFFIC
     // During a drain the peers go on sending: messages of this level, of the next and stale ones.
-    task drain_search(Graph graph);
+    task drain_search(Graph graph, input bit clear_at_once = 0);
       logic [31:0] status;
       logic [31:0] received;
       logic [1:0] response;
@@ -1171,6 +1269,11 @@ module bfs_tile_tb;
         depth = board.started + rng.range(0, 2);
         remote_in_queue.push_back(message(graph.vertex_id(target), {6'((graph.tile + 1) % 64), 17'(i)}, depth[15:0]));
       end
+
+      // A message offered after the CLEAR would wait for a START, so all are taken before it.
+      if (clear_at_once) begin
+        wait_quiet(5000);
+      end
       wait_status(ST_DRAIN_DONE, 100000, status, seen);
       if (outstanding_beats != 0) begin
         fail($sformatf("drain done with %0d requested beats still to come", outstanding_beats));
@@ -1180,6 +1283,13 @@ module bfs_tile_tb;
                        rec_valid, rout_valid));
       end
       board.drained = 1;
+      if (clear_at_once) begin
+        if (board.in_drained < extra) begin
+          fail($sformatf("only %0d messages accepted during drain, %0d offered", board.in_drained, extra));
+        end
+        issue(CMD_CLEAR, access);
+        return;
+      end
       wait_quiet(5000);
       repeat (20) @(posedge clk);
       read_ok(REG_REMOTE_RECEIVED, received);
@@ -1506,6 +1616,39 @@ module bfs_tile_tb;
       if (late_records == 0) begin
         fail("no level had a remote VISIT that alone finds its target");
       end
+
+      // Runs of VISITs to one bitmap word of bank 7, some vertices visited twice in a level, then a
+      // bottom-up level whose claims reach bank 4 after its own scan has ended. SWAP and START go as soon
+      // as the done bit before them is read, and the second search's CLEAR as soon as the first's last
+      // swap done is.
+      graph = word_graph(rng, 13, 7, 16, 4);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.dir_ctrl = DIR_TOP_DOWN;
+      plan.eager = 1;
+      plan.clear_after = 1;
+      set_traffic(100, 100, 100, 100, 100, 8, 8, 0);
+      axi_delay_max = 0;
+      search_once(graph, plan, "runs to one word of bank 7, commands at once");
+      graph = claim_graph(rng, 13, 4, 60, 100);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.dir_ctrl = DIR_BOTTOM_UP;
+      plan.eager = 1;
+      plan.cleared = 1;
+      search_once(graph, plan, "claims into an idle bank 4, commands at once");
+
+      // SWAP written from each START until it is taken, so that the write taken follows level done closely,
+      // with the record port held for a while after START so that level done waits for the last records
+      sizes = '{1, 20, 200, 60};
+      graph = layered_graph(rng, 28, sizes, 10, 20, 0, 0);
+      plan = new();
+      plan.root = graph.first_vertex;
+      plan.hammer_level = 0;
+      plan.hold_level = 0;
+      plan.hold_cycles = 600;
+      set_traffic(100, 100, 100, 100, 100, 8, 30, 0);
+      search_once(graph, plan, "SWAP written until taken, records held");
     endtask
 
     // A root with 2**29 out-edges, so that its two offsets differ in bit 29, in a given slot of its offset
@@ -1564,6 +1707,7 @@ module bfs_tile_tb;
     task test_drain();
       Graph graph;
       SearchPlan plan;
+      AxiAccess access;
       graph = random_graph(rng, 21, 2000, 6, 0, 2, 400, 20, 4);
       random_traffic();
 
@@ -1575,6 +1719,24 @@ module bfs_tile_tb;
       plan = new();
       plan.root = rng.below(graph.count);
       search_once(graph, plan, "after the drain");
+
+      // DRAIN in the SWAP after level 1 and then in a CLEAR, each time with CLEAR as soon as drain done is read
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.drain_swap_level = 1;
+      plan.clear_at_drain = 1;
+      search_once(graph, plan, "drained in the SWAP after level 1");
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.cleared = 1;
+      search_once(graph, plan, "cleared as soon as the drain was done");
+      issue(CMD_CLEAR, access);
+      repeat (rng.range(0, 300)) @(posedge clk);
+      drain_search(graph, 1);
+      plan = new();
+      plan.root = rng.below(graph.count);
+      plan.cleared = 1;
+      search_once(graph, plan, "after a DRAIN in CLEAR");
 
       // drain then rst_n, as software does; then rst_n alone in mid-traffic; then both resets
       plan = new();

@@ -811,6 +811,51 @@ package tile_model_pkg;
     return graph;
   endfunction
 
+  // Hubs in level 1 whose out-edges each cover one bitmap word of one bank, 64 vertices with shard indices
+  // 512w + 8i + bank, so that the bank decides long runs of VISITs to one word. Each hub also reaches a few
+  // vertices of the word before its own, which are then visited twice in one level.
+  function automatic Graph word_graph(Rng rng, int tile, int bank, int words, int shared);
+    Graph graph;
+    int hub;
+    graph = new(tile, 512 * words + 512, 0, 0, 0);
+    for (int w = 0; w < words; w++) begin
+      hub = 512 * words + 8 * w + (bank + 1) % 8;
+      graph.link(graph.count - 8, hub);
+      for (int i = 0; i < 64; i++) begin
+        graph.link(hub, 512 * w + 8 * i + bank);
+      end
+      for (int i = 0; i < shared && w > 0; i++) begin
+        graph.link(hub, 512 * (w - 1) + 8 * rng.below(64) + bank);
+      end
+    end
+    graph.build();
+    graph.first_vertex = graph.count - 8;
+    return graph;
+  endfunction
+
+  // Level 2 lies in one bank and every in-neighbor of it in other banks, so in a bottom-up level 1 that
+  // bank gets claims and no CHECK, after its own scan has finished.
+  function automatic Graph claim_graph(Rng rng, int tile, int bank, int frontier, int found);
+    Graph graph;
+    int source[];
+    int v;
+    graph = new(tile, 1024, 0, 0, 0);
+    source = new[frontier];
+    for (int i = 0; i < frontier; i++) begin
+      source[i] = 8 * (1 + i) + (bank + 1 + i % 7) % 8;
+      graph.link(0, source[i]);
+    end
+    for (int i = 0; i < found; i++) begin
+      v = 8 * (1 + rng.below(graph.count / 8 - 1)) + bank;
+      for (int k = rng.range(1, 3); k > 0; k--) begin
+        graph.link(source[rng.below(frontier)], v);
+      end
+    end
+    graph.build();
+    graph.first_vertex = 0;
+    return graph;
+  endfunction
+
   // SEARCH PLAN
   class SearchPlan;
     int root;
@@ -829,20 +874,28 @@ package tile_model_pkg;
     int hold_seed_cycles;     // cycles the record port is held from SEED, 0 for none
     bit check_probes;
     int drain_level;          // level that is drained, -1 for none
+    int drain_swap_level;     // level whose SWAP is cut short by DRAIN, -1 for none
+    bit clear_at_drain;       // CLEAR issued as soon as drain done is read
     int reset_level;          // level in which rst_n is asserted, -1 for none
     bit reset_with_axi;
     bit drain_before_reset;
     int axi_reset_level;      // level in which axi_rst_n alone is asserted, -1 for none
     bit measure;
     bit verbose;
+    bit eager;                // SWAP and START issued as soon as the done bit before them is read
+    int hammer_level;         // first level whose SWAP is written while busy until taken, -1 for none
+    bit clear_after;          // CLEAR issued as soon as the last swap done is read
+    bit cleared;              // the search before issued CLEAR, so only clear done is awaited
 
     function new();
       alpha = ALPHA_RESET;
       beta = BETA_RESET;
       drain_level = -1;
+      drain_swap_level = -1;
       reset_level = -1;
       axi_reset_level = -1;
       hold_level = -1;
+      hammer_level = -1;
       check_probes = 1;
     endfunction
   endclass
@@ -867,6 +920,7 @@ package tile_model_pkg;
     longint unsigned address_cycle;
     longint unsigned data_cycle;
     longint unsigned response_cycle;
+    int records_passed;          // records seen when a command write was taken
   endclass
 
   // ROUTER SETTINGS AND SHARED STATE
