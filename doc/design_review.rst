@@ -253,3 +253,86 @@ Until they do, only the tests named here cover them.
        the order free (run tile-signoff-5).
      - tile ``test=axi``, a read and a write of TILE_ID waiting together
        after a write, a read and ``axi_rst_n``
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check on the tile, on the RTL of commit
+6967a74, leaves six mutants: four of the 30 drawn over all modules and two of
+the 20 drawn in control logic. We applied each by hand to a copy of the RTL
+and ran every tile run on it. All of them pass, and a cycle-by-cycle
+comparison of every port with the unchanged RTL shows that five of the six
+change no port in any cycle of any run. The sixth moves page requests by a
+cycle. None of them changes a record, a register or a status bit, so no check
+that the interface note supports can fail on them. The design stays as it is.
+With the runs named below, the check on commit 9f53baa leaves the same six
+(26 of 30 and 18 of 20 caught).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - finding
+     - response
+     - test or run
+   * - The work queue's live flag of bottom-up window 9 sees bit 19 stuck at
+       1 (``work_queue.sv`` line 182, mutant 7).
+     - A window of 32 visited vertices is listed with an empty mask. The
+       offset fetcher takes such a token and drops it, as it does for the
+       window that holds VERTEX_COUNT, so nothing is fetched for it. The token
+       can delay later page requests, by one cycle in the runs, and the
+       interface note sets no cycle for a request. A check of request cycles would fail on
+       any change of timing, so none is added.
+     - every tile run passes on it; page requests move in ``test=directed``,
+       ``test=remote`` and ``test=drain``, and no port moves in
+       ``test=workload``
+   * - A new vertex of a word held in entry 13 of bank 7's pending table does
+       not merge into it (``bank_pending_table.sv`` line 117, mutant 13).
+     - The vertex takes a new entry at the tail. Both entries match in the
+       compare and both are written back by mask, so no vertex is lost or
+       recorded twice. Only the table's occupancy changes, and with it the
+       cycle of a write-back. That can delay a bank's SWAP by a cycle or let
+       a bottom-up scan miss a pending bit, which costs only wasted CHECKs.
+     - tile ``test=corner``, runs of 64 VISITs to one word of bank 7 with
+       vertices visited twice in a level, 50 of which merge into entry 13;
+       no port changes in any run
+   * - The bank's block gate is stuck at 0 for every request of bank 2
+       (``bank_sequencer.sv`` line 141, mutant 22) or for the seed request of
+       bank 6 alone (``bank_issue.sv`` line 66, mutant 104).
+     - The tile sends CLEAR and SWAP to the banks only after every bank has
+       been idle for eight cycles with the feeder, crossbar and remote input
+       empty, and SEED and SCAN only after the previous bank command is done.
+       remote_in decides no message while no level runs or a swap holds, and
+       DRAIN stops the front end and discards messages. No probe, claim, seed
+       or scan therefore waits in a bank while it clears or swaps, and the
+       gate never closes on a request. It stays as the bank's own guard.
+     - tile ``test=drain``, DRAIN inside a SWAP and inside a CLEAR, each
+       followed by CLEAR as soon as drain done is read; ``test=corner``,
+       SWAP, START and CLEAR as soon as the done bit before them is read. A
+       count in every bank of a copy of the RTL found no request waiting
+       while blocked in any run.
+   * - The arriving-claim term of bank 4's idle flag is stuck at 0
+       (``bfs_bank.sv`` line 305, mutant 27).
+     - The bank's idle flag can rise in the cycle after a claim is taken and
+       falls one cycle later, when the claim is in its input queue. The claim
+       register counts as not empty while the claim is on ``clm_in_valid``,
+       and every wait of the tile that reads bank idle while claims can exist
+       also needs the crossbar empty for eight unbroken cycles. The tile
+       never acts on that cycle. The bank testbench does not catch the
+       change either, since its idle check lets idle rise up to three cycles
+       after the last input.
+     - tile ``test=corner``, a bottom-up level whose claims all reach bank 4
+       after its own scan has ended, with SWAP as soon as level done is read;
+       no port changes in any run
+   * - The decide-stage VISIT term of bank 6's pipeline empty flag is stuck
+       at 0 (``bank_pipeline.sv`` line 167, mutant 102).
+     - The bank reports idle one cycle early after a VISIT that is dropped at
+       decide, and for one cycle before the record of a new vertex reaches R
+       or its port. A dropped VISIT changes nothing after decide, and the
+       one-cycle rise is shorter than the tile's eight-cycle wait, so a
+       command can finish a cycle earlier but never before its records are
+       written. CLEAR and SWAP reach a bank only long after its pipeline has
+       emptied.
+     - bank ``test=directed``, ``test=evict``, ``test=reset`` and
+       ``test=random`` (all four seeds) fail on this change with the bank
+       idle beside a record valid; no port of the tile changes in any run
