@@ -516,11 +516,17 @@ For each level the testbench prints the transfers a cycle at the response
 channel, the page request channel, the record port and both remote ports, and
 names the level's binding resource from them:
 
-* a port that carries a transfer in at least 80% of the level's cycles binds
+* a port that carries a transfer in at least 95% of the level's cycles binds
   the level (the busiest one if several do);
 * otherwise a level of fewer than 2,000 cycles is bound by its start and
   drain, which take 486 cycles in a level with nothing to do;
 * otherwise the level is held inside the tile, by the crossbar or the banks.
+
+The threshold is high because a port that is idle in one cycle of ten can be
+waiting on the tile. The response channel stalls while the crossbar holds a
+beat of the probe feeder, and it can be busy in nearly 90% of a bottom-up
+level that the crossbar binds. Every port that binds a level in these runs
+carries a transfer in 95% or more of its cycles.
 
 With seed 1 (TILE_ID 0) and the testbench of commit c530f33 the rated run
 gives 3.63 probes a cycle over 200,762 level cycles, 145,098 response beats

@@ -475,11 +475,13 @@ module bfs_tile_tb;
 
   LevelUse level_uses[$];
 
-  // A port binds a level when it carries a transfer in at least 80% of the level's cycles. Each of these ports moves
+  // A port binds a level when it carries a transfer in at least 95% of the level's cycles. Each of these ports moves
   // one transfer a cycle at most, and the level's start and drain and the memory latency before a level's first beats
-  // keep even a saturated port below 1. Where no port reaches 80%, a level of fewer than 2,000 cycles is mostly start
-  // and drain (about 480 cycles for a level with nothing to do), and a longer one is held inside the tile.
-  localparam real PORT_BOUND = 0.80;
+  // keep even a saturated port below 1. A port that is idle in one cycle of ten can be waiting on the crossbar, as
+  // the response channel does while the crossbar holds a feeder beat. Where no port reaches 95%, a level of fewer
+  // than 2,000 cycles is mostly start and drain (about 480 cycles for a level with nothing to do), and a longer one is
+  // held inside the tile.
+  localparam real PORT_BOUND = 0.95;
   localparam int SHORT_LEVEL = 2000;
 
   function automatic string binding_resource(LevelUse level_use);
