@@ -5,8 +5,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25                 ;# the kit asks for a tap within 30 um
 set macro_halo 1.08                 ;# rows kept clear around each macro
 set channel_least 14.0              ;# shorter row pieces beside a macro get no tap
-set spine_width 126.52              ;# the synthesized top cells at 40% of the spine rows; the plan's 45 um held 16,000 cells
-set spine_utilization 0.40          ;# at 0.60 the spine rows stood 70% full after the tree and detailed routing did not converge
+set spine_width 113.02              ;# the synthesized top cells at 44% of the spine rows (plan, section Tile outline)
+set spine_utilization 0.44          ;# from the router's congestion map of the 126.52 um spine at 0.40: 44% of its tracks used on average, no gcell full (plan, section Tile outline); at 0.60 the rows stood 70% full after the tree and detailed routing did not converge
 set bank_channel 4.86               ;# plain channel between stacked banks, at most 10 um
 set row_halo_y 2.43                 ;# half a channel, so that the channels keep no rows
 set pairs 4
