@@ -44,22 +44,24 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ECO ROUND
-# A setup miss on extracted wires, or hold under its margin, opens a round.
+# Setup or hold under its margin on extracted wires opens a round. Setup
+# keeps 5 ps, since the flow's extraction and sign-off's differ by a few ps.
 # The margin keeps 5 ps at FF on every endpoint: scan shift paths from a
 # flop's output straight into the next one's scan input came out of the
 # route with 0.2 ps (run tile-signoff-7), since the tree stage had padded
 # them against placement's wire estimates only. Cells that stand
 # are locked while the new and resized ones are legalized, and only nets
 # whose pins changed or moved are routed again.
+set setup_margin 5
 set hold_margin 8
-if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
+if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental -allow_congestion
-    eco_repair_setup 0
+    eco_repair_setup $setup_margin
     eco_repair_hold $hold_margin
 
     set changed {}
