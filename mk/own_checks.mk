@@ -150,14 +150,16 @@ own-checks:
 # SIGN-OFF
 # Each level is built and signed off, the bank first, since the tile reads its
 # views. Only SIGNOFF PASS counts: an open item fails here too. The tile's
-# back end names its last target in SIGNOFF_BUILD_tile.
+# back end names its last target in SIGNOFF_BUILD_tile. SIGNOFF_ARGS adds
+# options to each level's run, such as --release or --record.
 SIGNOFF_BUILD_bank ?= gds-bank views-final-bank
 SIGNOFF_BUILD_tile ?= gds-tile
+SIGNOFF_ARGS ?=
 
 define signoff_level
 $(call summarize,$(OWN_BUILD)/build-$(1).log,build $(DESIGN_$(1)),$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1))); \
 $(call summarize,$(OWN_BUILD)/signoff-$(1).log,signoff $(DESIGN_$(1)),\
-  signoff run signoff/$(DESIGN_$(1)).toml --out build/signoff/$(DESIGN_$(1)) && grep -q '^SIGNOFF PASS' $(OWN_BUILD)/signoff-$(1).log)
+  signoff run signoff/$(DESIGN_$(1)).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_$(1)) && grep -q '^SIGNOFF PASS' $(OWN_BUILD)/signoff-$(1).log)
 endef
 
 signoff:
