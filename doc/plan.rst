@@ -347,19 +347,19 @@ The shard-local search on the design of commit c80497a ran at 3.63 probes a
 cycle over 199,722 cycles (seed 1; counters of response beats by memory
 array and of the crossbar's acceptance bound into a copy of the testbench):
 
-===== === ======== ======= ======= ====== ======= ================================
-level dir frontier probes  beats   remote cycles  bound
-                                   offset
-===== === ======== ======= ======= ====== ======= ================================
-0     TD  1        15      5       1      486     start: the banks' bitmap scan
-1     TD  15       257     86      20     546     start
-2     TD  241      4,138   1,255   268    1,876   response channel
-3     TD  3,831    65,163  19,230  3,879  22,556  response channel (85% busy)
-4     BU  47,437   652,274 103,858 17,552 110,656 response channel (94% busy)
-5     BU  79,323   1,696   19,080  18,856 61,826  remote offset walk (0.31 beat a cycle)
-6     TD  224      2,268   934     250    1,776   response channel
-all                725,811 144,448 40,826 199,722 3.63 probes a cycle
-===== === ======== ======= ======= ====== ======= ================================
+======= ===== ========== ========= ========= ======== ========= ========================================
+level   dir   frontier   probes    beats     remote   cycles    bound
+                                             offset
+======= ===== ========== ========= ========= ======== ========= ========================================
+0       TD    1          15        5         1        486       start: the banks' bitmap scan
+1       TD    15         257       86        20       546       start
+2       TD    241        4,138     1,255     268      1,876     response channel
+3       TD    3,831      65,163    19,230    3,879    22,556    response channel (85% busy)
+4       BU    47,437     652,274   103,858   17,552   110,656   response channel (94% busy)
+5       BU    79,323     1,696     19,080    18,856   61,826    remote offset walk (0.31 beat a cycle)
+6       TD    224        2,268     934       250      1,776     response channel
+all                      725,811   144,448   40,826   199,722   3.63 probes a cycle
+======= ===== ========== ========= ========= ======== ========= ========================================
 
 The graph has no remote edge, yet 40,826 of the 144,448 response beats read
 the remote offset array, whose entries are all zero: every frontier vertex
@@ -383,19 +383,19 @@ compare. A nonzero value changes nothing, so the 10% search runs as before.
 
 Shard-local search with the change (commit dea3bb6, seed 1):
 
-===== === ======= ====== ======= ============================================
-level dir probes  beats  cycles  bound
-===== === ======= ====== ======= ============================================
-0     TD  15      4      486     start: the banks' bitmap scan
-1     TD  257     66     546     start
-2     TD  4,138   987    1,356   response channel
-3     TD  65,163  15,351 15,826  response channel (97% busy)
-4     BU  657,221 88,245 100,016 crossbar: the feeder's beat held in 11,172
-                                 cycles, 7.7 slots a beat taken
-5     BU  1,696   224    2,716   start and drain
-6     TD  2,268   684    1,156   response channel
-all       730,758 105,561 122,102 5.98 probes a cycle
-===== === ======= ====== ======= ============================================
+======= ===== ========= ========= ========= ==============================================
+level   dir   probes    beats     cycles    bound
+======= ===== ========= ========= ========= ==============================================
+0       TD    15        4         486       start: the banks' bitmap scan
+1       TD    257       66        546       start
+2       TD    4,138     987       1,356     response channel
+3       TD    65,163    15,351    15,826    response channel (97% busy)
+4       BU    657,221   88,245    100,016   crossbar: the feeder's beat held in 11,172
+                                            cycles, 7.7 slots a beat taken
+5       BU    1,696     224       2,716     start and drain
+6       TD    2,268     684       1,156     response channel
+all           730,758   105,561   122,102   5.98 probes a cycle
+======= ===== ========= ========= ========= ==============================================
 
 Seeds 2, 3 and 4 give 5.89, 5.82 and 5.98 probes a cycle over 129,242,
 106,272 and 114,932 cycles. The crossbar binds the main bottom-up level, as
@@ -435,19 +435,18 @@ The 10% search
 The 10% search runs 2.41 probes a cycle over 276,945 cycles (seed 1), the
 same as before the change. Each long level is held by one port or channel:
 
-===== === ======= ====== ================================ ============
-level dir cycles  rate   busy limit                       above limit
-===== === ======= ====== ================================ ============
-3     TD  1,646   2.86   remote in, 1,603 messages        31
-4     TD  27,686  3.27   response beats, 26,636 (95.1%)  1,035
-5     BU  132,966 3.58   remote in, 132,490 (99.4%)       466
-6     BU  108,426 0.77   remote out, 107,062 (98.5%)      1,347
-===== === ======= ====== ================================ ============
+======= ===== ========= ====== ======================================
+level   dir   cycles    rate   busiest port
+======= ===== ========= ====== ======================================
+3       TD    1,646     2.86   remote in, 1,603 messages (97%)
+4       TD    27,686    3.27   response channel, 26,636 beats (96%)
+5       BU    133,016   3.59   remote in, 132,490 messages (99.6%)
+6       BU    108,426   0.77   remote out, 107,062 messages (98.7%)
+======= ===== ========= ====== ======================================
 
-(The level table was measured before the change; the change leaves these
-levels within 50 cycles.) On its counts the remote ports bound the rate at
-2.81 with perfectly overlapping levels and about 2.43 with levels one after
-another, as the tile runs them.
+On its counts the remote ports bound the rate at 2.81 with perfectly
+overlapping levels and about 2.43 with levels one after another, as the
+tile runs them.
 
 Testbench workload
 ~~~~~~~~~~~~~~~~~~
