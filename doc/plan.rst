@@ -59,6 +59,19 @@ The bank synthesizes to 5,525, 6,712 and 9,039 cells at 4, 8 and 16 entries
 deepest table stays far below. With the separate VISIT and CHECK queues the
 signed-off bank has 9,181 cells (run bank-signoff-1).
 
+Planned sizes. The specification's cell counts are estimates, and the
+synthesized design corrects them: we plan 10,000 cells a bank and 65,000 for
+the top's own logic, and the sign-off size settings are twice those, 20,000
+and 130,000. At commit c80497a the bank synthesized to 9,181 cells at
+PENDING_DEPTH 16 and the top to 65,340: the crossbar 17,855, the front end
+(work queue, offset fetcher, page requests and streamer) 32,403, of which
+13,207 are flops and clock gates, the record packer 4,094, the feeder 3,683,
+and the register file, control, direction rule and remote ports the other
+7,305. The remote edge total and the resized buffers (section Front-end
+buffers) bring the top to 64,175 synthesized cells at commit e3aa6a9. All
+placed standard cells of the tile stay under the specification's 192,000
+(section Where the design stands).
+
 Clocks, modes and interfaces
 ----------------------------
 
@@ -178,6 +191,25 @@ run the buses of four banks, about 1,500 wires, while the 45 um spine has 703
 tracks on M7 and 937 on M5. The buses therefore use M5 to M7 in the spine and
 spread over the banks on M7 (1,750 tracks over each bank column), which the
 banks leave free. The widened spine has about twice those tracks.
+
+The spine's width after the front-end work. Three things set it: the top's
+cells, the page buffer column, and the crossbar buses. The floorplan sizes
+the spine so that the top's synthesized cells, at their scan twins' size,
+fill its rows to a set share, the page buffer column and its halo taken out
+of the rows. The buses of four banks, about 1,500 wires, cross the spine's
+section north of the crossbar on M5 and M7: at 113 um the spine has 2,354
+tracks on M5 and 1,766 on M7, so they take about 37% of its vertical
+tracks there, and the rest of its routing goes to the cells. The router's
+congestion map of the 126.52 um spine with its rows at 40% (the layout of
+commit 1c1b73e at the tree, ``scripts/congestion_map.tcl``) showed 44% of
+the spine's tracks used on average and 75% at the 90th percentile, no gcell
+full, 15 to 23% of gcells above 80% only in the 90 um beside the page
+buffers, and the spine's southern 60 um under a third used. The rows now
+fill to 44%, which with 12,950 um2 of top cells gives a 113.02 um spine and
+a die of 320.71 x 294.30 um. That layout global-routes with 0.9% of the die
+above 100% (the tightest gcell at 119%, beside the page buffers, against
+116% at 126.52 um), and the detailed route leaves no marker. The bank's port
+placement and the 4.86 um channels stay as they were.
 
 Clock plan
 ----------
