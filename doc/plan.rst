@@ -203,12 +203,16 @@ tracks there, and the rest of its routing goes to the cells. The router's
 congestion map of the 126.52 um spine with its rows at 40% (the layout of
 commit 1c1b73e at the tree, ``scripts/congestion_map.tcl``) showed 44% of
 the spine's tracks used on average and 75% at the 90th percentile, no gcell
-full, 15 to 23% of gcells above 80% only in the 90 um beside the page
-buffers, and the spine's southern 60 um under a third used. The rows now
+over its capacity (0.2% at it), 14 to 18% of gcells above 80% only in the
+120 um beside the page buffers, and the spine's southern 60 um a quarter
+used. The rows now
 fill to 44%, which with 12,950 um2 of top cells gives a 113.02 um spine and
-a die of 320.71 x 294.30 um. That layout global-routes with 0.9% of the die
-above 100% (the tightest gcell at 119%, beside the page buffers, against
-116% at 126.52 um), and the detailed route leaves no marker. The bank's port
+a die of 320.71 x 294.30 um. At the tree its spine is 46.5% used on
+average and 77.8% at the 90th percentile, with 7.7% of gcells above 80%
+(6.8% before) and again none over capacity. The router's own global route
+has 0.9% of the die above 100% (the tightest gcell at 119%, beside the page
+buffers, against 116% at 126.52 um), and the detailed route leaves no
+marker. The bank's port
 placement and the 4.86 um channels stay as they were.
 
 Clock plan

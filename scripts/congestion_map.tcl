@@ -1,7 +1,7 @@
 # Global routing congestion of a placed DEF, as a picture and as a table of
-# the spine's and the banks' columns: openroad -exit scripts/congestion_map.tcl
+# every gcell's use (CSV): openroad -exit scripts/congestion_map.tcl
 # with PICTURE_LEFS, PICTURE_DEF, CONGESTION_PNG, CONGESTION_CSV and
-# CONGESTION_COLUMNS (x ranges in um, "name x0 x1 ...") set. The router's
+# CONGESTION_WIDTH (pixels, 1600 if unset) set. The router's
 # layers are the flow's: signals on M2 to M7, clocks on M4 to M7.
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
@@ -15,5 +15,6 @@ lappend options -display_option {Nets/Ground false}
 lappend options -display_option {Nets/Signal false}
 lappend options -display_option {Nets/Clock false}
 lappend options -display_option [list "Heat Maps/Routing Congestion" true]
-save_image -width 1600 {*}$options $::env(CONGESTION_PNG)
+set width [expr {[info exists ::env(CONGESTION_WIDTH)] ? $::env(CONGESTION_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(CONGESTION_PNG)
 gui::dump_heatmap Routing $::env(CONGESTION_CSV)
