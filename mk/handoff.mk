@@ -1,0 +1,124 @@
+# HAND-OFF
+# The views that chip integration takes, from the final layout and views of
+# both levels, in build/handoff: GDS, the bank's abstract and port budgets,
+# netlists, parasitics, constraints by mode and a manifest. The stage is
+# redone when the content of a layout, view, constraint or script changes.
+# HANDOFF_BUILD names the targets that bring the levels up to date first.
+# Left empty, the views are taken as they stand, and the stage fails where
+# a level's GDS, views or final layout is older than its inputs.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_BUILD ?= gds-bank views-final-bank gds-tile
+HANDOFF_THREADS := 4
+HANDOFF_MODES := func shift
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_bank := $(HANDOFF)/$(DESIGN_bank)
+HANDOFF_tile := $(HANDOFF)/$(DESIGN_tile)
+
+.PHONY: handoff handoff-check handoff-faults
+
+# VIEWS
+# Paths under build/handoff. The kit's extraction rules have one corner, so
+# each level has one SPEF, which serves SS, TT and FF.
+handoff_level_views = $(DESIGN_$(1))/$(DESIGN_$(1)).gds $(DESIGN_$(1))/$(DESIGN_$(1)).v \
+  $(DESIGN_$(1))/$(DESIGN_$(1)).spef $(foreach mode,$(HANDOFF_MODES),$(DESIGN_$(1))/$(DESIGN_$(1)).$(mode).sdc)
+HANDOFF_VIEWS := $(call handoff_level_views,bank) \
+  $(DESIGN_bank)/$(DESIGN_bank).lef $(foreach corner,$(CORNERS),$(DESIGN_bank)/$(DESIGN_bank)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_bank)/$(DESIGN_bank).budget.$(mode).sdc) \
+  $(DESIGN_bank)/port_budgets.rst \
+  $(call handoff_level_views,tile)
+
+# Stages whose outputs the hand-off takes, as make stamps them.
+HANDOFF_CURRENT = $(DIR_bank)/final/stamp.$(HASH_bank_final) $(DIR_bank)/final/gds.$(HASH_bank_gds) \
+  $(DIR_bank)/views_final/stamp.$(HASH_bank_views_final) \
+  $(DIR_tile)/final/stamp.$(HASH_tile_final) $(DIR_tile)/final/gds.$(HASH_tile_gds)
+
+HASH_handoff = $(call content_hash,$(DIR_bank)/final/$(DESIGN_bank).def $(DIR_bank)/final/$(DESIGN_bank).gds \
+  $(DIR_bank)/final/$(DESIGN_bank).v $(wildcard $(DIR_bank)/views_final/$(DESIGN_bank)*) \
+  $(DIR_tile)/final/$(DESIGN_tile).def $(DIR_tile)/final/$(DESIGN_tile).gds $(DIR_tile)/final/$(DESIGN_tile).v \
+  $(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_$(level)).$(mode).sdc)) \
+  flow/open.tcl $(wildcard scripts/handoff_*) mk/handoff.mk,$(CORNERS) $(HANDOFF_MODES) $(PNR_RUN) $(GDS_EMPTY))
+
+handoff: $(HANDOFF_BUILD)
+	@for stamp in $(HANDOFF_CURRENT); do \
+	  test -f $$stamp || { echo "handoff: FAIL, $$(dirname $$stamp) is older than its inputs; make $(HANDOFF_BUILD) first"; exit 1; }; \
+	done
+	$(call stage,$(HANDOFF)/stamp.$(HASH_handoff))
+	@$(MAKE) --no-print-directory handoff-check
+
+$(HANDOFF)/stamp.%: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF)/stamp.%:
+	@echo "hand-off views"
+	@rm -rf $(HANDOFF_bank) $(HANDOFF_tile) $(HANDOFF_LOGS) $(HANDOFF)/stamp.* $(HANDOFF)/MANIFEST
+	@mkdir -p $(HANDOFF_bank) $(HANDOFF_tile) $(HANDOFF_LOGS)
+
+# bank: layout, abstract and parasitics of its final views
+	@cp $(DIR_bank)/final/$(DESIGN_bank).gds $(DIR_bank)/final/$(DESIGN_bank).v $(DIR_bank)/views_final/$(DESIGN_bank).lef \
+	  $(foreach corner,$(CORNERS),$(DIR_bank)/views_final/$(DESIGN_bank)_$(corner).lib) $(HANDOFF_bank)/
+	@cp $(DIR_bank)/views_final/$(DESIGN_bank)_$(firstword $(CORNERS)).spef $(HANDOFF_bank)/$(DESIGN_bank).spef
+	@python3 scripts/handoff_gds.py check --top $(HANDOFF_bank)/$(DESIGN_bank).gds --top-cell $(DESIGN_bank) \
+	  --allow-empty '$(GDS_EMPTY)'
+
+# tile: the GDS with the bank in it, the netlist and the parasitics
+	@python3 scripts/handoff_gds.py merge --top $(DIR_tile)/final/$(DESIGN_tile).gds \
+	  --block $(HANDOFF_bank)/$(DESIGN_bank).gds --out $(HANDOFF_tile)/$(DESIGN_tile).gds
+	@python3 scripts/handoff_gds.py check --top $(HANDOFF_tile)/$(DESIGN_tile).gds --top-cell $(DESIGN_tile) \
+	  --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)'
+	@cp $(DIR_tile)/final/$(DESIGN_tile).v $(HANDOFF_tile)/
+	@$(call flow_env,tile) FLOW_IN=$(DIR_tile)/final/$(DESIGN_tile).odb HANDOFF_SPEF=$(HANDOFF_tile)/$(DESIGN_tile).spef \
+	  $(PNR_RUN) scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_tile.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/spef_tile.log; exit 1; }
+
+# constraints of both levels and modes, four sessions side by side
+	@+$(MAKE) -s --no-print-directory $(TIMING_CELLS)
+	@sessions=""; \
+	$(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),{ $(call handoff_sdc,$(level),$(mode)); } & sessions="$$sessions $$!";)) \
+	failed=0; for session in $$sessions; do wait $$session || failed=1; done; \
+	grep -H "^worst slack\|handoff sdc" $(HANDOFF_LOGS)/sdc_*.log | sed 's|^.*/sdc_||; s|\.log:| |'; \
+	test $$failed = 0
+	@python3 scripts/handoff_budgets.py --design $(DESIGN_bank) --modes $(HANDOFF_MODES) \
+	  --ports $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(DESIGN_bank).$(mode).ports.sdc) \
+	  --resolved $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_bank)/$(DESIGN_bank).$(mode).sdc) \
+	  --budget-sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_bank)/$(DESIGN_bank).budget.$(mode).sdc) \
+	  --table $(HANDOFF_bank)/port_budgets.rst
+
+	@python3 scripts/handoff_manifest.py write --root $(HANDOFF) --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
+	  --signoff $(foreach level,bank tile,$(DESIGN_$(level))=$(BUILD)/signoff/$(DESIGN_$(level))/report.json=$(DIR_$(level))/final/$(DESIGN_$(level)).def) \
+	  --note "parasitics: one extraction corner, as the kit's rules have one; each SPEF serves SS, TT and FF" \
+	  --note "empty cells: the SRAM macros ($(GDS_EMPTY)), which have abstract views only" \
+	  $(HANDOFF_VIEWS)
+	@touch $@
+
+# CONSTRAINTS
+# The project's SDC of level $(1) in mode $(2), with its reference registers
+# named from the final layout, and for the bank one line a port for the
+# budget table, in timing libraries as the project's own checks read them.
+handoff_sdc = HANDOFF_TOP=$(DESIGN_$(1)) HANDOFF_CORNERS='$(CORNERS)' \
+  $(foreach corner,$(CORNERS),HANDOFF_LIBS_$(corner)='$(call timing_libs,$(1),$(corner))') \
+  HANDOFF_NETLIST=$(DIR_$(1))/final/$(DESIGN_$(1)).v HANDOFF_SPEF=$(HANDOFF_$(1))/$(DESIGN_$(1)).spef \
+  HANDOFF_SDC=constraints/$(DESIGN_$(1)).$(2).sdc HANDOFF_OUT=$(HANDOFF_$(1))/$(DESIGN_$(1)).$(2).sdc \
+  HANDOFF_PORTS=$(if $(filter bank,$(1)),$(HANDOFF_LOGS)/$(DESIGN_$(1)).$(2).ports.sdc) \
+  $(OWN_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1
+
+# CHECK
+# Every view is there, not empty, of its kind and as the manifest lists it.
+handoff-check:
+	@python3 scripts/handoff_manifest.py check --root $(HANDOFF) $(HANDOFF_VIEWS)
+
+# Each check must fail on a bad copy of the hand-off: one view missing, one
+# empty, and a tile GDS whose bank cell holds nothing.
+HANDOFF_FAULTS := $(HANDOFF)/faults
+
+handoff-faults:
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	@for case in missing empty; do \
+	  mkdir -p $(HANDOFF_FAULTS)/$$case/$(DESIGN_bank) $(HANDOFF_FAULTS)/$$case/$(DESIGN_tile); \
+	  for view in MANIFEST $(HANDOFF_VIEWS); do ln -s $(HANDOFF)/$$view $(HANDOFF_FAULTS)/$$case/$$view; done; \
+	done
+	@rm $(HANDOFF_FAULTS)/missing/$(DESIGN_tile)/$(DESIGN_tile).spef
+	@rm $(HANDOFF_FAULTS)/empty/$(DESIGN_bank)/$(DESIGN_bank)_TT.lib && touch $(HANDOFF_FAULTS)/empty/$(DESIGN_bank)/$(DESIGN_bank)_TT.lib
+	@$(call must_fail,hand-off check (missing SPEF),python3 scripts/handoff_manifest.py check --root $(HANDOFF_FAULTS)/missing $(HANDOFF_VIEWS))
+	@$(call must_fail,hand-off check (empty Liberty),python3 scripts/handoff_manifest.py check --root $(HANDOFF_FAULTS)/empty $(HANDOFF_VIEWS))
+	@python3 -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF_tile)/$(DESIGN_tile).gds'); \
+	  layout.cell('$(DESIGN_bank)').clear(); layout.write('$(HANDOFF_FAULTS)/$(DESIGN_tile).gds')"
+	@$(call must_fail,tile GDS check (empty bank cell),python3 scripts/handoff_gds.py check --top $(HANDOFF_FAULTS)/$(DESIGN_tile).gds \
+	  --top-cell $(DESIGN_tile) --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)')
