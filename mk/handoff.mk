@@ -1,8 +1,9 @@
 # HAND-OFF
 # The views that chip integration takes, from the final layout and views of
 # both levels, in build/handoff: GDS, the bank's abstract and port budgets,
-# netlists, parasitics, constraints by mode and a manifest. The stage is
-# redone when the content of a layout, view, constraint or script changes.
+# netlists, parasitics, constraints by mode, the floorplan figures of both
+# layouts and a manifest. The stage is redone when the content of a layout,
+# view, constraint or script changes.
 # HANDOFF_BUILD names the targets that bring the levels up to date first.
 # Left empty, the views are taken as they stand, and the stage fails where
 # a level's GDS, views or final layout is older than its inputs.
@@ -25,7 +26,8 @@ HANDOFF_VIEWS := $(call handoff_level_views,bank) \
   $(DESIGN_bank)/$(DESIGN_bank).lef $(foreach corner,$(CORNERS),$(DESIGN_bank)/$(DESIGN_bank)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN_bank)/$(DESIGN_bank).budget.$(mode).sdc) \
   $(DESIGN_bank)/port_budgets.rst \
-  $(call handoff_level_views,tile)
+  $(call handoff_level_views,tile) \
+  $(foreach level,bank tile,$(DESIGN_$(level))/floorplan.txt)
 
 # Stages whose outputs the hand-off takes, as make stamps them.
 HANDOFF_CURRENT = $(DIR_bank)/final/stamp.$(HASH_bank_final) $(DIR_bank)/final/gds.$(HASH_bank_gds) \
@@ -80,6 +82,12 @@ $(HANDOFF)/stamp.%:
 	  --resolved $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_bank)/$(DESIGN_bank).$(mode).sdc) \
 	  --budget-sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_bank)/$(DESIGN_bank).budget.$(mode).sdc) \
 	  --table $(HANDOFF_bank)/port_budgets.rst
+
+# floorplan figures of both final layouts
+	@$(foreach level,bank tile,$(call flow_env,$(level)) FLOW_IN=$(DIR_$(level))/final/$(DESIGN_$(level)).odb \
+	  $(PNR_RUN) scripts/handoff_floorplan.tcl > $(HANDOFF_LOGS)/floorplan_$(level).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/floorplan_$(level).log; exit 1; }; \
+	  grep "^floorplan figure:" $(HANDOFF_LOGS)/floorplan_$(level).log | cut -d' ' -f3- > $(HANDOFF_$(level))/floorplan.txt;)
 
 	@python3 scripts/handoff_manifest.py write --root $(HANDOFF) --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
 	  --signoff $(foreach level,bank tile,$(DESIGN_$(level))=$(BUILD)/signoff/$(DESIGN_$(level))/report.json=$(DIR_$(level))/final/$(DESIGN_$(level)).def) \
