@@ -15,7 +15,7 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_bank := $(HANDOFF)/$(DESIGN_bank)
 HANDOFF_tile := $(HANDOFF)/$(DESIGN_tile)
 
-.PHONY: handoff handoff-check handoff-faults
+.PHONY: handoff handoff-check handoff-faults picture-units
 
 # VIEWS
 # Paths under build/handoff. The kit's extraction rules have one corner, so
@@ -130,3 +130,13 @@ handoff-faults:
 	  layout.cell('$(DESIGN_bank)').clear(); layout.write('$(HANDOFF_FAULTS)/$(DESIGN_tile).gds')"
 	@$(call must_fail,tile GDS check (empty bank cell),python3 scripts/handoff_gds.py check --top $(HANDOFF_FAULTS)/$(DESIGN_tile).gds \
 	  --top-cell $(DESIGN_tile) --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)')
+
+# PICTURE
+# The placed tile for the README, of the layouts that the hand-off takes:
+# banks, SRAMs and the top's cells coloured by unit, without routing or
+# power grid.
+picture-units: $(HANDOFF_BUILD)
+	@mkdir -p $(HANDOFF)
+	@python3 scripts/layout_picture_units.py --def $(DIR_tile)/final/$(DESIGN_tile).def \
+	  --block-def $(DIR_bank)/final/$(DESIGN_bank).def --lefs $(PICTURE_LEFS_tile) $(MACRO_LEFS_bank) \
+	  --png $(HANDOFF)/$(DESIGN_tile)_units.png
