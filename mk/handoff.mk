@@ -8,14 +8,15 @@
 # Left empty, the views are taken as they stand, and the stage fails where
 # a level's GDS, views or final layout is older than its inputs.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_BUILD ?= gds-bank views-final-bank gds-tile
+HANDOFF_LEVELS := gds-bank views-final-bank gds-tile
+HANDOFF_BUILD ?= $(HANDOFF_LEVELS)
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_bank := $(HANDOFF)/$(DESIGN_bank)
 HANDOFF_tile := $(HANDOFF)/$(DESIGN_tile)
 
-.PHONY: handoff handoff-check handoff-faults picture-units
+.PHONY: handoff handoff-check handoff-faults handoff-unchanged picture-units
 
 # VIEWS
 # Paths under build/handoff. The kit's extraction rules have one corner, so
@@ -42,7 +43,7 @@ HASH_handoff = $(call content_hash,$(DIR_bank)/final/$(DESIGN_bank).def $(DIR_ba
 
 handoff: $(HANDOFF_BUILD)
 	@for stamp in $(HANDOFF_CURRENT); do \
-	  test -f $$stamp || { echo "handoff: FAIL, $$(dirname $$stamp) is older than its inputs; make $(HANDOFF_BUILD) first"; exit 1; }; \
+	  test -f $$stamp || { echo "handoff: FAIL, $$(dirname $$stamp) is older than its inputs; make $(HANDOFF_LEVELS) first"; exit 1; }; \
 	done
 	$(call stage,$(HANDOFF)/stamp.$(HASH_handoff))
 	@$(MAKE) --no-print-directory handoff-check
@@ -66,7 +67,8 @@ $(HANDOFF)/stamp.%:
 	@python3 scripts/handoff_gds.py check --top $(HANDOFF_tile)/$(DESIGN_tile).gds --top-cell $(DESIGN_tile) \
 	  --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)'
 	@cp $(DIR_tile)/final/$(DESIGN_tile).v $(HANDOFF_tile)/
-	@$(call flow_env,tile) FLOW_IN=$(DIR_tile)/final/$(DESIGN_tile).odb HANDOFF_SPEF=$(HANDOFF_tile)/$(DESIGN_tile).spef \
+	@cp $(foreach level,bank tile,$(DIR_$(level))/final/$(DESIGN_$(level)).odb) $(HANDOFF_LOGS)/
+	@$(call flow_env,tile) FLOW_IN=$(HANDOFF_LOGS)/$(DESIGN_tile).odb HANDOFF_SPEF=$(HANDOFF_tile)/$(DESIGN_tile).spef \
 	  $(PNR_RUN) scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_tile.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/spef_tile.log; exit 1; }
 
@@ -84,7 +86,7 @@ $(HANDOFF)/stamp.%:
 	  --table $(HANDOFF_bank)/port_budgets.rst
 
 # floorplan figures of both final layouts
-	@$(foreach level,bank tile,$(call flow_env,$(level)) FLOW_IN=$(DIR_$(level))/final/$(DESIGN_$(level)).odb \
+	@$(foreach level,bank tile,$(call flow_env,$(level)) FLOW_IN=$(HANDOFF_LOGS)/$(DESIGN_$(level)).odb \
 	  $(PNR_RUN) scripts/handoff_floorplan.tcl > $(HANDOFF_LOGS)/floorplan_$(level).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/floorplan_$(level).log; exit 1; }; \
 	  grep "^floorplan figure:" $(HANDOFF_LOGS)/floorplan_$(level).log | cut -d' ' -f3- > $(HANDOFF_$(level))/floorplan.txt;)
@@ -94,15 +96,24 @@ $(HANDOFF)/stamp.%:
 	  --note "parasitics: one extraction corner, as the kit's rules have one; each SPEF serves SS, TT and FF" \
 	  --note "empty cells: the SRAM macros ($(GDS_EMPTY)), which have abstract views only" \
 	  $(HANDOFF_VIEWS)
+	@rm $(foreach level,bank tile,$(HANDOFF_LOGS)/$(DESIGN_$(level)).odb)
+	@+$(MAKE) -s --no-print-directory handoff-unchanged HANDOFF_STAMP=$*
 	@touch $@
+
+# The levels' outputs must be those that the stage started from, or the
+# views would mix two layouts.
+handoff-unchanged:
+	@test "$(HASH_handoff)" = "$(HANDOFF_STAMP)" \
+	  || { echo "handoff: FAIL, a layout or view of a level changed while the views were built; make handoff again"; exit 1; }
 
 # CONSTRAINTS
 # The project's SDC of level $(1) in mode $(2), with its reference registers
-# named from the final layout, and for the bank one line a port for the
-# budget table, in timing libraries as the project's own checks read them.
+# named from the delivered netlist and parasitics, and for the bank one line
+# a port for the budget table, in timing libraries as the project's own
+# checks read them.
 handoff_sdc = HANDOFF_TOP=$(DESIGN_$(1)) HANDOFF_CORNERS='$(CORNERS)' \
   $(foreach corner,$(CORNERS),HANDOFF_LIBS_$(corner)='$(call timing_libs,$(1),$(corner))') \
-  HANDOFF_NETLIST=$(DIR_$(1))/final/$(DESIGN_$(1)).v HANDOFF_SPEF=$(HANDOFF_$(1))/$(DESIGN_$(1)).spef \
+  HANDOFF_NETLIST=$(HANDOFF_$(1))/$(DESIGN_$(1)).v HANDOFF_SPEF=$(HANDOFF_$(1))/$(DESIGN_$(1)).spef \
   HANDOFF_SDC=constraints/$(DESIGN_$(1)).$(2).sdc HANDOFF_OUT=$(HANDOFF_$(1))/$(DESIGN_$(1)).$(2).sdc \
   HANDOFF_PORTS=$(if $(filter bank,$(1)),$(HANDOFF_LOGS)/$(DESIGN_$(1)).$(2).ports.sdc) \
   $(OWN_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1
