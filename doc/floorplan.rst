@@ -9,7 +9,7 @@ Nothing but the top's upper metal crosses the banks.
 
 Figures on the layout come from the run records under ``runs/``. Where no
 record has them, ``scripts/handoff_floorplan.tcl`` measured them on a final
-layout with the floorplan of the run named (marked "measured"). ``make
+layout (marked "measured", with the commit whose floorplan it has). ``make
 handoff`` runs that script on the layouts that it delivers and writes the
 figures to ``build/handoff/bfs_bank/floorplan.txt`` and
 ``build/handoff/bfs_tile/floorplan.txt``. Coordinates are in um from the lower
@@ -65,30 +65,30 @@ Tile
 =============================== ============================== ======================
 figure                          value                          source
 =============================== ============================== ======================
-die                             334.206 x 294.300 um           tile-signoff-7
-core                            332.046 x 292.140 um, 1.08 um  measured
+die                             320.706 x 294.300 um           measured, e662f3f
+core                            318.546 x 292.140 um, 1.08 um  measured, e662f3f
                                 inside the die
-banks                           8, in two columns of four      tile-signoff-7
-pair pitch                      74.256 um (bank height 69.390  measured
+banks                           8, in two columns of four      measured, e662f3f
+pair pitch                      74.256 um (bank height 69.390  measured, e662f3f
                                 and a 4.866 um channel)
-spine                           126.522 um between the columns tile-signoff-7
+spine                           113.022 um between the columns measured, e662f3f
 =============================== ============================== ======================
 
 Pair p holds bank 2p in the west column, mirrored, and bank 2p + 1 in the
 east column. Pair 0 is at the north edge. Positions are measured on a final
-layout with the floorplan of run tile-signoff-7.
+layout with the floorplan of commit e662f3f.
 
 ====== ==== ====== ==================
 pair   bank orient lower left
 ====== ==== ====== ==================
 0      0    MY     (1.080, 223.872)
-0      1    R0     (230.364, 223.872)
+0      1    R0     (216.864, 223.872)
 1      2    MY     (1.080, 149.616)
-1      3    R0     (230.364, 149.616)
+1      3    R0     (216.864, 149.616)
 2      4    MY     (1.080, 75.360)
-2      5    R0     (230.364, 75.360)
+2      5    R0     (216.864, 75.360)
 3      6    MY     (1.080, 1.104)
-3      7    R0     (230.364, 1.104)
+3      7    R0     (216.864, 1.104)
 ====== ==== ====== ==================
 
 Channels
@@ -96,8 +96,9 @@ Channels
 
 The specification allows plain channels of at most 10 um between
 partitions. Each of the six channels between stacked banks is 4.866 um wide
-over the full bank width of 102.762 um (run tile-signoff-7 rounds them to
-4.87 um). They hold no cell and no row, since the floorplan puts a keep-out
+over the full bank width of 102.762 um (measured, e662f3f). The bank channel
+is a setting of the floorplan, and run tile-signoff-7 measured the same
+channels, rounded to 4.87 um, on the wider spine. They hold no cell and no row, since the floorplan puts a keep-out
 over each, and only the top's M7 to M9 cross them. Every bank signal leaves
 on the spine side.
 
@@ -115,22 +116,25 @@ east         5 and 7                  4.866
 Spine
 ~~~~~
 
-The spine is 126.522 um wide between the two bank columns. Its width is set
+The spine is 113.022 um wide between the two bank columns. Its width is set
 by the top's own cells: the floorplan script widens the spine until those
-cells, each flop counted at the size of its scan twin, fill no more than 40%
+cells, each flop counted at the size of its scan twin, fill no more than 44%
 of the spine's rows outside the page-buffer column. The planned 45 um held
 the specification's estimate of 16,000 cells. The top synthesized to about
 four times that, and a spine whose rows were filled to 60% did not route
-(run tile-signoff-1). At 40% the spine is 126.52 um (run tile-place-2), and
-the tile routes with no marker (run tile-route-3).
+(run tile-signoff-1). At 40% the spine was 126.52 um (run tile-place-2) and
+the tile routed with no marker (run tile-route-3). The router's congestion
+map of that spine showed 44% of its tracks used on average and no gcell
+full, so the rows were filled to 44% (commit e662f3f), which takes 13.5 um
+off the spine and the die.
 
 North to south, the spine holds the NoC and AXI4-Lite logic, the record
 packer and the page requests in the 21.6 um above the page buffers, then
 the two page buffers (``fakeram7_64x256``, 33.25 x 46.8 um, MY, pins east)
 stacked 2.16 um apart in its middle beside pairs 0 and 1, with their lower
-left corners at (150.478, 224.832) and (150.478, 175.872) (measured). The
-strips of 46.636 um on either side of them are routing channels for the
-banks' pins. Below them come the offset fetcher and the crossbar, which
+left corners at (143.728, 224.832) and (143.728, 175.872) (measured,
+e662f3f). The strips of 39.886 um on either side of them are routing
+channels for the banks' pins. Below them come the offset fetcher and the crossbar, which
 timing-driven placement puts at the spine's centre without a region (run
 tile-route-3), and the remote ports at the south end.
 
@@ -140,16 +144,16 @@ Pins
 =========== ========= ====== =========================================== ===========================
 edge        count     layers ports                                       band (x, um)
 =========== ========= ====== =========================================== ===========================
-north       699       M5, M7 ``clk``, ``axi_clk``, ``rst_n``,            122.112 to 212.088
+north       699       M5, M7 ``clk``, ``axi_clk``, ``rst_n``,            115.392 to 205.344
                              ``axi_rst_n``, ``page_req_*``,
                              ``page_rsp_*``, ``rec_*``, ``axi_*``
-south       205       M5, M7 ``rin_*``, ``rout_*``, ``scan_*``           122.112 to 212.088
+south       205       M5, M7 ``rin_*``, ``rout_*``, ``scan_*``           115.392 to 205.344
 east, west  0
 =========== ========= ====== =========================================== ===========================
 
-Both bands are 90 um wide and centred on the die (measured). ``clk`` stands
-at the middle of the north edge, x = 167.100 um, where the clock trunk starts
-down the spine.
+Both bands are 90 um wide and centred on the die (measured, e662f3f).
+``clk`` stands at the middle of the north edge, x = 160.332 um, where the
+clock trunk starts down the spine.
 
 Power grid
 ----------
@@ -157,8 +161,8 @@ Power grid
 The bank has M1 and M2 rails, M5 straps at a 5.4 um pitch over its logic and
 1.8 um over its SRAMs, and M6 straps, which are its supply pins. The top
 builds its own grid in the spine and lays its upper layers over the whole
-tile. The straps are measured on a final layout with the grid of run
-tile-signoff-7, and the rails are the flow's settings.
+tile. The straps are measured on a final layout of commit e662f3f, and the
+rails are the flow's settings.
 
 ===== ========== ========== ========== ==============================================
 layer direction  width (um) pitch (um) where
@@ -175,15 +179,14 @@ M9    vertical   1.960      6.0        whole tile, under the bumps
 
 The pitches are those of one net, and VDD and VSS alternate. The static drop
 is taken from bump feed points, never from all straps. The tile has 120
-bumps, 60 a net, in a checkerboard of 10 columns and 12 rows at 32.755 x
-24.752 um from (19.706, 10.729) um, so that a column stands on each bank
-column's centre line (x = 52.461 and 281.745 um). The Mohaka-BFS tile
+bumps, 60 a net, in a checkerboard of 10 columns and 12 rows at 30.826 x
+24.752 um from (21.635, 10.729) um, so that a column stands on each bank
+column's centre line (x = 52.461 and 268.245 um). The Mohaka-BFS tile
 integration, section Package bumps and power, gives the map as the package
 must provide it. The analysis feeds each bump at three points 6 um apart
-along every M9 strap of its own net under its 16 um pad: 396 points for VDD
-and 432 for VSS (``signoff/bfs_tile.toml``, run tile-signoff-7). Each bank
-draws its current at the middle of each of its M6 pin straps, on its centre
-line.
+along every M9 strap of its own net under its 16 um pad: 432 points for VDD
+and 396 for VSS (``signoff/bfs_tile.toml``, commit e662f3f). Each bank draws
+its current at the middle of each of its M6 pin straps, on its centre line.
 
 ============== ================ ============================== =================
 level          limit            static drop (estimate)         run
@@ -192,8 +195,10 @@ bank           1% of the 3%     0.47% VDD, 0.50% VSS           bank-signoff-2
 top            2% of the 3%     1.29% VDD, 1.49% VSS           tile-signoff-7
 ============== ================ ============================== =================
 
-The figures are estimates, because the SRAM power is the specification's
-figure from abstract models.
+The top's figure is that of the 126.52 um spine and its bump map at a
+32.755 um column pitch. The drop of the narrower tile has not been analysed
+yet. The figures are estimates, because the SRAM power is the
+specification's figure from abstract models.
 
 Farthest-bank round trip
 ------------------------
@@ -205,7 +210,8 @@ monitor from the crossbar's input to the top's claim register. The crossing
 between a bank and the crossbar is one register-to-register path with no
 spine register, since the bank's port budgets leave 283 ps outside the bank
 for it (Mohaka-BFS plan, section Bank port budgets), and the routed tile
-meets them in flat timing across both levels (run tile-signoff-7).
+of the 126.52 um spine met them in flat timing across both levels (run
+tile-signoff-7). The narrower spine shortens that crossing.
 
 ====== ============== ======= ===============
 bank   round trip     limit   run
