@@ -7,11 +7,15 @@ NoC router on the north edge (edge-page read, record write), to software on
 the north edge (AXI4-Lite), and to the other tiles through the router on the
 south edge (remote VISIT messages). Here we give what the chip around it
 must provide. What is seen at each port and register is in the Mohaka-BFS
-tile interface, and the outline, pins and channels in the floorplan note.
+tile interface, and the outline, pins and channels in the Mohaka-BFS
+floorplan note.
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
-netlists, SPEF for each corner, SDC for each level and mode, and the port
-budgets.
+netlists, SPEF, SDC for each level and mode, and the port budgets. The
+kit's extraction rules have one corner, so each level has one SPEF, which
+serves the slow and the fast timing corners alike, as it does in sign-off.
+The SPEF is the flow's extraction of the routed database, whose net names
+match the delivered netlist.
 
 Every figure measured on a layout or in simulation names the run in
 ``runs/`` that measured it. Figures marked as estimates rest on the SRAMs'

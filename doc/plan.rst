@@ -201,7 +201,8 @@ section north of the crossbar on M5 and M7: at 113 um the spine has 2,354
 tracks on M5 and 1,766 on M7, so they take about 37% of its vertical
 tracks there, and the rest of its routing goes to the cells. The router's
 congestion map of the 126.52 um spine with its rows at 40% (the layout of
-commit 1c1b73e at the tree, ``scripts/congestion_map.tcl``) showed 44% of
+commit 77e0317 at the tree, ``scripts/congestion_map.tcl``, run
+tile-place-3) showed 44% of
 the spine's tracks used on average and 75% at the 90th percentile, no gcell
 over its capacity (0.2% at it), 14 to 18% of gcells above 80% only in the
 120 um beside the page buffers, and the spine's southern 60 um a quarter
