@@ -46,14 +46,16 @@ report_tns -digits 1
 # ECO ROUND
 # Setup or hold under its margin on extracted wires opens a round. Setup
 # keeps 5 ps, since the flow's extraction and sign-off's differ by a few ps.
-# The margin keeps 5 ps at FF on every endpoint: scan shift paths from a
-# flop's output straight into the next one's scan input came out of the
-# route with 0.2 ps (run tile-signoff-7), since the tree stage had padded
-# them against placement's wire estimates only. Cells that stand
+# Hold keeps 11 ps here so that sign-off reads at least 5 ps at FF on every
+# endpoint: scan shift paths from a flop's output straight into the next
+# one's scan input came out of the route with 0.2 ps (run tile-signoff-7),
+# since the tree stage had padded them against placement's wire estimates
+# only, and at a margin of 8 ps here sign-off read 4.8 ps from the rout_ready
+# port to the remote output's registers (run tile-signoff-8). Cells that stand
 # are locked while the new and resized ones are legalized, and only nets
 # whose pins changed or moved are routed again.
 set setup_margin 5
-set hold_margin 8
+set hold_margin 11
 if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
     set before {}
     foreach inst [$block getInsts] {
