@@ -18,7 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [all_inputs -no_clocks]
+# Inputs are repaired against a minimum delay 8 ps under the budget's, so
+# the delay is added at the port: flat timing across both levels takes the
+# clock's mean arrival over the banks' registers too, and read the port
+# paths up to 7 ps worse than this top-level view did (3.9 ps at FF from
+# rst_n, against 11 ps here, on the layout of commit f53d5c9).
+set port_hold_extra 8
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra [all_inputs -no_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
