@@ -217,6 +217,15 @@ The configuration registers reset to zero except ALPHA, BETA and
 REMOTE_EDGES. All registers hold their values through ``axi_rst_n`` alone,
 and reset with ``rst_n``.
 
+Software writes REMOTE_EDGES with the number of entries of the remote edge
+array before the first START of a search and keeps it for the whole search.
+Zero tells the tile that the shard has no remote edge: a level started with
+it lists no remote work, which spares every frontier vertex its remote
+offsets. The tile does not check the value. A zero on a shard that has
+remote edges drops their VISITs without an error, and a zero written between
+two levels drops them from the next level on. Incoming messages on ``rin_``
+are taken and decided whatever the register holds.
+
 Commands
 --------
 

@@ -1110,6 +1110,13 @@ here an RTL change needs a reason from a report, a review finding or a
 failing test, and its commit message names it. Testbench, constraint and
 layout changes go on as before.
 
+Changes after the freeze, each with its reason in its commit: the remote
+edge total (commits dea3bb6, 1c1b73e and 77e0317, for the sustained-rate
+goal that run tile-signoff-7 failed, the last for review row P2) and the
+response track and remote message queue resized to the latency they cover
+(commits 7b8afd2 and ef38695, for the plan's sizes). The bank's RTL is
+unchanged since the freeze.
+
 Where the design stands
 -----------------------
 

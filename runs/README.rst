@@ -23,7 +23,11 @@ tile-signoff-4      tile  GDS, whole sign-off   +23.1 ps         0            +4
 tile-signoff-5      tile  GDS, whole sign-off   +20.8 ps         0            +0.6 ps   0          0          98,357 um2 die
 tile-signoff-6      tile  GDS, whole sign-off   +12.3 ps         0            +0.2 ps   0          0          98,357 um2 die
 tile-signoff-7      tile  GDS, whole sign-off   +12.3 ps         0            +0.2 ps   0          0          98,357 um2 die
-=================== ===== ===================== ================ ============ ========= ========== ========== ===============
+frontend-1          tile  partial sign-off      +17.5 ps         0            +7.2 ps   0          0          5.96 probes a cycle
+bank-signoff-3      bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
+tile-place-3        tile  tree, congestion map  +4.2 ps          0            —         0          —          94,384 um2 die
+tile-signoff-8      tile  GDS, whole sign-off   +18.8 ps         0            +4.8 ps   0          0          94,384 um2 die
+RELEASE_ROWS=================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
 offset-walk fix (commit of "Tile floorplan: spine rows at 40%"); its WNS is
@@ -33,3 +37,9 @@ The route rows of tile-route-3 give the router's own timing on extracted
 wires; the sign-off rows give the sign-off command's. tile-signoff-3 to -5
 failed only the static drop among the layout checks (9.4%, 3.9%, then 2.9%
 on VDD); tile-signoff-6 passed it at 1.29%.
+
+frontend-1 is the partial sign-off run (bench, goals, power, drop, slack,
+size) on the layout of the remote edge total, with its before-and-after
+table. tile-place-3 compares the router's congestion maps of the 126.52 and
+113.02 um spines at the tree stage; its WNS is the flow's own. Runs
+bank-signoff-3 and tile-signoff-8 wrote ``signoff.csv`` (``--record``).
