@@ -27,7 +27,9 @@ frontend-1          tile  partial sign-off      +17.5 ps         0            +7
 bank-signoff-3      bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
 tile-place-3        tile  tree, congestion map  +4.2 ps          0            —         0          —          94,384 um2 die
 tile-signoff-8      tile  GDS, whole sign-off   +18.8 ps         0            +4.8 ps   0          0          94,384 um2 die
-RELEASE_ROWS=================== ===== ===================== ================ ============ ========= ========== ========== ===============
+release-1.0         bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.0         tile  GDS, whole sign-off   +18.7 ps         0            +9.6 ps   0          0          94,384 um2 die
+=================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
 offset-walk fix (commit of "Tile floorplan: spine rows at 40%"); its WNS is
@@ -43,3 +45,7 @@ size) on the layout of the remote edge total, with its before-and-after
 table. tile-place-3 compares the router's congestion maps of the 126.52 and
 113.02 um spines at the tree stage; its WNS is the flow's own. Runs
 bank-signoff-3 and tile-signoff-8 wrote ``signoff.csv`` (``--record``).
+release-1.0 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+in a clean clone of commit c68b0a9: both levels pass in release mode, and
+every project check but the tile's clock slew (62.8 ps at one clock buffer
+input at TT, limit 60).

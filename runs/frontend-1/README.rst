@@ -25,16 +25,16 @@ command's bench check printed them. Cells are the top's synthesized cells.
 
 ============================= ============= ============= =============
 figure                        before        attempt       released
-                              (c80497a)     (77e0317)     (d38f176)
+                              (c80497a)     (77e0317)     (c68b0a9)
 ============================= ============= ============= =============
-shard-local rate              3.63          5.96          RATE_R
-shard-local search cycles     200,762       123,042       CYC_R
-shard-local response beats    145,098       106,001       BEATS_R
-shard-local probes            728,335       732,911       PROBES_R
-CHECKs per unvisited vertex   8.21          8.27          CHK_R
-10% search rate               2.40          2.41          RRATE_R
-10% search cycles             272,828       272,888       RCYC_R
-top cells (synthesized)       65,330        65,831        CELLS_R
+shard-local rate              3.63          5.96          5.96
+shard-local search cycles     200,762       123,042       123,042
+shard-local response beats    145,098       106,001       106,001
+shard-local probes            728,335       732,911       732,911
+CHECKs per unvisited vertex   8.21          8.27          8.27
+10% search rate               2.40          2.41          2.41
+10% search cycles             272,828       272,888       272,868
+top cells (synthesized)       65,330        65,831        64,165
 ============================= ============= ============= =============
 
 The "before" column is the bench of commit c530f33 on the RTL of commit
@@ -44,4 +44,5 @@ bench,goals,power,ir,slack,size`` on the layout of commit 77e0317, whose
 summary lines are in ``report-excerpt.txt``: setup +17.5 ps and hold +7.2 ps
 at every corner of both modes and the three goals met. Its power (41.3 mW)
 and drop leave out the banks' power, which only a whole run counts, so they
-are not figures of the tile. The "released" column is run tile-signoff-8.
+are not figures of the tile. The "released" column is run release-1.0, with the
+same figures as run tile-signoff-8.
