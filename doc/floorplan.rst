@@ -7,11 +7,10 @@ bank as it is (R0) and the left column mirrors it (MY), so every bank's ports
 face the spine. The spine holds the top's own logic and the two page buffers.
 Nothing but the top's upper metal crosses the banks.
 
-Figures on the layout come from the run records under ``runs/``. Where no
-record has them, ``scripts/handoff_floorplan.tcl`` measured them on a final
-layout (marked "measured", with the commit whose floorplan it has). ``make
-handoff`` runs that script on the layouts that it delivers and writes the
-figures to ``build/handoff/bfs_bank/floorplan.txt`` and
+Figures on the layout are those of run release-1.0, the released layouts of
+both levels, unless another run is named. ``make handoff`` measures them with
+``scripts/handoff_floorplan.tcl`` on the layouts that it delivers and writes
+them to ``build/handoff/bfs_bank/floorplan.txt`` and
 ``build/handoff/bfs_tile/floorplan.txt``. Coordinates are in um from the lower
 left corner of each level's die.
 
@@ -19,28 +18,32 @@ Bank
 ----
 
 =============================== ============================== ======================
-figure                          value                          source
+figure                          value                          run
 =============================== ============================== ======================
-die                             102.762 x 69.390 um            bank-signoff-2
-core                            100.602 x 67.230 um, 1.08 um   bank-signoff-2
+die                             102.762 x 69.390 um            release-1.0
+core                            100.602 x 67.230 um, 1.08 um   release-1.0
                                 (four rows) inside the die
-core area                       6,763.5 um²                    bank-signoff-2
-aspect ratio                    1.496 core, 1.481 die          bank-signoff-2
-utilization at the floorplan    56.0% (cells 1,691.7 um², taps bank-signoff-2,
+core area                       6,763.5 um²                    release-1.0
+aspect ratio                    1.496 core, 1.481 die          release-1.0
+utilization at the floorplan    56.0% (cells 1,691.7 um², taps release-1.0,
                                 36.1 um², macros 2,059.9 um²)  floorplan log
-utilization after routing       59.8%                          bank-signoff-2
+utilization after global        57.1%                          release-1.0,
+placement                                                      floorplan check
+utilization after routing       60.6% (cells and taps          release-1.0
+                                2,039.4 um², macros
+                                2,059.9 um²)
 =============================== ============================== ======================
 
 Utilization counts cells, taps and macros over the core, as the
 specification does. The floorplan script sets the core from the synthesized
-netlist at 56%, with each flop counted at the size of its scan twin, and the
-clock tree and repair add the rest.
+netlist at 56%, with each flop counted at the size of its scan twin.
+Placement, the clock tree and repair add the rest. ``make check-floorplan``
+holds the placed bank to within 1.5 points of 56%.
 
 The six SRAMs stand unturned along the long edges and the far (east) edge,
 with their pins facing the logic. The bitmaps stand staggered in four
 columns, because the core is too low for two of them and their halos in one
-column. N0 is mirrored to face F. Positions are measured on the bank's
-final layout, whose floorplan is that of run bank-signoff-2.
+column. N0 is mirrored to face F. Positions are those of run release-1.0.
 
 ========= ========================================== ====================== =========== ====== ================= ==========
 role      instance                                   macro                  size (um)   orient lower left        pins face
@@ -63,20 +66,21 @@ Tile
 ----
 
 =============================== ============================== ======================
-figure                          value                          source
+figure                          value                          run
 =============================== ============================== ======================
-die                             320.706 x 294.300 um           measured, e662f3f
-core                            318.546 x 292.140 um, 1.08 um  measured, e662f3f
+die                             320.706 x 294.300 um,          release-1.0
+                                94,384 um²
+core                            318.546 x 292.140 um, 1.08 um  release-1.0
                                 inside the die
-banks                           8, in two columns of four      measured, e662f3f
-pair pitch                      74.256 um (bank height 69.390  measured, e662f3f
+banks                           8, in two columns of four      release-1.0
+pair pitch                      74.256 um (bank height 69.390  release-1.0
                                 and a 4.866 um channel)
-spine                           113.022 um between the columns measured, e662f3f
+spine                           113.022 um between the columns release-1.0
 =============================== ============================== ======================
 
 Pair p holds bank 2p in the west column, mirrored, and bank 2p + 1 in the
-east column. Pair 0 is at the north edge. Positions are measured on a final
-layout with the floorplan of commit e662f3f.
+east column. Pair 0 is at the north edge. The centre lines of the two
+columns are x = 52.461 um (west) and x = 268.245 um (east).
 
 ====== ==== ====== ==================
 pair   bank orient lower left
@@ -96,11 +100,10 @@ Channels
 
 The specification allows plain channels of at most 10 um between
 partitions. Each of the six channels between stacked banks is 4.866 um wide
-over the full bank width of 102.762 um (measured, e662f3f). The bank channel
-is a setting of the floorplan, and run tile-signoff-7 measured the same
-channels, rounded to 4.87 um, on the wider spine. They hold no cell and no row, since the floorplan puts a keep-out
-over each, and only the top's M7 to M9 cross them. Every bank signal leaves
-on the spine side.
+over the full bank width of 102.762 um, and ``make check-floorplan-tile``
+reads all six as 4.87 um (run release-1.0). They hold no cell and no row,
+since the floorplan puts a keep-out over each, and only the top's M7 to M9
+cross them. Every bank signal leaves on the spine side.
 
 ============ ======================== =============
 column       between banks            width (um)
@@ -124,19 +127,22 @@ the specification's estimate of 16,000 cells. The top synthesized to about
 four times that, and a spine whose rows were filled to 60% did not route
 (run tile-signoff-1). At 40% the spine was 126.52 um (run tile-place-2) and
 the tile routed with no marker (run tile-route-3). The router's congestion
-map of that spine showed 44% of its tracks used on average and no gcell
-full, so the rows were filled to 44% (commit e662f3f), which takes 13.5 um
-off the spine and the die.
+map of that spine showed 44.1% of its tracks used on average and no gcell
+over its capacity, so the rows are now filled to 44%, which takes 13.5 um
+off the spine and the die. At the clock tree the narrower spine is 46.5%
+used on average and 77.8% at the 90th percentile, again with no gcell over
+its capacity (run tile-place-3). The released tile routes with no router
+violation and no open (run release-1.0).
 
 North to south, the spine holds the NoC and AXI4-Lite logic, the record
 packer and the page requests in the 21.6 um above the page buffers, then
 the two page buffers (``fakeram7_64x256``, 33.25 x 46.8 um, MY, pins east)
 stacked 2.16 um apart in its middle beside pairs 0 and 1, with their lower
-left corners at (143.728, 224.832) and (143.728, 175.872) (measured,
-e662f3f). The strips of 39.886 um on either side of them are routing
-channels for the banks' pins. Below them come the offset fetcher and the crossbar, which
-timing-driven placement puts at the spine's centre without a region (run
-tile-route-3), and the remote ports at the south end.
+left corners at (143.728, 224.832) and (143.728, 175.872). The strips of
+39.886 um on either side of them are routing channels for the banks' pins.
+Below them come the offset fetcher and the crossbar, which timing-driven
+placement puts at the spine's centre without a region (run tile-route-3),
+and the remote ports at the south end.
 
 Pins
 ~~~~
@@ -151,9 +157,9 @@ south       205       M5, M7 ``rin_*``, ``rout_*``, ``scan_*``           115.392
 east, west  0
 =========== ========= ====== =========================================== ===========================
 
-Both bands are 90 um wide and centred on the die (measured, e662f3f).
-``clk`` stands at the middle of the north edge, x = 160.332 um, where the
-clock trunk starts down the spine.
+Both bands are 90 um wide and centred on the die. ``clk`` stands at the
+middle of the north edge, x = 160.332 um, where the clock trunk starts down
+the spine.
 
 Power grid
 ----------
@@ -161,8 +167,8 @@ Power grid
 The bank has M1 and M2 rails, M5 straps at a 5.4 um pitch over its logic and
 1.8 um over its SRAMs, and M6 straps, which are its supply pins. The top
 builds its own grid in the spine and lays its upper layers over the whole
-tile. The straps are measured on a final layout of commit e662f3f, and the
-rails are the flow's settings.
+tile. The straps are those of run release-1.0, and the rails are the flow's
+settings.
 
 ===== ========== ========== ========== ==============================================
 layer direction  width (um) pitch (um) where
@@ -180,25 +186,30 @@ M9    vertical   1.960      6.0        whole tile, under the bumps
 The pitches are those of one net, and VDD and VSS alternate. The static drop
 is taken from bump feed points, never from all straps. The tile has 120
 bumps, 60 a net, in a checkerboard of 10 columns and 12 rows at 30.826 x
-24.752 um from (21.635, 10.729) um, so that a column stands on each bank
-column's centre line (x = 52.461 and 268.245 um). The Mohaka-BFS tile
-integration, section Package bumps and power, gives the map as the package
-must provide it. The analysis feeds each bump at three points 6 um apart
-along every M9 strap of its own net under its 16 um pad: 432 points for VDD
-and 396 for VSS (``signoff/bfs_tile.toml``, commit e662f3f). Each bank draws
-its current at the middle of each of its M6 pin straps, on its centre line.
+24.752 um from (21.635, 10.729) um, so that columns 1 and 8 stand on the
+centre lines of the bank columns (x = 52.461 and 268.245 um). The pitch is
+rounded to the nanometre, which puts column 8 at x = 268.243 um. The
+Mohaka-BFS tile integration, section Package bumps and power, gives the map
+as the package must provide it. The analysis feeds each bump at three points
+6 um apart along every M9 strap of its own net under its 16 um pad: 432
+points for VDD and 396 for VSS, listed in ``signoff/bfs_tile.toml``. Each
+bank draws its current at the middle of each of its M6 pin straps, on its
+centre line.
 
 ============== ================ ============================== =================
 level          limit            static drop (estimate)         run
 ============== ================ ============================== =================
-bank           1% of the 3%     0.47% VDD, 0.50% VSS           bank-signoff-2
-top            2% of the 3%     1.29% VDD, 1.49% VSS           tile-signoff-7
+bank           1% of the 3%     0.47% VDD, 0.50% VSS           release-1.0
+top            2% of the 3%     1.29% VDD, 1.50% VSS           release-1.0
 ============== ================ ============================== =================
 
-The top's figure is that of the 126.52 um spine and its bump map at a
-32.755 um column pitch. The drop of the narrower tile has not been analysed
-yet. The figures are estimates, because the SRAM power is the
-specification's figure from abstract models.
+The bank's worst point is the record FIFO's SRAM. The top's is on the east
+column's centre line, at bank 5 for VDD (9.05 mV at y = 109.737 um) and at
+bank 3 for VSS (10.5 mV at y = 183.609 um). The analysis draws the power of
+the tile's shard-local workload, 425.5 mW, in which each bank counts with
+the 48.0 mW of its own testbench's directed run, not with its activity in
+the tile's search (run release-1.0). The figures are estimates, because the
+SRAM power is the specification's figure from abstract models.
 
 Farthest-bank round trip
 ------------------------
@@ -209,21 +220,22 @@ and a probe must return from any bank within 12 cycles without contention.
 monitor from the crossbar's input to the top's claim register. The crossing
 between a bank and the crossbar is one register-to-register path with no
 spine register, since the bank's port budgets leave 283 ps outside the bank
-for it (Mohaka-BFS plan, section Bank port budgets), and the routed tile
-of the 126.52 um spine met them in flat timing across both levels (run
-tile-signoff-7). The narrower spine shortens that crossing.
+for it (Mohaka-BFS plan, section Bank port budgets). The released tile
+meets them in flat timing across both levels, whose worst endpoints are the
+AXI slave's read-data registers, at +18.8 ps of setup at SS and +8.6 ps of
+hold at FF (run release-1.0). No bank crossing has less slack than that.
 
 ====== ============== ======= ===============
 bank   round trip     limit   run
 ====== ============== ======= ===============
-0      9 cycles       12      tile-signoff-7
-1      9 cycles       12      tile-signoff-7
-2      9 cycles       12      tile-signoff-7
-3      9 cycles       12      tile-signoff-7
-4      9 cycles       12      tile-signoff-7
-5      9 cycles       12      tile-signoff-7
-6      9 cycles       12      tile-signoff-7
-7      9 cycles       12      tile-signoff-7
+0      9 cycles       12      release-1.0
+1      9 cycles       12      release-1.0
+2      9 cycles       12      release-1.0
+3      9 cycles       12      release-1.0
+4      9 cycles       12      release-1.0
+5      9 cycles       12      release-1.0
+6      9 cycles       12      release-1.0
+7      9 cycles       12      release-1.0
 ====== ============== ======= ===============
 
 Every bank takes 9 cycles, since the path to each has the same registers.

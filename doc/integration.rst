@@ -11,15 +11,19 @@ tile interface, and the outline, pins and channels in the Mohaka-BFS
 floorplan note.
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
-netlists, SPEF, SDC for each level and mode, and the port budgets. The
-kit's extraction rules have one corner, so each level has one SPEF, which
-serves the slow and the fast timing corners alike, as it does in sign-off.
-The SPEF is the flow's extraction of the routed database, whose net names
-match the delivered netlist.
+netlists, SPEF, SDC for each level and mode, and the port budgets. In run
+release-1.0 it built 19 views, listed with their checksums in
+``build/handoff/MANIFEST``, and its own check of them passed. The kit's
+extraction rules have one corner, so each level has one SPEF, which serves
+the SS, TT and FF timing corners alike, as it does in sign-off. The SPEF is
+the flow's extraction of the routed database, whose net names match the
+delivered netlist.
 
-Every figure measured on a layout or in simulation names the run in
-``runs/`` that measured it. Figures marked as estimates rest on the SRAMs'
-typical-only views or on their stated power.
+Run release-1.0 is the release: ``make signoff`` in release mode and then
+``make handoff``, from a clean checkout of commit c68b0a9. Every figure
+measured on a layout or in simulation names the run that measured it.
+Figures marked as estimates rest on the SRAMs' typical-only views or on
+their stated power.
 
 Clocks
 ------
@@ -47,24 +51,51 @@ The integrator must provide:
   tile.
 * Rising edges of both that reach the two ports together. The crossing
   paths were timed with coincident edges, so any skew between the ports
-  comes out of their slack. The tile's worst setup endpoint, +12.3 ps at SS,
-  is the AXI slave's read-data register, which a ``clk`` register feeds (run
-  tile-signoff-6). We have not derived the skew that the crossings allow.
+  comes out of their slack. In flat timing the tile's worst setup endpoint
+  is the AXI slave's read-data register, which ``clk`` registers feed
+  (section Sign-off). We have not derived the skew that the crossings
+  allow.
 * Clock jitter within the uncertainty that the constraints assume, 28 ps
   for setup and 8 ps for hold on both clocks.
 * In scan shift, ``axi_clk`` at the same 10 ns as ``clk`` and in phase with
   it, not divided (section Scan).
 
-The tile's trees add this insertion delay after each clock port, the banks'
-own trees included (run tile-signoff-6). The integrator balances its own
-registers against it.
+The tile's trees add this insertion delay after each clock port, to every
+register and macro clock pin, the banks' own trees included from their
+timing views (run release-1.0). The skew is the spread between the earliest
+and the latest of those pins. For ``clk`` the earliest are the page
+buffers' clock pins and the latest are crossbar registers. The integrator
+balances its own registers against the mean arrival at the port registers
+(section Port budgets).
 
-======= ===================== =====================
-clock   TT                    SS
-======= ===================== =====================
-clk     217.6 to 331.8 ps     286.0 to 445.1 ps
-axi_clk 273.7 to 315.1 ps     365.0 to 421.7 ps
-======= ===================== =====================
+======= ================= ========= ================= =========
+clock   insertion, TT     skew, TT  insertion, SS     skew, SS
+======= ================= ========= ================= =========
+clk     206.8 to 339.9 ps 133.2 ps  270.5 to 452.5 ps 182.0 ps
+axi_clk 285.5 to 328.9 ps 43.3 ps   381.3 to 440.3 ps 59.0 ps
+======= ================= ========= ================= =========
+
+The slew at clock-tree pins is limited to 60 ps at TT. The sign-off command
+holds the register and macro clock pins to it, and reads at most 33.1 ps in
+the bank and 48.8 ps in the tile. ``make own-checks`` reads every pin of
+each tree, buffers included, in both modes at SS, TT and FF, and judges the
+TT figure against the same limit. The bank passes, and the tile does not:
+
+========== ======== ======== ======== ================================================
+level      TT       SS       FF       worst pin
+========== ======== ======== ======== ================================================
+bank       48.5 ps  60.4 ps  43.7 ps  input of ``clkbuf_leaf_11_clk``
+tile       62.8 ps  72.0 ps  59.7 ps  input of ``clkbuf_leaf_8_clk_tap1_out``
+========== ======== ======== ======== ================================================
+
+The tile misses the limit at one pin. ``clkbuf_leaf_8_clk_tap1_out`` is a
+leaf buffer of the ``clk`` tree at the end of a 167 um branch from its
+driver, and its input reads 62.8 ps at TT against 60 ps. Every other pin of
+the tile's tree is within the limit at TT. The specification asks for a
+tree that meets the limit at the slow corner, and neither level's does: at
+SS the bank's worst buffer input reads 60.4 ps and the tile's register
+clock pins reach 64.9 ps. In run release-1.0 this check fails ``make
+signoff``, although both levels pass the sign-off command.
 
 Resets
 ------
@@ -155,20 +186,21 @@ The tile has full scan with 36 chains, each from ``scan_in[k]`` to
 there are no lockup latches.
 
 =============== ================================= ===================== ==================
-chains          logic                             clock in shift        flops
+chains          logic                             clock in shift        flops (release-1.0)
 =============== ================================= ===================== ==================
-4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703 to 704 a chain
-                ``u_bank7``)                                            (bank-signoff-2)
-32 to 34        the top's own logic               ``clk``               up to 7,869
-                                                                        (tile-signoff-6)
-35              the AXI4-Lite slave               ``axi_clk``           103 (tile-signoff-6)
+4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703, 703, 703, 704
+                ``u_bank7``)
+32 to 34        the top's own logic               ``clk``               7,564, 7,565, 7,565
+35              the AXI4-Lite slave               ``axi_clk``           103
 =============== ================================= ===================== ==================
 
 Every scan flop drives its successor from its inverted output, so a chain of
-odd length delivers its bits inverted. The length of each chain, and with it
-its polarity, is printed by the scan stitch step of the build
-(``scan_stitch.log`` of each level), and ``make own-checks`` shifts 256
-random bits through every chain of the routed netlist against it.
+odd length delivers its bits inverted. Chains 4b + 3 and 32 deliver their
+bits as shifted in, and every other chain inverts them. The length of each
+chain, and with it its polarity, is printed by the scan stitch step of the
+build (``scan_stitch.log`` of each level). ``make own-checks`` shifts 256
+random bits through every chain of the routed netlist against it, and all
+36 chains passed in run release-1.0.
 
 The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
 10 ns from the tester, in phase. Every input and output has 30% of the
@@ -183,24 +215,26 @@ Package bumps and power
 The tile's static drop was analysed with current fed from bumps, never from
 all straps, so its figure holds only if the package gives the tile this
 bump map (Mohaka-BFS plan, section Power). Coordinates are from the lower
-left corner of the die, which is 334.21 x 294.30 um (run tile-signoff-6).
+left corner of the die, which is 320.706 x 294.30 um (run release-1.0).
 
 =========================== ========================================================
 item                        value
 =========================== ========================================================
 bumps                       120, 60 VDD and 60 VSS, in 10 columns and 12 rows
 arrangement                 checkerboard, VDD where column + row (from 0) is even
-first bump (VDD)            (19.706, 10.729) um
-column pitch                32.755 um, with columns 1 and 8 on the banks' centre
-                            lines at x = 52.461 and 281.745 um
+first bump (VDD)            (21.635, 10.729) um
+column pitch                30.826 um, with columns 1 and 8 on the banks' centre
+                            lines at x = 52.461 and 268.245 um (column 8 at
+                            268.243 um, since the pitch is rounded to the
+                            nanometre)
 row pitch                   24.752 um, a third of the bank pitch
-nearest same-net bump       41.05 um, on the diagonal
+nearest same-net bump       39.53 um, on the diagonal
 pad                         16 um, landing on the M9 straps of its own net
                             (1.96 um wide at a 6 um pitch for each net)
 =========================== ========================================================
 
 The drop analysis feeds each bump at three points 6 um apart on every M9
-strap of its net under its pad, 396 points for VDD and 432 for VSS. They
+strap of its net under its pad, 432 points for VDD and 396 for VSS. They
 stand in ``signoff/bfs_tile.toml``, section ``[power]``, written by
 ``scripts/bump_sources.py`` from the top's power grid. The command that
 regenerates them after a change of the grid is in that file.
@@ -208,15 +242,18 @@ regenerates them after a change of the grid is in that file.
 ============================= ================= ============== ==================
 figure                        limit             measured       run
 ============================= ================= ============== ==================
-top drop, VDD and VSS         2% (the top's     1.29%, 1.49%   tile-signoff-6
+top drop, VDD and VSS         2% (the top's     1.29%, 1.50%   release-1.0
                               share of 3%)      (estimate)
-bank drop                     1%                0.50%          bank-signoff-2
+bank drop, VDD and VSS        1%                0.47%, 0.50%   release-1.0
                                                 (estimate)
-tile power on the workload    —                 423.0 mW       tile-signoff-6
-                                                (estimate)
-bank power on the workload    —                 48.0 mW        bank-signoff-2
-                                                (estimate)
+tile power, shard-local       —                 425.5 mW       release-1.0
+workload                                        (estimate)
+bank power, the bank's        —                 48.0 mW        release-1.0
+directed test                                   (estimate)
 ============================= ================= ============== ==================
+
+The top's worst drop lies on the east column's centre line, at bank 5 for
+VDD and at bank 3 for VSS.
 
 The map matters. On a 40 um checkerboard centred on the die the top's drop
 was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the ends of
@@ -229,6 +266,10 @@ Port budgets
 Every budget is a delay outside the tile, counted from the clock as it
 reaches the tile's registers (the register nearest the tree's mean
 arrival), so the integrator's registers must be balanced to that arrival.
+In run release-1.0 the mean arrival at the port registers is 405.0 ps at
+SS, 304.0 ps at TT and 247.8 ps at FF for ``clk``, and 410.7, 307.1 and
+249.0 ps for ``axi_clk``. No port register is more than 9.4 ps from that
+mean.
 The minimum is the hold budget. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
 
@@ -289,31 +330,70 @@ the register files write only the bits whose mask bit is 1. The design was
 verified with that behaviour, and a production macro must be checked
 against it.
 
+Sign-off
+--------
+
+Both levels are signed off in release mode in run release-1.0. The sign-off
+command ended with these verdicts, and each level's ``report.json`` gives
+``PASS`` with ``release`` set:
+
+::
+
+    SIGNOFF PASS bfs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================================ ========================= =========================
+figure                                       bank                      tile
+============================================ ========================= =========================
+setup, worst of both modes                   +122.8 ps at SS           +18.7 ps at SS, from
+                                                                       ``rin_data[49]``
+hold, worst of both modes                    +9.4 ps at FF             +9.6 ps at FF
+flat timing across both levels               —                         setup +18.8 ps at SS,
+                                                                       hold +8.6 ps at FF, on
+                                                                       ``u_axi_regs.read_data``
+sustained rate, shard-local workload         —                         5.96 probes a cycle over
+                                                                       123,042 cycles (at least
+                                                                       5.5, at most 130,000)
+10% remote-share workload                    —                         2.41 probes a cycle over
+                                                                       272,868 cycles (at most
+                                                                       285,000)
+mutants caught, all and in control logic     29 of 30, 19 of 20        26 of 30, 18 of 20
+============================================ ========================= =========================
+
+Every figure in the table is of run release-1.0. Flat timing reads the top
+with the netlist and SPEF of each of the eight banks, where the sign-off
+command times the top against the bank's Liberty views.
+
 What was not run, and what rests on estimates
 ---------------------------------------------
 
-* The design is not signed off. The bank signs off (run bank-signoff-2).
-  The tile passes every check of the sign-off command but two that stood
-  open at run tile-signoff-7, the top's cell count and the sustained rate
-  (2.40 probes a cycle against 5.5). The revised limits have since put the
-  top's cell count within its setting. ``signoff/pending`` lists what stays
-  open, each item with its figure.
+* The tile's clock tree misses the 60 ps slew limit at one buffer input at
+  TT, and neither tree meets it at SS (section Clocks). ``make signoff``
+  therefore ends in an error, although the sign-off command passes both
+  levels.
 * Timing through the SRAMs rests on their typical-only views (section SRAM
-  views). That covers the bank's +105.1 ps of setup at SS (run
-  bank-signoff-2) and the top's +12.3 ps (run tile-signoff-6).
+  views). Every path through an SRAM is an estimate in both levels and in
+  the bank's Liberty views.
 * The static drop rests on the specification's SRAM power and on the bump
   map of section Package bumps and power. Dynamic drop and electromigration
   were not analysed.
-* Power figures rest on the workload's activity in simulation and on the
-  SRAM estimates.
+* Power figures rest on the workload's activity in a simulation without
+  cell delays, so glitch power is left out, and on the SRAM estimates. Each
+  bank's power is that of its own workload, the bank testbench's directed
+  run, and the tile's figure counts every bank with those 48.0 mW rather
+  than with its activity in the tile's search.
+* The sustained rate holds for a shard with no remote edge, for which
+  software writes REMOTE_EDGES as zero (Mohaka-BFS tile interface, section
+  Registers). A shard with remote edges reads the remote offsets of every
+  frontier vertex again and falls back towards 3.6 probes a cycle, the rate
+  before the remote edge total (Mohaka-BFS plan, section Throughput).
 * The skew that the ``clk`` to ``axi_clk`` crossings allow between the two
   clock ports has not been derived.
-* Hold at FF has 0.2 ps of margin, on scan inputs (run tile-signoff-6).
 * Scan is checked only by shifting through every chain in simulation. There
   are no capture-mode constraints, no test patterns and no fault coverage
   figure.
 * The kit has no antenna rules, so antennas were not checked.
 * The drain and reset sequence has run only against the testbench's model of
   the router.
-* Four of the tile's 30 drawn mutants survive the testbench (README, section
-  Status).
+* Four of the tile's 30 drawn mutants, and two of the 20 in control logic,
+  survive the testbench (section Sign-off).
