@@ -913,18 +913,22 @@ Power
   of its M6 pin straps, on the bank's centre line. Over each bank a VDD and a
   VSS strap on M7 stand 0.31 um either side of that line, and another pair
   0.92 um out, so that the current crosses little M6 (1.3 ohm a micron).
-* Bumps: the banks draw 384 of the tile's 424 mW, all of it at their centre
-  lines (x = 52.461 and 281.745 um) in the analysis, so the bump map follows
-  them. The bumps stand in a checkerboard of VDD and VSS whose columns are
-  32.755 um apart (a seventh of the distance between the two lines, so that
-  a column falls on each) and whose rows are 24.752 um apart (a third of the
-  bank pitch), from (19.706, 10.729) um. That gives 120 bumps, 60 a net,
-  with 811 um2 of die a bump and a smallest bump pitch of 24.75 um. A bump's
-  16 um pad lands on the M9 straps of its own net under it, and the drop
-  analysis feeds each bump at three points 6 um apart on each of them. On a
-  40 um checkerboard centred on the die the drop was 2.9% on VDD and 2.8% on
-  VSS (run tile-signoff-5), worst at the ends of the bank lines by the die's
-  edges, which lay up to 30 um from a bump of their net.
+* Bumps: the banks draw 384 of the tile's 425 mW, all of it at their centre
+  lines (x = 52.461 and 268.245 um on the 113.02 um spine) in the analysis,
+  so the bump map follows them. The bumps stand in a checkerboard of VDD and
+  VSS whose columns are 30.826 um apart (a seventh of the distance between
+  the two lines, so that a column falls on each, the eighth 2 nm off by the
+  rounding) and whose rows are 24.752 um apart (a third of the bank pitch),
+  from (21.635, 10.729) um. That gives 120 bumps, 60 a net, with 787 um2 of
+  die a bump and a smallest bump pitch of 24.75 um. A bump's 16 um pad lands
+  on the M9 straps of its own net under it, and the drop analysis feeds each
+  bump at three points 6 um apart on each of them, 432 points for VDD and
+  396 for VSS. The drop is 1.29% on VDD and 1.50% on VSS (run release-1.0).
+  With the 126.52 um spine the same map at a 32.755 um pitch gave 1.29% and
+  1.49% (run tile-signoff-7); on a 40 um checkerboard centred on the die the
+  drop was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the
+  ends of the bank lines by the die's edges, which lay up to 30 um from a
+  bump of their net.
 * SRAM power for the drop analysis comes from abstract models, so every drop
   figure is an estimate: 2.5 mW a 128x64, 3 mW a 256x64, 1.5 mW a 64x64 and
   5 mW a 64x256.
