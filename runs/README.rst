@@ -29,6 +29,7 @@ tile-place-3        tile  tree, congestion map  +4.2 ps          0            â€
 tile-signoff-8      tile  GDS, whole sign-off   +18.8 ps         0            +4.8 ps   0          0          94,384 um2 die
 release-1.0         bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.0         tile  GDS, whole sign-off   +18.7 ps         0            +9.6 ps   0          0          94,384 um2 die
+tile-signoff-9      tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -49,3 +50,6 @@ release-1.0 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
 in a clean clone of commit c68b0a9: both levels pass in release mode, and
 every project check but the tile's clock slew (62.8 ps at one clock buffer
 input at TT, limit 60).
+tile-signoff-9 is ``make signoff`` on commit b502dcd in the working copy's
+build folder: both levels pass and every project check, the tile's clock
+slew now 56.8 ps at TT.
