@@ -34,10 +34,10 @@ read_sdc $::env(HANDOFF_SDC)
 # REFERENCE REGISTERS
 # The project's SDC sets its port budgets against the register whose clock
 # arrives nearest the mean of its clock's registers, found by sign-off's
-# helper when the SDC is read. The delivered SDC names that register, so that
-# it reads without the helper and gives the same budgets.
+# budget procedure when the SDC is read. The delivered SDC names that register, so that
+# it reads without the budget procedure and gives the same budgets.
 
-# The helper keeps the register that it chose for each clock. Where it
+# The budget procedure keeps the register that it chose for each clock. Where it
 # does not, the choice is made again, which takes as long as the first time.
 proc reference_pin {clock} {
     set chosen [array names ::clock_arrival::chosen "$clock,*"]
