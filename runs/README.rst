@@ -30,6 +30,8 @@ tile-signoff-8      tile  GDS, whole sign-off   +18.8 ps         0            +4
 release-1.0         bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.0         tile  GDS, whole sign-off   +18.7 ps         0            +9.6 ps   0          0          94,384 um2 die
 tile-signoff-9      tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
+release-1.1         bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.1         tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -53,3 +55,6 @@ input at TT, limit 60).
 tile-signoff-9 is ``make signoff`` on commit b502dcd in the working copy's
 build folder: both levels pass and every project check, the tile's clock
 slew now 56.8 ps at TT.
+release-1.1 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+in a clean clone of commit fbe7a49 (the layout of b502dcd): both levels pass
+in release mode, and every project check.
