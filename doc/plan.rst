@@ -172,7 +172,7 @@ That layout did not route (run tile-signoff-1): the spine rows stood about
 70% full after the clock tree and its hold buffers. The floorplan now fills
 the spine rows to 40%, which with the signed-off bank (102.762 x 69.39 um)
 gives a 126.52 um spine and a die of 334.21 x 294.30 um (run tile-place-2).
-The plain channels between stacked banks are 4.86 um.
+The plain channels between stacked banks are 4.866 um.
 
 The planned spine was 45 x 315 um (14,175 um²). Its two page buffers stand
 unrotated and stacked (93.6 um) beside pairs 0 and 1, and the strips on either
@@ -923,7 +923,7 @@ Power
   die a bump and a smallest bump pitch of 24.75 um. A bump's 16 um pad lands
   on the M9 straps of its own net under it, and the drop analysis feeds each
   bump at three points 6 um apart on each of them, 432 points for VDD and
-  396 for VSS. The drop is 1.29% on VDD and 1.50% on VSS (run release-1.0).
+  396 for VSS. The drop is 1.29% on VDD and 1.50% on VSS (run release-1.1).
   With the 126.52 um spine the same map at a 32.755 um pitch gave 1.29% and
   1.49% (run tile-signoff-7); on a 40 um checkerboard centred on the die the
   drop was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the
@@ -1125,50 +1125,49 @@ Where the design stands
 -----------------------
 
 Both levels are routed to GDS and signed off by the sign-off command in its
-release mode (run release-1.0, a clean clone of commit c68b0a9). Every
-project check passes there but the tile's clock slew, 62.8 ps at TT at one
-leaf clock buffer's input against 60 ps; commit b502dcd lowers the tree
-builder's slew target for it. Each figure below names its run record under
+release mode (run release-1.1, a clean clone of commit fbe7a49), and every
+project check passes there. Release 1.0 (commit c68b0a9) read the tile's
+clock slew as 62.8 ps at TT at one leaf clock buffer's input against 60 ps;
+commit b502dcd lowered the tree builder's slew target from 45 to 38 ps for
+it. Each figure below names its run record under
 runs/. Figures marked as estimates rest on the SRAMs' typical-only views or
 their stated power.
 
 =================================== ================= ========================== ====================
 figure                              target            measured                   run
 =================================== ================= ========================== ====================
-bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,183  release-1.0
+bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,183  release-1.1
                                                       placed
-bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.0
+bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.1
                                                       x 69.39 um (1.48), 60.6%
                                                       after repair
-bank setup at SS, hold at FF        >= 0, >= 5 ps     +122.8 ps, +9.4 ps         release-1.0
-bank static drop                    <= 1%             0.50% (estimate)           release-1.0
-bank power on its workload          —                 48.0 mW (estimate)         release-1.0
-bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 48.5 ps              release-1.0
-top cells                           65,000 (planned)  64,165 synthesized,        release-1.0
-                                                      78,791 placed
-all placed cells                    about 192,000     176,255 (8 x 12,183 +      release-1.0
-                                                      78,791)
-tile die, spine                     —                 320.706 x 294.30 um,       release-1.0
+bank setup at SS, hold at FF        >= 0, >= 5 ps     +122.8 ps, +9.4 ps         release-1.1
+bank static drop                    <= 1%             0.50% (estimate)           release-1.1
+bank power on its workload          —                 48.0 mW (estimate)         release-1.1
+bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 48.5 ps              release-1.1
+top cells                           65,000 (planned)  64,165 synthesized,        release-1.1
+                                                      78,666 placed
+all placed cells                    about 192,000     176,130 (8 x 12,183 +      release-1.1
+                                                      78,666)
+tile die, spine                     —                 320.706 x 294.30 um,       release-1.1
                                                       113.02 um
-plain channels                      <= 10 um          4.86 um                    release-1.0
-top setup at SS, hold at FF         >= 0, >= 5 ps     +18.7 ps, +9.6 ps          release-1.0
-flat timing, both levels            >= 0              setup +18.8 ps, hold       release-1.0
-                                                      +8.6 ps
-top static drop                     <= 2%             1.29% VDD, 1.50% VSS       release-1.0
+plain channels                      <= 10 um          4.866 um                   release-1.1
+top setup at SS, hold at FF         >= 0, >= 5 ps     +2.2 ps, +9.9 ps           release-1.1
+flat timing, both levels            >= 0              setup +11.5 ps, hold       release-1.1
+                                                      +8.1 ps
+top static drop                     <= 2%             1.29% VDD, 1.50% VSS       release-1.1
                                                       (estimate)
-tile power, shard-local workload    —                 425.5 mW (estimate)        release-1.0
-top SLVT share                      <= 35%            3.0%                       release-1.0
-top clock slew at TT                <= 60 ps          62.8 ps at one buffer      release-1.0
-                                                      input, 48.8 ps at the
-                                                      registers: missed
-farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.0
-sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.0
-shard-local search                  <= 130,000        123,042 cycles             release-1.0
-10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.0
+tile power, shard-local workload    —                 425.6 mW (estimate)        release-1.1
+top SLVT share                      <= 35%            3.3%                       release-1.1
+top clock slew at TT                <= 60 ps          56.8 ps                    release-1.1
+farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.1
+sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.1
+shard-local search                  <= 130,000        123,042 cycles             release-1.1
+10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.1
                                                       probes a cycle
-bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.0
+bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.1
                                     20 control
-tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.0
+tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.1
                                     20 control
 =================================== ================= ========================== ====================
 
@@ -1177,6 +1176,6 @@ far below it; the placed total is 8% under the specification's 192,000.
 The paragraph on planned sizes near the start of this plan gives the
 synthesized breakdown.
 
-The tile's clock trees, at TT, reach the registers 206.8 to 339.9 ps after
-the ``clk`` port (133.2 ps of skew, the banks' own trees included) and
-285.5 to 328.9 ps after the ``axi_clk`` port (run release-1.0).
+The tile's clock trees, at TT, reach the registers 213.6 to 343.3 ps after
+the ``clk`` port (129.7 ps of skew, the banks' own trees included) and
+287.6 to 331.5 ps after the ``axi_clk`` port (run release-1.1).
