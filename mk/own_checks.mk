@@ -39,7 +39,7 @@ endef
 # cell models from Liberty. Chain lengths come from the scan stitch log; the
 # tile's chains 0 to 31 run through the banks, four to a bank.
 SCAN_MODELS_bank := tb/cells/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS_bank),tb/macros/$(macro).sv)
-SCAN_MODELS_tile := $(SCAN_MODELS_bank) tb/macros/fakeram7_64x256.sv
+SCAN_MODELS_tile := $(SCAN_MODELS_bank) tb/cells/ICGx2_ASAP7_75t_R.sv tb/macros/fakeram7_64x256.sv
 SCAN_BLOCKS_tile := --netlist-blocks $(DIR_bank)/final/$(DESIGN_bank).v \
                     --block-log $(DIR_bank)/scan_stitch/scan_stitch.log --block-copies 8
 

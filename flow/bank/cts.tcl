@@ -24,7 +24,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set max_skew 20                     ;# ps, within the port skew that sign-off allows
-set max_clock_slew 45               ;# ps at SS, for 60 ps at TT with room
+set max_clock_slew 40               ;# ps in the builder's estimate; at 45 one routed leaf input reached 60.4 ps at SS (run release-1.1)
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS

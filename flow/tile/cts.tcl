@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set max_skew 30                     ;# ps, within the port skew that sign-off allows
-set max_clock_slew 38               ;# ps at SS in the builder's estimate; at 45 one routed branch of 167 um reached 62.8 ps at TT (run release-1.0)
+set max_clock_slew 30               ;# ps in the builder's estimate; at 45 one routed branch of 167 um reached 62.8 ps at TT (run release-1.0), at 38 69.5 ps at SS (run release-1.1)
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS
@@ -231,6 +231,36 @@ foreach buffer $buffers {
     puts [format "cts: %s clocked from %s, %.1f um away" [$buffer getName] [[lindex $best 0] getName] \
               [expr {$best_distance / double($dbu)}]]
 }
+
+# CLOCK GATES THAT DRIVE A TREE
+# Behind a clock gate with many registers the tree builder puts a subtree
+# whose root is a clock buffer beside the gate. The smallest gate drives
+# that buffer's input too slowly: 62.0 ps at SS at its output over 10.8 um
+# of wire (run clock-slew-1), over the 60 ps that the tree must keep at the
+# slow corner. Each gate that drives a clock buffer takes the next size,
+# same function and pins; the legalizer below makes room for it.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+                ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL}
+set resized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $gate_sizes $master]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_buffer} {
+            $inst swapMaster [$db findMaster [dict get $gate_sizes $master]]
+            incr resized
+            break
+        }
+    }
+}
+puts "cts: $resized clock gates that drive a clock buffer resized"
+detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF
 # The chains were stitched by place before the tree, so that neighbours in a

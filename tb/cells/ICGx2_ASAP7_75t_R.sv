@@ -1,0 +1,20 @@
+// Behavioral model of the latch-based integrated clock gate cell, twice the
+// drive of ICGx1 (the tile puts it where a gate drives a clock buffer).
+module ICGx2_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
