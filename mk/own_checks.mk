@@ -50,10 +50,12 @@ $(foreach level,$(OWN_LEVELS),scan-chains-$(level)): scan-chains-%:
 	  --bench tests/scan/scan_tb.sv --out $(OWN_BUILD)/$*/scan --threads $(OWN_THREADS)
 
 # CLOCK SLEW
-# No SDC sets a clock-path transition limit, so sign-off's ASAP7 limit for
-# clock pins, 60 ps at the typical corner, binds every pin of the tree. The
-# slow and fast corners are reported.
-clock_slew = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_TYPICAL=TT CHECK_LIMIT_PS=60 \
+# No SDC sets a clock-path transition limit, so the specification's 60 ps
+# for clock-tree pins binds every pin of the tree at the typical corner,
+# where sign-off holds the clock pins to it, and at the slow corner, where
+# the specification wants the tree built to meet it. The fast corner is
+# reported.
+clock_slew = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIMIT_CORNERS='TT SS' CHECK_LIMIT_PS=$(or $(6),60) \
   CHECK_LIBS='$(call timing_libs,$(1),$(3))' CHECK_TOP=$(DESIGN_$(1)) \
   CHECK_NETLIST=$(SIGNED_$(1))/layout/final.v CHECK_SPEF=$(SIGNED_$(1))/parasitics/$(3).spef \
   CHECK_SDC=$(or $(4),constraints/$(DESIGN_$(1)).$(2).sdc) \
@@ -76,7 +78,7 @@ $(foreach level,$(OWN_LEVELS),clock-slew-$(level)): clock-slew-%: $(TIMING_CELLS
 	  $(call judged,$(OWN_BUILD)/$*/clock_slew_$(mode)_$(corner).log,$(call clock_slew,$*,$(mode),$(corner)),clock slew $(mode) $(corner));)) \
 	worst=$$(awk '/^clock slew/ { corner = $$4; sub(":", "", corner); \
 	  for (i = 1; i < NF; i++) if ($$i == "worst" && $$(i + 1) > most[corner]) most[corner] = $$(i + 1) } \
-	  END { printf "worst %s ps at TT (limit 60), %s at SS, %s at FF", most["TT"], most["SS"], most["FF"] }' \
+	  END { printf "worst %s ps at TT, %s at SS (limit 60 at both), %s at FF", most["TT"], most["SS"], most["FF"] }' \
 	  $(OWN_BUILD)/$*/clock_slew_*_??.log); \
 	if [ $$failed = 0 ]; then echo "clock slew $*: PASS, $$worst"; else echo "clock slew $*: FAIL, $$worst"; exit 1; fi
 
@@ -172,8 +174,9 @@ signoff:
 # FAULTS
 # Each check must fail on a bad copy of the bank: two chains cut (one inside,
 # one at its scan_in port), a clock-path transition limit of 20 ps in the
-# SDC, an SDC without clocks for the clock tree report, RVT cells turned into
-# SLVT ones, and a clock period of 800 ps.
+# SDC, the tree's own limit at SS lowered to 40 ps, an SDC without clocks for
+# the clock tree report, RVT cells turned into SLVT ones, and a clock period
+# of 800 ps.
 FAULTS := $(OWN_BUILD)/faults
 
 # Passes when the command $(2), a check of $(1), fails.
@@ -193,6 +196,9 @@ own-faults: $(TIMING_CELLS)
 	@$(call must_fail,clock slew,$(call clock_slew,bank,func,TT,$(FAULTS)/bfs_bank.slew.sdc,_limit20) \
 	  ; grep "^clock slew" $(OWN_BUILD)/bank/clock_slew_func_TT_limit20.log; \
 	  grep -q ": PASS" $(OWN_BUILD)/bank/clock_slew_func_TT_limit20.log)
+	@$(call must_fail,clock slew at SS,$(call clock_slew,bank,func,SS,,_limit40,40) \
+	  ; grep "^clock slew" $(OWN_BUILD)/bank/clock_slew_func_SS_limit40.log; \
+	  grep -q ": PASS" $(OWN_BUILD)/bank/clock_slew_func_SS_limit40.log)
 	@grep -v 'create_clock\|create_generated_clock' $(SDC_bank) > $(FAULTS)/bfs_bank.noclock.sdc
 	@$(call must_fail,clock tree,$(call clock_tree,bank,TT,$(FAULTS)/bfs_bank.noclock.sdc,_noclock) \
 	  ; grep "^clock tree" $(OWN_BUILD)/bank/clock_tree_TT_noclock.log; \

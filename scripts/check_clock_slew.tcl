@@ -27,8 +27,10 @@ set_propagated_clock [all_clocks]
 
 # LIMIT
 # A clock-path transition limit in the SDC binds at every corner. Without
-# one, sign-off's limit for ASAP7 clock pins binds at the typical corner, and
-# the other corners are only reported.
+# one, the specification's limit for clock-tree pins binds at the corners
+# named in CHECK_LIMIT_CORNERS (the typical one, where sign-off holds the
+# clock pins to it, and the slow one, where the specification wants the tree
+# built to meet it), and the other corners are only reported.
 set limit ""
 foreach sdc $::env(CHECK_SDC) {
     set text [read [set channel [open $sdc]]]
@@ -42,8 +44,8 @@ foreach sdc $::env(CHECK_SDC) {
     }
 }
 if {$limit eq ""} {
-    set source "sign-off's clock-pin limit at $::env(CHECK_TYPICAL)"
-    if {$corner eq $::env(CHECK_TYPICAL)} {
+    set source "the clock-tree pin limit at [join $::env(CHECK_LIMIT_CORNERS) { and }]"
+    if {$corner in $::env(CHECK_LIMIT_CORNERS)} {
         set limit $::env(CHECK_LIMIT_PS)
     }
 }
