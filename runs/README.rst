@@ -32,6 +32,8 @@ release-1.0         tile  GDS, whole sign-off   +18.7 ps         0            +9
 tile-signoff-9      tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
 release-1.1         bank  GDS, whole sign-off   +122.8 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.1         tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
+clock-slew-1        bank  partial sign-off      +112.6 ps        0            +9.4 ps   0          0          54.9 ps SS slew
+clock-slew-1        tile  partial sign-off      +7.5 ps          0            +10.0 ps  0          0          57.2 ps SS slew
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -58,3 +60,6 @@ slew now 56.8 ps at TT.
 release-1.1 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
 in a clean clone of commit fbe7a49 (the layout of b502dcd): both levels pass
 in release mode, and every project check.
+clock-slew-1 builds the trees to the 60 ps slew limit at SS (release-1.1
+read 60.4 ps in the bank and 69.5 ps in the tile there), judged by the
+sign-off command's timing checks (``--only``) and the project's slew script.
