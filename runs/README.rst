@@ -34,6 +34,8 @@ release-1.1         bank  GDS, whole sign-off   +122.8 ps        0            +9
 release-1.1         tile  GDS, whole sign-off   +2.2 ps          0            +9.9 ps   0          0          94,384 um2 die
 clock-slew-1        bank  partial sign-off      +112.6 ps        0            +9.4 ps   0          0          54.9 ps SS slew
 clock-slew-1        tile  partial sign-off      +7.5 ps          0            +10.0 ps  0          0          57.2 ps SS slew
+tile-signoff-10     bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+tile-signoff-10     tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -63,3 +65,7 @@ in release mode, and every project check.
 clock-slew-1 builds the trees to the 60 ps slew limit at SS (release-1.1
 read 60.4 ps in the bank and 69.5 ps in the tile there), judged by the
 sign-off command's timing checks (``--only``) and the project's slew script.
+tile-signoff-10 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
+of commit 152938e: the bank passed, the tile failed only the record check
+(wire length 2.3% over the recorded figure), and every project check
+passed; the command's ``--record`` run there wrote the tile's new figures.
