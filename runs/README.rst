@@ -36,6 +36,8 @@ clock-slew-1        bank  partial sign-off      +112.6 ps        0            +9
 clock-slew-1        tile  partial sign-off      +7.5 ps          0            +10.0 ps  0          0          57.2 ps SS slew
 tile-signoff-10     bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 tile-signoff-10     tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
+release-1.2         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.2         tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -69,3 +71,6 @@ tile-signoff-10 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
 of commit 152938e: the bank passed, the tile failed only the record check
 (wire length 2.3% over the recorded figure), and every project check
 passed; the command's ``--record`` run there wrote the tile's new figures.
+release-1.2 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+in a clean clone of commit 113080c: both levels pass in release mode, and
+every project check, the clock slew judged at TT and SS.
