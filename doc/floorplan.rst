@@ -7,7 +7,7 @@ bank as it is (R0) and the left column mirrors it (MY), so every bank's ports
 face the spine. The spine holds the top's own logic and the two page buffers.
 Nothing but the top's upper metal crosses the banks.
 
-Figures on the layout are those of run release-1.1, the released layouts of
+Figures on the layout are those of run release-1.2, the released layouts of
 both levels, unless another run is named. ``make handoff`` measures them with
 ``scripts/handoff_floorplan.tcl`` on the layouts that it delivers and writes
 them to ``build/handoff/bfs_bank/floorplan.txt`` and
@@ -20,17 +20,17 @@ Bank
 =============================== ============================== ======================
 figure                          value                          run
 =============================== ============================== ======================
-die                             102.762 x 69.390 um            release-1.1
-core                            100.602 x 67.230 um, 1.08 um   release-1.1
+die                             102.762 x 69.390 um            release-1.2
+core                            100.602 x 67.230 um, 1.08 um   release-1.2
                                 (four rows) inside the die
-core area                       6,763.5 um²                    release-1.1
-aspect ratio                    1.496 core, 1.481 die          release-1.1
-utilization at the floorplan    56.0% (cells 1,691.7 um², taps release-1.1,
+core area                       6,763.5 um²                    release-1.2
+aspect ratio                    1.496 core, 1.481 die          release-1.2
+utilization at the floorplan    56.0% (cells 1,691.7 um², taps release-1.2,
                                 36.1 um², macros 2,059.9 um²)  floorplan log
-utilization after global        57.1%                          release-1.1,
+utilization after global        57.1%                          release-1.2,
 placement                                                      floorplan check
-utilization after routing       60.6% (cells and taps          release-1.1
-                                2,039.4 um², macros
+utilization after routing       60.5% (cells and taps          release-1.2
+                                2,029.2 um², macros
                                 2,059.9 um²)
 =============================== ============================== ======================
 
@@ -43,7 +43,7 @@ holds the placed bank to within 1.5 points of 56%.
 The six SRAMs stand unturned along the long edges and the far (east) edge,
 with their pins facing the logic. The bitmaps stand staggered in four
 columns, because the core is too low for two of them and their halos in one
-column. N0 is mirrored to face F. Positions are those of run release-1.1.
+column. N0 is mirrored to face F. Positions are those of run release-1.2.
 
 ========= ========================================== ====================== =========== ====== ================= ==========
 role      instance                                   macro                  size (um)   orient lower left        pins face
@@ -68,14 +68,14 @@ Tile
 =============================== ============================== ======================
 figure                          value                          run
 =============================== ============================== ======================
-die                             320.706 x 294.300 um,          release-1.1
+die                             320.706 x 294.300 um,          release-1.2
                                 94,384 um²
-core                            318.546 x 292.140 um, 1.08 um  release-1.1
+core                            318.546 x 292.140 um, 1.08 um  release-1.2
                                 inside the die
-banks                           8, in two columns of four      release-1.1
-pair pitch                      74.256 um (bank height 69.390  release-1.1
+banks                           8, in two columns of four      release-1.2
+pair pitch                      74.256 um (bank height 69.390  release-1.2
                                 and a 4.866 um channel)
-spine                           113.022 um between the columns release-1.1
+spine                           113.022 um between the columns release-1.2
 =============================== ============================== ======================
 
 Pair p holds bank 2p in the west column, mirrored, and bank 2p + 1 in the
@@ -101,7 +101,7 @@ Channels
 The specification allows plain channels of at most 10 um between
 partitions. Each of the six channels between stacked banks is 4.866 um wide
 over the full bank width of 102.762 um, and ``make check-floorplan-tile``
-reads all six as 4.87 um (run release-1.1). They hold no cell and no row,
+reads all six as 4.87 um (run release-1.2). They hold no cell and no row,
 since the floorplan puts a keep-out over each, and only the top's M7 to M9
 cross them. Every bank signal leaves on the spine side.
 
@@ -132,7 +132,7 @@ over its capacity, so the rows are now filled to 44%, which takes 13.5 um
 off the spine and the die. At the clock tree the narrower spine is 46.5%
 used on average and 77.8% at the 90th percentile, again with no gcell over
 its capacity (run tile-place-3). The released tile routes with no router
-violation and no open (run release-1.1).
+violation and no open (run release-1.2).
 
 North to south, the spine holds the NoC and AXI4-Lite logic, the record
 packer and the page requests in the 21.6 um above the page buffers, then
@@ -167,7 +167,7 @@ Power grid
 The bank has M1 and M2 rails, M5 straps at a 5.4 um pitch over its logic and
 1.8 um over its SRAMs, and M6 straps, which are its supply pins. The top
 builds its own grid in the spine and lays its upper layers over the whole
-tile. The straps are those of run release-1.1, and the rails are the flow's
+tile. The straps are those of run release-1.2, and the rails are the flow's
 settings.
 
 ===== ========== ========== ========== ==============================================
@@ -199,16 +199,17 @@ centre line.
 ============== ================ ============================== =================
 level          limit            static drop (estimate)         run
 ============== ================ ============================== =================
-bank           1% of the 3%     0.47% VDD, 0.50% VSS           release-1.1
-top            2% of the 3%     1.29% VDD, 1.50% VSS           release-1.1
+bank           1% of the 3%     0.47% VDD, 0.57% VSS           release-1.2
+top            2% of the 3%     1.30% VDD, 1.51% VSS           release-1.2
 ============== ================ ============================== =================
 
-The bank's worst point is the record FIFO's SRAM. The top's is on the east
-column's centre line, at bank 5 for VDD (9.05 mV at y = 109.737 um) and at
+The bank's worst points are the record FIFO's SRAM for VDD and a leaf
+clock buffer for VSS. The top's is on the east
+column's centre line, at bank 5 for VDD (9.07 mV at y = 109.737 um) and at
 bank 3 for VSS (10.5 mV at y = 183.609 um). The analysis draws the power of
-the tile's shard-local workload, 425.6 mW, in which each bank counts with
-the 48.0 mW of its own testbench's directed run, not with its activity in
-the tile's search (run release-1.1). The figures are estimates, because the
+the tile's shard-local workload, 427.7 mW, in which each bank counts with
+the 48.1 mW of its own testbench's directed run, not with its activity in
+the tile's search (run release-1.2). The figures are estimates, because the
 SRAM power is the specification's figure from abstract models.
 
 Farthest-bank round trip
@@ -222,20 +223,20 @@ between a bank and the crossbar is one register-to-register path with no
 spine register, since the bank's port budgets leave 283 ps outside the bank
 for it (Mohaka-BFS plan, section Bank port budgets). The released tile
 meets them in flat timing across both levels, whose worst endpoints are the
-AXI slave's read-data registers, at +11.5 ps of setup at SS and +8.1 ps of
-hold at FF (run release-1.1). No bank crossing has less slack than that.
+AXI slave's registers, at +8.2 ps of setup at SS and +8.9 ps of
+hold at FF (run release-1.2). No bank crossing has less slack than that.
 
 ====== ============== ======= ===============
 bank   round trip     limit   run
 ====== ============== ======= ===============
-0      9 cycles       12      release-1.1
-1      9 cycles       12      release-1.1
-2      9 cycles       12      release-1.1
-3      9 cycles       12      release-1.1
-4      9 cycles       12      release-1.1
-5      9 cycles       12      release-1.1
-6      9 cycles       12      release-1.1
-7      9 cycles       12      release-1.1
+0      9 cycles       12      release-1.2
+1      9 cycles       12      release-1.2
+2      9 cycles       12      release-1.2
+3      9 cycles       12      release-1.2
+4      9 cycles       12      release-1.2
+5      9 cycles       12      release-1.2
+6      9 cycles       12      release-1.2
+7      9 cycles       12      release-1.2
 ====== ============== ======= ===============
 
 Every bank takes 9 cycles, since the path to each has the same registers.

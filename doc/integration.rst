@@ -12,15 +12,15 @@ floorplan note.
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
 netlists, SPEF, SDC for each level and mode, and the port budgets. In run
-release-1.1 it built 19 views, listed with their checksums in
+release-1.2 it built 19 views, listed with their checksums in
 ``build/handoff/MANIFEST``, and its own check of them passed. The kit's
 extraction rules have one corner, so each level has one SPEF, which serves
 the SS, TT and FF timing corners alike, as it does in sign-off. The SPEF is
 the flow's extraction of the routed database, whose net names match the
 delivered netlist.
 
-Run release-1.1 is the release: ``make signoff`` in release mode and then
-``make handoff``, from a clean checkout of commit fbe7a49. Every figure
+Run release-1.2 is the release: ``make signoff`` in release mode and then
+``make handoff``, from a clean checkout of commit 113080c. Every figure
 measured on a layout or in simulation names the run that measured it.
 Figures marked as estimates rest on the SRAMs' typical-only views or on
 their stated power.
@@ -62,7 +62,7 @@ The integrator must provide:
 
 The tile's trees add this insertion delay after each clock port, to every
 register and macro clock pin, the banks' own trees included from their
-timing views (run release-1.1). The skew is the spread between the earliest
+timing views (run release-1.2). The skew is the spread between the earliest
 and the latest of those pins. For ``clk`` the earliest are the page
 buffers' clock pins and the latest are crossbar registers. The integrator
 balances its own registers against the mean arrival at the port registers
@@ -71,31 +71,32 @@ balances its own registers against the mean arrival at the port registers
 ======= ================= ========= ================= =========
 clock   insertion, TT     skew, TT  insertion, SS     skew, SS
 ======= ================= ========= ================= =========
-clk     213.6 to 343.3 ps 129.7 ps  281.2 to 464.2 ps 182.9 ps
-axi_clk 287.6 to 331.5 ps 43.8 ps   383.4 to 443.1 ps 59.7 ps
+clk     222.8 to 356.4 ps 133.6 ps  294.5 to 472.1 ps 177.6 ps
+axi_clk 285.8 to 331.0 ps 45.2 ps   382.0 to 441.5 ps 59.5 ps
 ======= ================= ========= ================= =========
 
 The slew at clock-tree pins is limited to 60 ps at TT. The sign-off command
 holds the register and macro clock pins to it, and reads at most 33.1 ps in
-the bank and 42.0 ps in the tile. ``make own-checks`` reads every pin of
+the bank and 41.4 ps in the tile. ``make own-checks`` reads every pin of
 each tree, buffers included, in both modes at SS, TT and FF, and judges the
-TT figure against the same limit. Both levels pass (run release-1.1):
+TT and SS figures against the same limit. Both levels pass (run release-1.2):
 
 ========== ======== ======== ======== ================================================
 level      TT       SS       FF       worst pin
 ========== ======== ======== ======== ================================================
-bank       48.5 ps  60.4 ps  43.7 ps  input of ``clkbuf_leaf_11_clk``
-tile       56.8 ps  69.5 ps  52.1 ps  input of ``clkbuf_leaf_6_clk_tap1_out``
+bank       49.6 ps  54.9 ps  49.2 ps  input of ``clkbuf_leaf_40_clk``
+tile       49.4 ps  57.2 ps  47.2 ps  input of ``clkbuf_leaf_5__025251_``
 ========== ======== ======== ======== ================================================
 
-The tile's worst pin is the input of a leaf buffer of the ``clk`` tree.
-The tree builder's slew target is 38 ps; at 45 ps (release 1.0) one leaf
-buffer at the end of a 167 um branch read 62.8 ps at TT. The tile's SDC
-sets no clock-path transition limit, so the limit binds at TT, where the
-sign-off command holds the clock pins to it. At SS neither tree is within
-60 ps at every pin: the bank's worst buffer input reads 60.4 ps and the
-tile's 69.5 ps, while every register and macro clock pin stays within it
-(42.6 ps in the bank, 58.0 ps in the tile).
+Both worst pins are inputs of leaf clock buffers. The tile's SDC sets no
+clock-path transition limit; the sign-off command holds the register and
+macro clock pins to 60 ps at TT, and the project's check holds every pin of
+each tree to it at TT and SS, since the specification wants the tree built
+to meet the limit at the slow corner. The tree builder's slew target is
+40 ps in the bank and 30 ps in the tile, and each of the tile's clock gates
+that drives a clock buffer is an ICGx2: an ICGx1 there reached 62.0 ps at
+SS at its output (run clock-slew-1). Release 1.1 read 60.4 ps (bank) and
+69.5 ps (tile) at SS.
 
 Resets
 ------
@@ -186,7 +187,7 @@ The tile has full scan with 36 chains, each from ``scan_in[k]`` to
 there are no lockup latches.
 
 =============== ================================= ===================== ==================
-chains          logic                             clock in shift        flops (release-1.1)
+chains          logic                             clock in shift        flops (release-1.2)
 =============== ================================= ===================== ==================
 4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703, 703, 703, 704
                 ``u_bank7``)
@@ -200,7 +201,7 @@ bits as shifted in, and every other chain inverts them. The length of each
 chain, and with it its polarity, is printed by the scan stitch step of the
 build (``scan_stitch.log`` of each level). ``make own-checks`` shifts 256
 random bits through every chain of the routed netlist against it, and all
-36 chains passed in run release-1.1.
+36 chains passed in run release-1.2.
 
 The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
 10 ns from the tester, in phase. Every input and output has 30% of the
@@ -215,7 +216,7 @@ Package bumps and power
 The tile's static drop was analysed with current fed from bumps, never from
 all straps, so its figure holds only if the package gives the tile this
 bump map (Mohaka-BFS plan, section Power). Coordinates are from the lower
-left corner of the die, which is 320.706 x 294.30 um (run release-1.1).
+left corner of the die, which is 320.706 x 294.30 um (run release-1.2).
 
 =========================== ========================================================
 item                        value
@@ -242,13 +243,13 @@ regenerates them after a change of the grid is in that file.
 ============================= ================= ============== ==================
 figure                        limit             measured       run
 ============================= ================= ============== ==================
-top drop, VDD and VSS         2% (the top's     1.29%, 1.50%   release-1.1
+top drop, VDD and VSS         2% (the top's     1.30%, 1.51%   release-1.2
                               share of 3%)      (estimate)
-bank drop, VDD and VSS        1%                0.47%, 0.50%   release-1.1
+bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.2
                                                 (estimate)
-tile power, shard-local       —                 425.6 mW       release-1.1
+tile power, shard-local       —                 427.7 mW       release-1.2
 workload                                        (estimate)
-bank power, the bank's        —                 48.0 mW        release-1.1
+bank power, the bank's        —                 48.1 mW        release-1.2
 directed test                                   (estimate)
 ============================= ================= ============== ==================
 
@@ -266,9 +267,9 @@ Port budgets
 Every budget is a delay outside the tile, counted from the clock as it
 reaches the tile's registers (the register nearest the tree's mean
 arrival), so the integrator's registers must be balanced to that arrival.
-In run release-1.1 the mean arrival at the port registers is 409.1 ps at
-SS, 306.6 ps at TT and 249.3 ps at FF for ``clk``, and 412.9, 309.3 and
-251.0 ps for ``axi_clk``. No port register is more than 14.8 ps from that
+In run release-1.2 the mean arrival at the port registers is 416.6 ps at
+SS, 312.9 ps at TT and 254.9 ps at FF for ``clk``, and 411.5, 308.0 and
+250.1 ps for ``axi_clk``. No port register is more than 23.9 ps from that
 mean.
 The minimum is the hold budget. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
@@ -333,7 +334,7 @@ against it.
 Sign-off
 --------
 
-Both levels are signed off in release mode in run release-1.1. The sign-off
+Both levels are signed off in release mode in run release-1.2. The sign-off
 command ended with these verdicts, and each level's ``report.json`` gives
 ``PASS`` with ``release`` set:
 
@@ -345,11 +346,11 @@ command ended with these verdicts, and each level's ``report.json`` gives
 ============================================ ========================= =========================
 figure                                       bank                      tile
 ============================================ ========================= =========================
-setup, worst of both modes                   +122.8 ps at SS           +2.2 ps at SS, from
-                                                                       ``rin_data[54]``
-hold, worst of both modes                    +9.4 ps at FF             +9.9 ps at FF
-flat timing across both levels               —                         setup +11.5 ps at SS,
-                                                                       hold +8.1 ps at FF, on
+setup, worst of both modes                   +112.6 ps at SS           +7.5 ps at SS, from
+                                                                       ``rin_data[50]``
+hold, worst of both modes                    +9.4 ps at FF             +10.0 ps at FF
+flat timing across both levels               —                         setup +8.2 ps at SS,
+                                                                       hold +8.9 ps at FF, on
                                                                        ``u_axi_regs.read_data``
 sustained rate, shard-local workload         —                         5.96 probes a cycle over
                                                                        123,042 cycles (at least
@@ -360,16 +361,14 @@ sustained rate, shard-local workload         —                         5.96 pr
 mutants caught, all and in control logic     29 of 30, 19 of 20        26 of 30, 18 of 20
 ============================================ ========================= =========================
 
-Every figure in the table is of run release-1.1. Flat timing reads the top
+Every figure in the table is of run release-1.2. Flat timing reads the top
 with the netlist and SPEF of each of the eight banks, where the sign-off
 command times the top against the bank's Liberty views.
 
 What was not run, and what rests on estimates
 ---------------------------------------------
 
-* Neither clock tree keeps every buffer input within 60 ps at SS (section
-  Clocks); the limit binds at TT, where both pass.
-* The tile's setup margin is +2.2 ps at SS, on an input port path of the
+* The tile's setup margin is +7.5 ps at SS, on an input port path of the
   remote input (section Sign-off).
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). Every path through an SRAM is an estimate in both levels and in
@@ -380,7 +379,7 @@ What was not run, and what rests on estimates
 * Power figures rest on the workload's activity in a simulation without
   cell delays, so glitch power is left out, and on the SRAM estimates. Each
   bank's power is that of its own workload, the bank testbench's directed
-  run, and the tile's figure counts every bank with those 48.0 mW rather
+  run, and the tile's figure counts every bank with those 48.1 mW rather
   than with its activity in the tile's search.
 * The sustained rate holds for a shard with no remote edge, for which
   software writes REMOTE_EDGES as zero (Mohaka-BFS tile interface, section

@@ -923,7 +923,7 @@ Power
   die a bump and a smallest bump pitch of 24.75 um. A bump's 16 um pad lands
   on the M9 straps of its own net under it, and the drop analysis feeds each
   bump at three points 6 um apart on each of them, 432 points for VDD and
-  396 for VSS. The drop is 1.29% on VDD and 1.50% on VSS (run release-1.1).
+  396 for VSS. The drop is 1.30% on VDD and 1.51% on VSS (run release-1.2).
   With the 126.52 um spine the same map at a 32.755 um pitch gave 1.29% and
   1.49% (run tile-signoff-7); on a 40 um checkerboard centred on the die the
   drop was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the
@@ -1125,49 +1125,51 @@ Where the design stands
 -----------------------
 
 Both levels are routed to GDS and signed off by the sign-off command in its
-release mode (run release-1.1, a clean clone of commit fbe7a49), and every
-project check passes there. Release 1.0 (commit c68b0a9) read the tile's
-clock slew as 62.8 ps at TT at one leaf clock buffer's input against 60 ps;
-commit b502dcd lowered the tree builder's slew target from 45 to 38 ps for
-it. Each figure below names its run record under
-runs/. Figures marked as estimates rest on the SRAMs' typical-only views or
+release mode (run release-1.2, a clean clone of commit 113080c), and every
+project check passes there, the clock slew judged at TT and SS. Release 1.0
+(commit c68b0a9) read the tile's clock slew as 62.8 ps at TT at one leaf
+clock buffer's input against 60 ps; release 1.1 (commit fbe7a49) met it at
+TT but read 60.4 ps (bank) and 69.5 ps (tile) at SS, which the tree
+builder's slew targets of 40 and 30 ps and the tile's ICGx2 clock gates
+bring to 54.9 and 57.2 ps (run clock-slew-1). Each figure below names
+its run record under runs/. Figures marked as estimates rest on the SRAMs' typical-only views or
 their stated power.
 
 =================================== ================= ========================== ====================
 figure                              target            measured                   run
 =================================== ================= ========================== ====================
-bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,183  release-1.1
+bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,219  release-1.2
                                                       placed
-bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.1
-                                                      x 69.39 um (1.48), 60.6%
+bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.2
+                                                      x 69.39 um (1.48), 60.5%
                                                       after repair
-bank setup at SS, hold at FF        >= 0, >= 5 ps     +122.8 ps, +9.4 ps         release-1.1
-bank static drop                    <= 1%             0.50% (estimate)           release-1.1
-bank power on its workload          —                 48.0 mW (estimate)         release-1.1
-bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 48.5 ps              release-1.1
-top cells                           65,000 (planned)  64,165 synthesized,        release-1.1
-                                                      78,666 placed
-all placed cells                    about 192,000     176,130 (8 x 12,183 +      release-1.1
-                                                      78,666)
-tile die, spine                     —                 320.706 x 294.30 um,       release-1.1
+bank setup at SS, hold at FF        >= 0, >= 5 ps     +112.6 ps, +9.4 ps         release-1.2
+bank static drop                    <= 1%             0.57% (estimate)           release-1.2
+bank power on its workload          —                 48.1 mW (estimate)         release-1.2
+bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 49.6 ps (54.9 at SS) release-1.2
+top cells                           65,000 (planned)  64,079 synthesized,        release-1.2
+                                                      78,853 placed
+all placed cells                    about 192,000     176,605 (8 x 12,219 +      release-1.2
+                                                      78,853)
+tile die, spine                     —                 320.706 x 294.30 um,       release-1.2
                                                       113.02 um
-plain channels                      <= 10 um          4.866 um                   release-1.1
-top setup at SS, hold at FF         >= 0, >= 5 ps     +2.2 ps, +9.9 ps           release-1.1
-flat timing, both levels            >= 0              setup +11.5 ps, hold       release-1.1
-                                                      +8.1 ps
-top static drop                     <= 2%             1.29% VDD, 1.50% VSS       release-1.1
+plain channels                      <= 10 um          4.866 um                   release-1.2
+top setup at SS, hold at FF         >= 0, >= 5 ps     +7.5 ps, +10.0 ps          release-1.2
+flat timing, both levels            >= 0              setup +8.2 ps, hold        release-1.2
+                                                      +8.9 ps
+top static drop                     <= 2%             1.30% VDD, 1.51% VSS       release-1.2
                                                       (estimate)
-tile power, shard-local workload    —                 425.6 mW (estimate)        release-1.1
-top SLVT share                      <= 35%            3.3%                       release-1.1
-top clock slew at TT                <= 60 ps          56.8 ps                    release-1.1
-farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.1
-sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.1
-shard-local search                  <= 130,000        123,042 cycles             release-1.1
-10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.1
+tile power, shard-local workload    —                 427.7 mW (estimate)        release-1.2
+top SLVT share                      <= 35%            3.4%                       release-1.2
+top clock slew at TT, SS            <= 60 ps          49.4 ps, 57.2 ps           release-1.2
+farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.2
+sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.2
+shard-local search                  <= 130,000        123,042 cycles             release-1.2
+10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.2
                                                       probes a cycle
-bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.1
+bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.2
                                     20 control
-tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.1
+tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.2
                                     20 control
 =================================== ================= ========================== ====================
 
@@ -1176,6 +1178,6 @@ far below it; the placed total is 8% under the specification's 192,000.
 The paragraph on planned sizes near the start of this plan gives the
 synthesized breakdown.
 
-The tile's clock trees, at TT, reach the registers 213.6 to 343.3 ps after
-the ``clk`` port (129.7 ps of skew, the banks' own trees included) and
-287.6 to 331.5 ps after the ``axi_clk`` port (run release-1.1).
+The tile's clock trees, at TT, reach the registers 222.8 to 356.4 ps after
+the ``clk`` port (133.6 ps of skew, the banks' own trees included) and
+285.8 to 331.0 ps after the ``axi_clk`` port (run release-1.2).
