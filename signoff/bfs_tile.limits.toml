@@ -78,3 +78,7 @@ max = 130000
 [[goal]]
 figure = "bench_remote_search_cycles"   # 10% remote-share search: 3% above the 276,875 cycles of the first measurement
 max = 285000
+
+[[goal]]
+figure = "die_area_um2"          # the tile's outline after the spine and channel rework: at most 88,000 um2, 6.8% under the 94,384 of release 1.2
+max = 88000
