@@ -110,7 +110,7 @@ endef
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 define layout_stage
 HASH_$(1)_$(2) = $$(call content_hash,$$(DIR_$(1))/$(3)/$(DESIGN_$(1)).$(if $(filter synth,$(3)),v,odb) \
-  flow/open.tcl flow/$(1)/settings.tcl $$(call script_of,$(1),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
+  flow/open.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/units.tcl) $$(call script_of,$(1),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
   $$(SLOW_LIBS) $$(PNR_DONT_USE) $$(PNR_RUN))
 
 $$(DIR_$(1))/$(2)/stamp.%:

@@ -22,6 +22,17 @@ set dbu [$block getDbUnitsPerMicron]
 set out $::env(FLOW_OUT)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# CROSSBAR BAND
+# The band only guided placement. The tree, its repair and the legalizer
+# need the whole spine, and a cell added outside the crossbar's group could
+# not enter the band.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # CLOCK TREE SETTINGS
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
@@ -514,12 +525,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # TIMING REPAIR
-# The top's RTL misses the clock by far and is being mended, so setup gets
-# a few rounds only. Hold is padded to 8 ps, so that 5 ps remain at FF
-# on every endpoint once the wires are extracted.
+# Hold is padded to 8 ps, so that 5 ps remain at FF on every endpoint once
+# the wires are extracted.
 set hold_margin 8
 repair_design
-repair_timing -setup -max_passes 2 -skip_last_gasp
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

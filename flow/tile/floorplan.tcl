@@ -37,6 +37,10 @@ set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 
+# UNITS
+source flow/tile/units.tcl
+set units [top_cell_units $block]
+
 # SPINE
 # The spine is as planned unless the top's own cells, at their scan twins'
 # size, would fill its rows past the settings' utilization. It then widens,
@@ -44,6 +48,7 @@ set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 # to hold tapped rows.
 set db [ord::get_db]
 set cell_area 0.0
+set crossbar_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -53,9 +58,16 @@ foreach inst [$block getInsts] {
     if {[dict exists $scan_twins $name]} {
         set master [$db findMaster [dict get $scan_twins $name]]
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict get $units [$inst getName]] eq $crossbar_unit} {
+        set crossbar_area [expr {$crossbar_area + $area}]
+    }
 }
-set core_height [snap [expr {$pairs * $bank_height + ($pairs - 1) * $bank_channel}] $row_height]
+# The banks' pins are snapped onto the M4 tracks, which can lift each bank
+# by up to a track pitch.
+set pin_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
+set core_height [expr {ceil(($pairs * ($bank_height + $pin_pitch) + ($pairs - 1) * $bank_channel) / $row_height) * $row_height}]
 set column_height [expr {2 * $buffer_height + $buffer_gap + 2 * $macro_halo}]
 set spine [snap $spine_width $site_width]
 while 1 {
@@ -70,8 +82,8 @@ while 1 {
     }
     set spine [expr {$spine + 10 * $site_width}]
 }
-puts [format "floorplan: top cells %.1f um2, spine %.2f um (planned %.2f), rows %.1f um2" \
-          $cell_area $spine $spine_width $rows_area]
+puts [format "floorplan: top cells %.1f um2, spine %.2f um (planned %.2f), rows %.1f um2, %.1f%% used" \
+          $cell_area $spine $spine_width $rows_area [expr {100 * $cell_area / $rows_area}]]
 
 # DIE
 # Two columns of banks with the spine between them, four pairs high.
@@ -87,34 +99,91 @@ set right [expr {$core_margin + $core_width}]
 set top [expr {$core_margin + $core_height}]
 set spine_left [expr {$left + $bank_width}]
 set spine_right [expr {$right - $bank_width}]
-puts [format "floorplan: die %.2f x %.2f um, spine %.2f um, banks %.2f x %.2f um" \
-          $die_width $die_height [expr {$spine_right - $spine_left}] $bank_width $bank_height]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2, spine %.3f um, banks %.3f x %.3f um" \
+          $die_width $die_height [expr {$die_width * $die_height}] [expr {$spine_right - $spine_left}] \
+          $bank_width $bank_height]
 
 # BANKS
 # Pair p holds banks 2p (west, mirrored) and 2p + 1 (east), pair 0 at the
-# north edge. The mirrored copy turns its spine-facing west edge east.
-for {set pair 0} {$pair < $pairs} {incr pair} {
-    set y [expr {$top - ($pair + 1) * $bank_height - $pair * $bank_channel}]
-    place_macro -macro_name [[dict get $banks [expr {2 * $pair}]] getName] \
-        -location [list $left $y] -orientation MY
+# north edge. The mirrored copy turns its spine-facing west edge east. The
+# pairs are stacked from the south, each on the one below as it was snapped.
+set y $core_margin
+for {set pair [expr {$pairs - 1}]} {$pair >= 0} {incr pair -1} {
+    set west [dict get $banks [expr {2 * $pair}]]
+    place_macro -macro_name [$west getName] -location [list $left $y] -orientation MY
     place_macro -macro_name [[dict get $banks [expr {2 * $pair + 1}]] getName] \
         -location [list $spine_right $y] -orientation R0
+    set y [expr {double([[$west getBBox] yMax]) / $dbu + $bank_channel}]
 }
-
-# PAGE BUFFERS
-# Stacked and upright in the middle of the spine beside pairs 0 and 1, pins
-# east. The strips on either side are routing channels for the banks' pins.
-set buffer_x [expr {($spine_left + $spine_right - $buffer_width) / 2}]
-set buffer_y [expr {$top - $north_room - $buffer_height}]
-foreach buffer $buffers {
-    place_macro -macro_name [$buffer getName] -location [list $buffer_x $buffer_y] -orientation MY
-    set buffer_y [expr {$buffer_y - $buffer_gap - $buffer_height}]
+if {$y - $bank_channel > $top + 1e-6} {
+    error [format "floorplan: the banks reach %.3f um, over the core's top at %.3f um" [expr {$y - $bank_channel}] $top]
 }
 
 # CROSSBAR
-# Timing-driven placement finds the crossbar's place between the banks. A
-# region held to its registers also kept its logic and all other cells out,
-# and the cells packed along the region's edges did not route.
+# Its cells are held to a band across the spine, centred on the banks'
+# crossbar pins, so that every bank's buses reach it alike. The band takes
+# the crossbar's cells at the spine's utilization. Its earlier region held
+# only the registers, which kept their logic out and packed it along the
+# edges.
+set pin_sum 0.0
+set pin_count 0
+foreach bank [dict values $banks] {
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] isBlock]} {
+                continue
+            }
+            if {[dict get $units [[$other getInst] getName]] eq $crossbar_unit} {
+                set box [$iterm getBBox]
+                set pin_sum [expr {$pin_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                incr pin_count
+                break
+            }
+        }
+    }
+}
+if {$pin_count == 0} {
+    error "floorplan: no bank pin reaches a crossbar cell"
+}
+set crossbar_y [expr {$pin_sum / $pin_count}]
+set rows_width [expr {$spine - 2 * $macro_halo}]
+set crossbar_height [snap [expr {$crossbar_area / ($rows_width * $spine_utilization)}] $row_height]
+set crossbar_low [snap [expr {$crossbar_y - $crossbar_height / 2}] $row_height]
+set crossbar_high [expr {$crossbar_low + $crossbar_height}]
+set region [odb::dbRegion_create $block crossbar]
+odb::dbBox_create $region [expr {round(($spine_left + $macro_halo) * $dbu)}] [expr {round($crossbar_low * $dbu)}] \
+    [expr {round(($spine_right - $macro_halo) * $dbu)}] [expr {round($crossbar_high * $dbu)}]
+set group [odb::dbGroup_create $region crossbar]
+set members 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [dict get $units [$inst getName]] eq $crossbar_unit} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "floorplan: crossbar %d cells, %.1f um2, band %.2f to %.2f um (bank pins' centre %.2f um)" \
+          $members $crossbar_area $crossbar_low $crossbar_high $crossbar_y]
+
+# PAGE BUFFERS
+# Stacked and upright in the middle of the spine, pins east, from the
+# crossbar's band towards the north edge, where the pages arrive. The strips
+# on either side are routing channels for the banks' pins.
+set buffer_x [expr {($spine_left + $spine_right - $buffer_width) / 2}]
+set buffer_y [expr {$crossbar_high + $macro_halo}]
+set north_room [expr {$top - $buffer_y - $column_height + $macro_halo}]
+if {$north_room < $north_least} {
+    error [format "floorplan: %.2f um of spine rows north of the page buffers, under %.2f" $north_room $north_least]
+}
+foreach buffer [lreverse $buffers] {
+    place_macro -macro_name [$buffer getName] -location [list $buffer_x $buffer_y] -orientation MY
+    set buffer_y [expr {$buffer_y + $buffer_height + $buffer_gap}]
+}
+puts [format "floorplan: page buffers from %.2f um, %.2f um of rows north of them" \
+          [expr {$crossbar_high + $macro_halo}] $north_room]
 
 # KEEP-OUTS
 # Gaps beside macros narrower than a tapped row piece are blocked, so that no

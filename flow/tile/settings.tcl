@@ -5,12 +5,13 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25                 ;# the kit asks for a tap within 30 um
 set macro_halo 1.08                 ;# rows kept clear around each macro
 set channel_least 14.0              ;# shorter row pieces beside a macro get no tap
-set spine_width 113.02              ;# the synthesized top cells at 44% of the spine rows (plan, section Tile outline)
-set spine_utilization 0.44          ;# from the router's congestion map of the 126.52 um spine at 0.40: 44% of its tracks used on average, no gcell full (plan, section Tile outline); at 0.60 the rows stood 70% full after the tree and detailed routing did not converge
-set bank_channel 4.86               ;# plain channel between stacked banks, at most 10 um
-set row_halo_y 2.43                 ;# half a channel, so that the channels keep no rows
+set spine_width 105.84              ;# the synthesized top cells at 50% of the spine rows (plan, section Tile outline)
+set spine_utilization 0.50          ;# from the router's congestion map with the crossbar at the centre (plan, section Tile outline); at 0.60 the rows stood 70% full after the tree and detailed routing did not converge
+set bank_channel 0.072              ;# stacked banks nearly abut: the widest M4 to M6 spacing between their abstracts, whose obstructions reach the edges
+set row_halo_y 1.08
 set pairs 4
-set north_room 21.6                 ;# spine logic north of the page buffers
+set north_least 5.4                 ;# spine rows north of the page buffers, for the NoC and AXI logic
+set crossbar_unit u_probe_xbar
 set buffer_gap 2.16                 ;# between the two page buffers
 
 # PINS
