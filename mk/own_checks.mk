@@ -11,7 +11,7 @@ SIGNED_bank := $(BUILD)/signoff/$(DESIGN_bank)
 SIGNED_tile := $(BUILD)/signoff/$(DESIGN_tile)
 
 .PHONY: $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
-        flat-timing own-checks signoff own-faults
+        flat-timing crossing-skew own-checks signoff own-faults
 
 # LIBERTY FOR TIMING
 # OpenSTA passes no rising edge through the clock gate while its SE is held
@@ -131,6 +131,37 @@ flat-timing: $(TIMING_CELLS)
 	  $(OWN_BUILD)/tile/flat_timing_*.log); \
 	if [ $$failed = 0 ]; then echo "flat timing: PASS, $$worst"; else echo "flat timing: FAIL, $$worst"; exit 1; fi
 
+# CROSSING SKEW
+# Clock latency at both registers of each path through a bank's ports, in the
+# flat setup above, with up to 100 paths into each endpoint. A figure to
+# record: skew past 30 ps is counted, and the run fails only when it cannot
+# measure.
+CROSSING_CORNERS := SS TT
+CROSSING_PATHS := 100
+CROSSING_SKEW_PS := 30
+crossing_skew = CHECK_MODE=func CHECK_CORNER=$(1) CHECK_LIBS='$(call flat_libs,$(1))' \
+  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_tile)/layout/final.v $(SIGNED_bank)/layout/final.v' \
+  CHECK_SPEF=$(SIGNED_tile)/parasitics/$(1).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
+  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(1).spef CHECK_SDC=constraints/$(DESIGN_tile).func.sdc \
+  CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' CHECK_ENDPOINT_PATHS=$(CROSSING_PATHS) \
+  CHECK_SKEW_PS=$(CROSSING_SKEW_PS) CHECK_THREADS=$(OWN_THREADS) \
+  $(OWN_TIMER) scripts/crossing_skew.tcl > $(OWN_BUILD)/tile/crossing_skew_$(1).log 2>&1
+
+crossing-skew: $(TIMING_CELLS)
+	@mkdir -p $(OWN_BUILD)/tile
+	@$(call signed_off,tile,crossing skew)
+	@$(call signed_off,bank,crossing skew)
+	@failed=0; \
+	$(foreach corner,$(CROSSING_CORNERS),\
+	  $(call judged,$(OWN_BUILD)/tile/crossing_skew_$(corner).log,$(call crossing_skew,$(corner)),crossing skew func $(corner));) \
+	worst=$$(awk '/^crossing skew func [A-Z][A-Z]: / { corner = $$4; sub(":", "", corner); \
+	    if ($$5 != "PASS,") { text = text sep "none at " corner; sep = ", "; next } \
+	    for (i = 1; i < NF; i++) { if ($$i == "skew" && $$(i - 1) == "worst") skew = $$(i + 1); if ($$i == "banks") over = $$(i - 3) } \
+	    text = text sprintf("%s%s ps at %s (%s banks over $(CROSSING_SKEW_PS) ps)", sep, skew, corner, over); sep = ", " } \
+	  END { printf "worst skew %s", text }' \
+	  $(foreach corner,$(CROSSING_CORNERS),$(OWN_BUILD)/tile/crossing_skew_$(corner).log)); \
+	if [ $$failed = 0 ]; then echo "crossing skew: PASS, $$worst"; else echo "crossing skew: FAIL, $$worst"; exit 1; fi
+
 # ALL CHECKS
 # Every check runs, each into a log of its own, and a summary line is printed
 # for each. The target fails if any check fails.
@@ -176,7 +207,8 @@ signoff:
 # one at its scan_in port), a clock-path transition limit of 20 ps in the
 # SDC, the tree's own limit at SS lowered to 40 ps, an SDC without clocks for
 # the clock tree report, RVT cells turned into SLVT ones, and a clock period
-# of 800 ps.
+# of 800 ps. The tile's floorplan check must fail when the crossbar's cells
+# move one pair pitch south, where they stood in release 1.2.
 FAULTS := $(OWN_BUILD)/faults
 
 # Passes when the command $(2), a check of $(1), fails.
@@ -186,6 +218,13 @@ endef
 
 own-faults: $(TIMING_CELLS)
 	@mkdir -p $(FAULTS)/bank
+	@$(call flow_env,tile) FLOW_IN=$(DIR_tile)/global_place/$(DESIGN_tile).odb MOVE_OUT=$(FAULTS)/$(DESIGN_tile).moved.odb \
+	  MOVE_UNIT=u_probe_xbar MOVE_X=0 MOVE_Y=-69.5 $(PNR_RUN) scripts/move_unit.tcl > $(FAULTS)/move_unit.log 2>&1 \
+	  || { tail -5 $(FAULTS)/move_unit.log; exit 1; }
+	@$(call must_fail,crossbar place,$(call flow_env,tile) FLOW_IN=$(FAULTS)/$(DESIGN_tile).moved.odb \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(FAULTS)/check_floorplan_tile.log 2>&1 \
+	  ; grep "check floorplan: crossbar\|centroid" $(FAULTS)/check_floorplan_tile.log; \
+	  ! grep -q "FAIL the crossbar's centroid" $(FAULTS)/check_floorplan_tile.log)
 	@sed -e '0,/\.SI([^)]*)/s//.SI(scan_en)/' -e 's/\.A(scan_in\[3\])/.A(scan_en)/' \
 	  $(DIR_bank)/final/bfs_bank.v > $(FAULTS)/bfs_bank.scan.v
 	@$(call must_fail,scan chains,python3 scripts/check_scan_chains.py --label "scan chains (cut)" --top bfs_bank \

@@ -213,6 +213,92 @@ if {[dict size $bank_boxes] != 2 * $pairs} {
 if {abs($spine_now - $spine_width) > 1.0} {
     fail "the spine is [format %.2f $spine_now] um, not $spine_width"
 }
+
+# CROSSBAR
+# The crossbar's cells, weighted by area, centre within a quarter pair pitch
+# of the spine's centre. A bank's bus length is the Manhattan distance from
+# the middle of its pins that reach crossbar cells to the crossbar's
+# centroid, and its first hop the mean half perimeter of those pins' nets.
+source flow/tile/units.tcl
+set units [top_cell_units $block]
+set pair_pitch [microns [expr {[[dict get $bank_boxes 0] yMin] - [[dict get $bank_boxes 2] yMin]}]]
+set spine_x [microns [expr {([[dict get $bank_boxes 0] xMax] + [[dict get $bank_boxes 1] xMin]) / 2.0}]]
+set spine_y [microns [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+set area_sum 0.0
+set x_sum 0.0
+set y_sum 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict get $units [$inst getName]] ne $crossbar_unit} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        incr unplaced
+        continue
+    }
+    set box [$inst getBBox]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area_sum [expr {$area_sum + $area}]
+    set x_sum [expr {$x_sum + $area * [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]}]
+    set y_sum [expr {$y_sum + $area * [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]}]
+}
+set crossbar_x $spine_x
+set crossbar_y $spine_y
+if {$area_sum == 0 || $unplaced} {
+    fail "no placed crossbar cell ($unplaced unplaced)"
+} else {
+    set crossbar_x [expr {$x_sum / $area_sum}]
+    set crossbar_y [expr {$y_sum / $area_sum}]
+    set offset_x [expr {$x_sum / $area_sum - $spine_x}]
+    set offset_y [expr {$y_sum / $area_sum - $spine_y}]
+    result crossbar [format "centroid (%.2f, %.2f) um, %+.2f um east and %+.2f um north of the spine's centre, limit %.2f um" \
+        [expr {$x_sum / $area_sum}] [expr {$y_sum / $area_sum}] $offset_x $offset_y [expr {$pair_pitch / 4}]]
+    if {hypot($offset_x, $offset_y) > $pair_pitch / 4} {
+        fail [format "the crossbar's centroid is %.2f um from the spine's centre, over a quarter pair pitch (%.2f um)" \
+            [expr {hypot($offset_x, $offset_y)}] [expr {$pair_pitch / 4}]]
+    }
+}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set lengths {}
+    foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set bank [$block findInst u_bank$index]
+        set total 0.0
+        set nets 0
+        set pin_x 0.0
+        set pin_y 0.0
+        foreach iterm [$bank getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set reaches 0
+            set extent [odb::Rect]
+            $extent mergeInit
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {![[$inst getMaster] isBlock] && [dict get $units [$inst getName]] eq $crossbar_unit} {
+                    set reaches 1
+                }
+                $extent merge [$other getBBox]
+            }
+            if {$reaches} {
+                set total [expr {$total + [microns [expr {[$extent dx] + [$extent dy]}]]}]
+                set pin_box [$iterm getBBox]
+                set pin_x [expr {$pin_x + [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]]}]
+                set pin_y [expr {$pin_y + [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]]}]
+                incr nets
+            }
+        }
+        if {$nets == 0} {
+            fail "bank $index has no net to the crossbar"
+            continue
+        }
+        set bus [expr {abs($pin_x / $nets - $crossbar_x) + abs($pin_y / $nets - $crossbar_y)}]
+        lappend lengths [format "bank %d %.1f um (first hop %.1f um, %d nets)" $index $bus [expr {$total / $nets}] $nets]
+    }
+    result "  pair $pair bus" [join $lengths ", "]
+}
 }
 
 # MACRO ORIENTATION
