@@ -214,8 +214,10 @@ picture-tile: place-tile
 	  openroad -no_init -exit scripts/layout_picture.tcl >> $(DIR_tile)/picture.log 2>&1
 	@ls $(BUILD)/bfs_tile_*.png
 
+# CHECK_TILE_DB names another stage's database, such as the clock tree's.
+CHECK_TILE_DB ?= $(DIR_tile)/global_place/bfs_tile.odb
 check-floorplan-tile:
-	@$(call flow_env,tile) FLOW_IN=$(DIR_tile)/global_place/bfs_tile.odb \
+	@$(call flow_env,tile) FLOW_IN=$(CHECK_TILE_DB) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $(DIR_tile)/check_floorplan.log 2>&1 \
 	  || { grep "check floorplan" $(DIR_tile)/check_floorplan.log; tail -3 $(DIR_tile)/check_floorplan.log; exit 1; }
 	@grep "check floorplan" $(DIR_tile)/check_floorplan.log

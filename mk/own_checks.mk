@@ -166,7 +166,7 @@ crossing-skew: $(TIMING_CELLS)
 # Every check runs, each into a log of its own, and a summary line is printed
 # for each. The target fails if any check fails.
 OWN_CHECKS := $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
-              flat-timing roundtrip xcheck check-floorplan check-floorplan-tile
+              flat-timing crossing-skew roundtrip xcheck check-floorplan check-floorplan-tile
 
 # Records $(2) as PASS or FAIL in the summary, with the last line of its log $(1).
 define summarize

@@ -214,6 +214,23 @@ if {abs($spine_now - $spine_width) > 1.0} {
     fail "the spine is [format %.2f $spine_now] um, not $spine_width"
 }
 
+# SPINE ROWS
+# Standard cells and taps over the area of the spine's rows.
+set rows_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_area [expr {$rows_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cells_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cells_area [expr {$cells_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+result "spine rows" [format "%.1f%% used, %.0f um2 of cells and taps in %.0f um2 of rows" \
+    [expr {100 * $cells_area / $rows_area}] $cells_area $rows_area]
+
 # CROSSBAR
 # The crossbar's cells, weighted by area, centre within a quarter pair pitch
 # of the spine's centre. A bank's bus length is the Manhattan distance from
