@@ -37,7 +37,7 @@ foreach region [$block getRegions] {
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set max_skew 30                     ;# ps, within the port skew that sign-off allows
-set max_clock_slew 30               ;# ps in the builder's estimate; at 45 one routed branch of 167 um reached 62.8 ps at TT (run release-1.0), at 38 69.5 ps at SS (run release-1.1)
+set max_clock_slew 25               ;# ps in the builder's estimate; at 45 one routed branch of 167 um reached 62.8 ps at TT (run release-1.0), at 38 69.5 ps at SS (run release-1.1), at 30 a gated tree's 176 um net 64.8 ps at SS (run tile-outline-1)
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PORT BUFFERS
