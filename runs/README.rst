@@ -38,6 +38,7 @@ tile-signoff-10     bank  GDS, whole sign-off   +112.6 ps        0            +9
 tile-signoff-10     tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
 release-1.2         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.2         tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
+tile-outline-1      tile  GDS, whole sign-off   +17.8 ps         0            +9.3 ps   0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -74,3 +75,8 @@ passed; the command's ``--record`` run there wrote the tile's new figures.
 release-1.2 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
 in a clean clone of commit 113080c: both levels pass in release mode, and
 every project check, the clock slew judged at TT and SS.
+tile-outline-1 is ``make signoff`` on the files of commit 20e4261 in a
+build folder of its own: the crossbar held to a band at the spine's centre,
+stacked banks 0.114 um apart and a 105.84 um spine. The outline met its
+goal, the tile failed only the pending row of that goal and the record
+check, and the project's checks passed but the clock slew at SS (64.8 ps).
