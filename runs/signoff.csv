@@ -21,15 +21,15 @@ bfs_tile,bench_remote_probes_per_cycle,2.41
 bfs_tile,bench_remote_search_cycles,272868
 bfs_tile,bench_remote_share,0.1
 bfs_tile,bench_search_cycles,123042
-bfs_tile,cell_area_um2,14574.7
-bfs_tile,core_area_um2,32387.2
-bfs_tile,die_area_um2,94383.8
+bfs_tile,cell_area_um2,14673.9
+bfs_tile,core_area_um2,28833.4
+bfs_tile,die_area_um2,87868.2
 bfs_tile,excepted_endpoints,0
 bfs_tile,exceptions,2
-bfs_tile,hold_slack_ns,0.009975
+bfs_tile,hold_slack_ns,0.010049
 bfs_tile,period_ns,0.943
-bfs_tile,power_mw,427.663
-bfs_tile,setup_slack_ns,0.007491
+bfs_tile,power_mw,427.983
+bfs_tile,setup_slack_ns,0.011796
 bfs_tile,synth_cells,64079
 bfs_tile,timed_endpoints,95654
-bfs_tile,wire_length_um,928002
+bfs_tile,wire_length_um,1.00441e+06
