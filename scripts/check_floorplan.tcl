@@ -214,6 +214,28 @@ if {abs($spine_now - $spine_width) > 1.0} {
     fail "the spine is [format %.2f $spine_now] um, not $spine_width"
 }
 
+# OUTLINE
+# The die against the outline goal of the tile's locked limits, so that a
+# spine widened by growth of the top shows here before sign-off.
+set limits_file signoff/bfs_tile.limits.toml
+if {![file readable $limits_file]} {
+    fail "no $limits_file to read the outline goal from"
+} else {
+    set channel [open $limits_file]
+    set limits [read $channel]
+    close $channel
+    if {![regexp {figure = "die_area_um2"[^\n]*\nmax = ([0-9.]+)} $limits -> die_most]} {
+        fail "no die_area_um2 goal read from $limits_file"
+    } else {
+        set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+        result outline [format "die %.3f x %.3f um, %.0f um2, goal at most %.0f um2" \
+            [microns [$die dx]] [microns [$die dy]] $die_area $die_most]
+        if {$die_area > $die_most} {
+            fail [format "the die is %.0f um2, over the goal of %.0f um2" $die_area $die_most]
+        }
+    }
+}
+
 # SPINE ROWS
 # Standard cells and taps over the area of the spine's rows.
 set rows_area 0.0
