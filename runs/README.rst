@@ -39,6 +39,8 @@ tile-signoff-10     tile  GDS, whole sign-off   +7.5 ps          0            +1
 release-1.2         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.2         tile  GDS, whole sign-off   +7.5 ps          0            +10.0 ps  0          0          94,384 um2 die
 tile-outline-1      tile  GDS, whole sign-off   +17.8 ps         0            +9.3 ps   0          0          87,868 um2 die
+release-1.3         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.3         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -80,3 +82,9 @@ build folder of its own: the crossbar held to a band at the spine's centre,
 stacked banks 0.114 um apart and a 105.84 um spine. The outline met its
 goal, the tile failed only the pending row of that goal and the record
 check, and the project's checks passed but the clock slew at SS (64.8 ps).
+release-1.3 is ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+in a clean clone of commit 8c6afac, the outline of tile-outline-1 with the
+tree builder's slew target at 25 ps: both levels pass in release mode, and
+every project check. The command's ``--record`` run on the same layout
+(commit cfc6418, in a build folder of its own) wrote the tile's figures
+before it.
