@@ -230,11 +230,13 @@ Until they do, only the tests named here cover them.
        a5cbdce)
      - tile ``test=reset`` and ``test=drain``, and gate-level simulation of
        the routed tile (run tile-signoff-3)
-   * - The crossbar has no placement region.
+   * - The crossbar's registers have no region of their own. From release
+       1.3 all of its cells are held to a band across the spine during
+       placement (section Review of the release 1.3 outline).
      - A region held to its registers packed the other cells along its
        edges, and the route left 28,005 markers (run tile-route-2).
      - runs tile-route-3 and tile-signoff-3: no router marker, DRC and LVS
-       pass
+       pass; run release-1.3 with the band
    * - The tile's scan chains are ordered again by clock leaf after the
        tree.
      - 10,902 hold buffers on shift paths between leaves (run tile-route-2).
@@ -424,6 +426,71 @@ the case, or says that none does.
        released RTL.
      - tile ``test=workload_remote``: the reference model counts every
        remote message (run tile-signoff-8)
+
+Review of the release 1.3 outline
+---------------------------------
+
+The outline of release 1.3 (Mohaka-BFS plan, section Tile outline: the
+crossbar held to a band at the spine's centre, stacked banks 0.114 um apart,
+the spine's rows at 50%) was reviewed once on paper by a reviewer who had
+only the specification and the plan, with the plan's Power section not yet
+brought to the new outline. Rows O1 to O4 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - O1
+     - The bump map still had release 1.2's 30.826 x 24.752 um pitch from
+       (21.635, 10.729). On the 280.26 um die its twelfth row (y = 283.0)
+       falls off the die, its eighth column stands 7.2 um off the east
+       column's centre line (x = 261.063), and the north ends of the bank
+       lines lie about 21 um from the last row.
+     - high
+     - The map follows the outline: columns 29.8 um apart from x = 22.661,
+       on both centre lines, rows a third of the 69.504 um pair pitch
+       (23.168 um) from y = 12.706, 120 bumps. The drop analysis's feed
+       points were generated again from the new grid.
+     - the sign-off command's ir check, 1.28% VDD and 1.37% VSS (run
+       release-1.3)
+   * - O2
+     - The band splits the offset walk's registers north and south of it,
+       and that gated tree's root buffer drove 176 um of wire: 64.8 ps of
+       slew at SS against 60 ps (run tile-outline-1). A lower target for
+       the tree builder need not cure a wire that its estimate misjudged.
+     - high
+     - The builder's target went from 30 to 25 ps, which reads 55.5 ps in
+       the flow's own extraction. Copying each clock gate whose registers
+       straddle the band, or a region for the front end, was not tried: the
+       target change meets the limit with margin in sign-off extraction.
+     - ``make clock-slew-tile`` (run release-1.3)
+   * - O3
+     - The die has 132 um² of margin to the 88,000 um² goal, which 0.47 um
+       of spine takes. The floorplan script widens the spine with the top's
+       cells, so 65 um² more of top cells would break the goal without a
+       word before sign-off.
+     - medium
+     - The tile's floorplan check reads the goal from the locked limits and
+       fails when the die exceeds it. It fails on release 1.2's placed
+       layout (94,384 um²).
+     - ``make check-floorplan-tile``
+   * - O4
+     - The bus length of about 160 um is measured to the crossbar's
+       centroid. To its far edge an end pair's wire is about 189 um (226 um
+       with a 20% detour), beyond the 165 um and 200 um that the port
+       budgets assume, and a bank output then drives up to 39 fF against
+       the 32 fF it was signed off with.
+     - low
+     - No change. The crossings are timed with extracted wires at both
+       levels, and each bank's worst crossing keeps ample setup margin (run
+       release-1.3, crossing skew report). The bank's port budgets stay as
+       they were derived.
+     - ``make flat-timing`` and ``make crossing-skew`` (run release-1.3)
 
 Surviving mutants
 -----------------

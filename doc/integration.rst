@@ -12,15 +12,15 @@ floorplan note.
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
 netlists, SPEF, SDC for each level and mode, and the port budgets. In run
-release-1.2 it built 19 views, listed with their checksums in
+release-1.3 it built 19 views, listed with their checksums in
 ``build/handoff/MANIFEST``, and its own check of them passed. The kit's
 extraction rules have one corner, so each level has one SPEF, which serves
 the SS, TT and FF timing corners alike, as it does in sign-off. The SPEF is
 the flow's extraction of the routed database, whose net names match the
 delivered netlist.
 
-Run release-1.2 is the release: ``make signoff`` in release mode and then
-``make handoff``, from a clean checkout of commit 113080c. Every figure
+Run release-1.3 is the release: ``make signoff`` in release mode and then
+``make handoff``, from a clean checkout of commit 8c6afac. Every figure
 measured on a layout or in simulation names the run that measured it.
 Figures marked as estimates rest on the SRAMs' typical-only views or on
 their stated power.
@@ -62,7 +62,7 @@ The integrator must provide:
 
 The tile's trees add this insertion delay after each clock port, to every
 register and macro clock pin, the banks' own trees included from their
-timing views (run release-1.2). The skew is the spread between the earliest
+timing views (run release-1.3). The skew is the spread between the earliest
 and the latest of those pins. For ``clk`` the earliest are the page
 buffers' clock pins and the latest are crossbar registers. The integrator
 balances its own registers against the mean arrival at the port registers
@@ -71,32 +71,34 @@ balances its own registers against the mean arrival at the port registers
 ======= ================= ========= ================= =========
 clock   insertion, TT     skew, TT  insertion, SS     skew, SS
 ======= ================= ========= ================= =========
-clk     222.8 to 356.4 ps 133.6 ps  294.5 to 472.1 ps 177.6 ps
-axi_clk 285.8 to 331.0 ps 45.2 ps   382.0 to 441.5 ps 59.5 ps
+clk     236.1 to 366.1 ps 130.0 ps  308.8 to 487.2 ps 178.4 ps
+axi_clk 311.2 to 367.7 ps 56.5 ps   410.5 to 485.5 ps 75.0 ps
 ======= ================= ========= ================= =========
 
 The slew at clock-tree pins is limited to 60 ps at TT. The sign-off command
 holds the register and macro clock pins to it, and reads at most 33.1 ps in
-the bank and 41.4 ps in the tile. ``make own-checks`` reads every pin of
+the bank and 40.3 ps in the tile. ``make own-checks`` reads every pin of
 each tree, buffers included, in both modes at SS, TT and FF, and judges the
-TT and SS figures against the same limit. Both levels pass (run release-1.2):
+TT and SS figures against the same limit. Both levels pass (run release-1.3):
 
 ========== ======== ======== ======== ================================================
 level      TT       SS       FF       worst pin
 ========== ======== ======== ======== ================================================
 bank       49.6 ps  54.9 ps  49.2 ps  input of ``clkbuf_leaf_40_clk``
-tile       49.4 ps  57.2 ps  47.2 ps  input of ``clkbuf_leaf_5__025251_``
+tile       45.6 ps  54.9 ps  43.0 ps  clock pin of ``u_offset_fetch.u_walk.degree[22]``
+                                      at SS, input of ``clkbuf_leaf_3__025481_`` at TT
 ========== ======== ======== ======== ================================================
 
-Both worst pins are inputs of leaf clock buffers. The tile's SDC sets no
-clock-path transition limit; the sign-off command holds the register and
-macro clock pins to 60 ps at TT, and the project's check holds every pin of
-each tree to it at TT and SS, since the specification wants the tree built
-to meet the limit at the slow corner. The tree builder's slew target is
-40 ps in the bank and 30 ps in the tile, and each of the tile's clock gates
-that drives a clock buffer is an ICGx2: an ICGx1 there reached 62.0 ps at
-SS at its output (run clock-slew-1). Release 1.1 read 60.4 ps (bank) and
-69.5 ps (tile) at SS.
+The bank's worst pin is a leaf clock buffer's input. The tile's is a
+register clock pin at SS and a leaf clock buffer's input at TT. The tile's
+SDC sets no clock-path transition limit; the sign-off command holds the
+register and macro clock pins to 60 ps at TT, and the project's check holds
+every pin of each tree to it at TT and SS, since the specification wants
+the tree built to meet the limit at the slow corner. The tree builder's
+slew target is 40 ps in the bank and 25 ps in the tile, and each of the
+tile's clock gates that drives a clock buffer is an ICGx2: an ICGx1 there
+reached 62.0 ps at SS at its output (run clock-slew-1). At 30 ps the tile
+of release 1.3's outline read 64.8 ps at SS (run tile-outline-1).
 
 Resets
 ------
@@ -187,7 +189,7 @@ The tile has full scan with 36 chains, each from ``scan_in[k]`` to
 there are no lockup latches.
 
 =============== ================================= ===================== ==================
-chains          logic                             clock in shift        flops (release-1.2)
+chains          logic                             clock in shift        flops (release-1.3)
 =============== ================================= ===================== ==================
 4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703, 703, 703, 704
                 ``u_bank7``)
@@ -201,7 +203,7 @@ bits as shifted in, and every other chain inverts them. The length of each
 chain, and with it its polarity, is printed by the scan stitch step of the
 build (``scan_stitch.log`` of each level). ``make own-checks`` shifts 256
 random bits through every chain of the routed netlist against it, and all
-36 chains passed in run release-1.2.
+36 chains passed in run release-1.3.
 
 The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
 10 ns from the tester, in phase. Every input and output has 30% of the
@@ -216,20 +218,20 @@ Package bumps and power
 The tile's static drop was analysed with current fed from bumps, never from
 all straps, so its figure holds only if the package gives the tile this
 bump map (Mohaka-BFS plan, section Power). Coordinates are from the lower
-left corner of the die, which is 320.706 x 294.30 um (run release-1.2).
+left corner of the die, which is 313.524 x 280.26 um (run release-1.3).
 
 =========================== ========================================================
 item                        value
 =========================== ========================================================
 bumps                       120, 60 VDD and 60 VSS, in 10 columns and 12 rows
 arrangement                 checkerboard, VDD where column + row (from 0) is even
-first bump (VDD)            (21.635, 10.729) um
-column pitch                30.826 um, with columns 1 and 8 on the banks' centre
-                            lines at x = 52.461 and 268.245 um (column 8 at
-                            268.243 um, since the pitch is rounded to the
+first bump (VDD)            (22.661, 12.706) um
+column pitch                29.8 um, with columns 1 and 8 on the banks' centre
+                            lines at x = 52.461 and 261.063 um (column 8 at
+                            261.061 um, since the pitch is rounded to the
                             nanometre)
-row pitch                   24.752 um, a third of the bank pitch
-nearest same-net bump       39.53 um, on the diagonal
+row pitch                   23.168 um, a third of the pair pitch
+nearest same-net bump       37.77 um, on the diagonal
 pad                         16 um, landing on the M9 straps of its own net
                             (1.96 um wide at a 6 um pitch for each net)
 =========================== ========================================================
@@ -243,22 +245,22 @@ regenerates them after a change of the grid is in that file.
 ============================= ================= ============== ==================
 figure                        limit             measured       run
 ============================= ================= ============== ==================
-top drop, VDD and VSS         2% (the top's     1.30%, 1.51%   release-1.2
+top drop, VDD and VSS         2% (the top's     1.28%, 1.37%   release-1.3
                               share of 3%)      (estimate)
-bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.2
+bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.3
                                                 (estimate)
-tile power, shard-local       —                 427.7 mW       release-1.2
+tile power, shard-local       —                 428.0 mW       release-1.3
 workload                                        (estimate)
-bank power, the bank's        —                 48.1 mW        release-1.2
+bank power, the bank's        —                 48.1 mW        release-1.3
 directed test                                   (estimate)
 ============================= ================= ============== ==================
 
 The top's worst drop lies on the east column's centre line, at bank 5 for
-VDD and at bank 3 for VSS.
+VDD and at bank 7 for VSS.
 
 The map matters. On a 40 um checkerboard centred on the die the top's drop
 was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the ends of
-the bank lines by the die's edges. A package that cannot give a 24.75 um
+the bank lines by the die's edges. A package that cannot give a 23.17 um
 row pitch must have the drop analysed again on its own map.
 
 Port budgets
@@ -267,9 +269,9 @@ Port budgets
 Every budget is a delay outside the tile, counted from the clock as it
 reaches the tile's registers (the register nearest the tree's mean
 arrival), so the integrator's registers must be balanced to that arrival.
-In run release-1.2 the mean arrival at the port registers is 416.6 ps at
-SS, 312.9 ps at TT and 254.9 ps at FF for ``clk``, and 411.5, 308.0 and
-250.1 ps for ``axi_clk``. No port register is more than 23.9 ps from that
+In run release-1.3 the mean arrival at the port registers is 434.5 ps at
+SS, 326.4 ps at TT and 265.9 ps at FF for ``clk``, and 447.7, 339.4 and
+278.5 ps for ``axi_clk``. No port register is more than 11.4 ps from that
 mean.
 The minimum is the hold budget. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
@@ -334,7 +336,7 @@ against it.
 Sign-off
 --------
 
-Both levels are signed off in release mode in run release-1.2. The sign-off
+Both levels are signed off in release mode in run release-1.3. The sign-off
 command ended with these verdicts, and each level's ``report.json`` gives
 ``PASS`` with ``release`` set:
 
@@ -346,12 +348,12 @@ command ended with these verdicts, and each level's ``report.json`` gives
 ============================================ ========================= =========================
 figure                                       bank                      tile
 ============================================ ========================= =========================
-setup, worst of both modes                   +112.6 ps at SS           +7.5 ps at SS, from
-                                                                       ``rin_data[50]``
+setup, worst of both modes                   +112.6 ps at SS           +11.8 ps at SS, from
+                                                                       ``rin_data[60]``
 hold, worst of both modes                    +9.4 ps at FF             +10.0 ps at FF
-flat timing across both levels               —                         setup +8.2 ps at SS,
-                                                                       hold +8.9 ps at FF, on
-                                                                       ``u_axi_regs.read_data``
+flat timing across both levels               —                         setup +17.6 ps at SS,
+                                                                       hold +8.6 ps at FF, on
+                                                                       ``u_axi_regs``
 sustained rate, shard-local workload         —                         5.96 probes a cycle over
                                                                        123,042 cycles (at least
                                                                        5.5, at most 130,000)
@@ -361,14 +363,14 @@ sustained rate, shard-local workload         —                         5.96 pr
 mutants caught, all and in control logic     29 of 30, 19 of 20        26 of 30, 18 of 20
 ============================================ ========================= =========================
 
-Every figure in the table is of run release-1.2. Flat timing reads the top
+Every figure in the table is of run release-1.3. Flat timing reads the top
 with the netlist and SPEF of each of the eight banks, where the sign-off
 command times the top against the bank's Liberty views.
 
 What was not run, and what rests on estimates
 ---------------------------------------------
 
-* The tile's setup margin is +7.5 ps at SS, on an input port path of the
+* The tile's setup margin is +11.8 ps at SS, on an input port path of the
   remote input (section Sign-off).
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). Every path through an SRAM is an estimate in both levels and in

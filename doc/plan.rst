@@ -184,13 +184,14 @@ a region 60 um high at the center, between pairs 1 and 2. The placer kept
 every other cell out of that region, so the crossbar's logic packed along its
 edges, and the route left 28,005 markers there (run tile-route-2). Without
 the region, timing-driven placement puts the crossbar between the banks by
-itself, and the tile routes with no marker (run tile-route-3).
+itself, and the tile routes with no marker (run tile-route-3). Release 1.3
+holds all of its cells to a band at the centre instead (below).
 
 Each bank has 376 signal ports. Across the spine just north of the crossbar
 run the buses of four banks, about 1,500 wires, while the 45 um spine has 703
 tracks on M7 and 937 on M5. The buses therefore use M5 to M7 in the spine and
-spread over the banks on M7 (1,750 tracks over each bank column), which the
-banks leave free. The widened spine has about twice those tracks.
+spread over the banks on M7 (1,605 tracks over each 102.762 um bank
+column), which the banks leave free. The widened spine has about twice those tracks.
 
 The spine's width after the front-end work. Three things set it: the top's
 cells, the page buffer column, and the crossbar buses. The floorplan sizes
@@ -216,14 +217,70 @@ buffers, against 116% at 126.52 um), and the detailed route leaves no
 marker. The bank's port
 placement and the 4.86 um channels stay as they were.
 
+The outline of release 1.3. The tile is replicated 64 times on the
+accelerator, so its area counts 64 times. Release 1.2's die was 320.706 x
+294.30 um (94,384 um²), and three things in it were not needed:
+
+* The crossbar stood about one pair pitch south of the spine's centre. The
+  placer chose that place, since nothing held the crossbar: its cells
+  centred 67.5 um south of the centre (the floorplan check on the placed
+  release-1.2 layout), so pair 0's buses ran about 230 um to them, and six
+  banks' buses passed the page buffer column.
+* The six channels between stacked banks (4.866 um) held no cell and no
+  row, and only M7 to M9 crossed them.
+* The spine's rows were filled to 44%, a share set by the congestion beside
+  the page buffers in that layout.
+
+The floorplan now finds the crossbar's cells by query (its registers by
+name, its logic as the cells whose fan-out, or else fan-in, reaches only
+crossbar registers, ``flow/tile/units.tcl``) and holds all of them to a band
+across the spine. The band is centred on the mean height of the bank pins
+that reach crossbar cells, and it is as high as the crossbar's cells need at
+the spine's utilization: 17,353 cells and 3,273 um² give 63.18 um. The
+earlier region held only the registers, which kept their logic out and
+packed it along its edges. The band guides placement only, and the clock
+tree stage lifts it, so that clock buffers and repair can use the whole
+spine. The page buffers follow from where the pages arrive and where the
+streamer feeds the crossbar: stacked on the band's north edge, with 13.05 um
+of rows north of them for the NoC and AXI logic.
+
+The stacked banks now stand 0.114 um apart. Nothing else crosses between
+them, and the merged GDS passes DRC, because the bank's own shapes stay
+1.08 um inside its edge. Their abstracts obstruct M1 to M6 up to the edge,
+so they must keep the 0.072 um spacing of M4 to M6 (0.018 um left 18
+spacing markers in a trial route), and the pins' snap to the 48 nm M4
+tracks turns that into 0.114 um. The spine's rows are filled to 50%, which
+gives 105.84 um. With the crossbar at the centre that routes with no
+marker, although the spine is more used than before (table below, run
+tile-outline-1). The die is 313.524 x 280.26 um, 87,868 um², 6.9% less,
+and both end pairs now reach the crossbar over about 160 um. The crossbar's
+band split the offset walk's registers north and south of it, and one net
+of that gated clock tree reached 64.8 ps of slew at SS, so the tree
+builder's slew target went from 30 to 25 ps (run tile-outline-1).
+
+=============================== ===================== =====================
+figure                          release-1.2           tile-outline-1
+=============================== ===================== =====================
+spine rows used, placed / tree  48.7% / 50.9%         55.4% / 58.1%
+spine use at the tree: mean,    47.2%, 77.8%, 9.0%,   53.7%, 81.1%, 12.8%,
+p90, above 80%, at 100%         0.22%                 0.17%
+crossbar centroid from centre   67.5 um south         7.9 um south
+=============================== ===================== =====================
+
 Clock plan
 ----------
 
 * One ``clk`` tree: a trunk down the spine with a tap at each pair. Each
   bank's ``clk`` pin is at the middle of its spine-facing edge.
 * The bank's inner latency comes from its timing view, and the top's taps are
-  balanced against it, so the registers on both sides of a crossing see at
-  most 30 ps of skew. The port budgets carry that allowance.
+  balanced against it, so the registers on both sides of a crossing see
+  about 30 ps of skew at most. The port budgets carry that allowance.
+  ``make crossing-skew`` measures it in the flat setup across both levels,
+  at both registers' late clock arrivals: in release 1.3 the top's
+  registers see the clock from 3.1 ps earlier to 31.7 ps later than the
+  bank's port registers at SS, so four banks pass the allowance by at most
+  1.7 ps, and 24.1 ps at most at TT (run release-1.3). Every crossing keeps
+  at least 77 ps of setup slack at SS, and flat timing closes hold.
 * A small ``axi_clk`` tree at the north end, where the AXI4-Lite ports enter.
 * Clock gates are the ``ICGx*`` wrappers, with the test enable on
   ``scan_en``.
@@ -913,22 +970,22 @@ Power
   of its M6 pin straps, on the bank's centre line. Over each bank a VDD and a
   VSS strap on M7 stand 0.31 um either side of that line, and another pair
   0.92 um out, so that the current crosses little M6 (1.3 ohm a micron).
-* Bumps: the banks draw 384 of the tile's 425 mW, all of it at their centre
-  lines (x = 52.461 and 268.245 um on the 113.02 um spine) in the analysis,
+* Bumps: the banks draw 384 of the tile's 428 mW, all of it at their centre
+  lines (x = 52.461 and 261.063 um on the 105.84 um spine) in the analysis,
   so the bump map follows them. The bumps stand in a checkerboard of VDD and
-  VSS whose columns are 30.826 um apart (a seventh of the distance between
+  VSS whose columns are 29.8 um apart (a seventh of the distance between
   the two lines, so that a column falls on each, the eighth 2 nm off by the
-  rounding) and whose rows are 24.752 um apart (a third of the bank pitch),
-  from (21.635, 10.729) um. That gives 120 bumps, 60 a net, with 787 um2 of
-  die a bump and a smallest bump pitch of 24.75 um. A bump's 16 um pad lands
-  on the M9 straps of its own net under it, and the drop analysis feeds each
-  bump at three points 6 um apart on each of them, 432 points for VDD and
-  396 for VSS. The drop is 1.30% on VDD and 1.51% on VSS (run release-1.2).
-  With the 126.52 um spine the same map at a 32.755 um pitch gave 1.29% and
-  1.49% (run tile-signoff-7); on a 40 um checkerboard centred on the die the
-  drop was 2.9% on VDD and 2.8% on VSS (run tile-signoff-5), worst at the
-  ends of the bank lines by the die's edges, which lay up to 30 um from a
-  bump of their net.
+  rounding) and whose rows are 23.168 um apart (a third of the pair pitch),
+  from (22.661, 12.706) um, which centres the rows on the die. That gives
+  120 bumps, 60 a net, with 732 um2 of die a bump and a smallest bump pitch
+  of 23.17 um. A bump's 16 um pad lands on the M9 straps of its own net
+  under it, and the drop analysis feeds each bump at three points 6 um apart
+  on each of them, 432 points for VDD and 396 for VSS. The drop is 1.28% on
+  VDD and 1.37% on VSS on the outline of release 1.3 (run tile-outline-1).
+  Release 1.2's map on its larger die (30.826 x 24.752 um) gave 1.30% and
+  1.51%; on a 40 um checkerboard centred on the die the drop was 2.9% on
+  VDD and 2.8% on VSS (run tile-signoff-5), worst at the ends of the bank
+  lines by the die's edges, which lay up to 30 um from a bump of their net.
 * SRAM power for the drop analysis comes from abstract models, so every drop
   figure is an estimate: 2.5 mW a 128x64, 3 mW a 256x64, 1.5 mW a 64x64 and
   5 mW a 64x256.
@@ -1125,51 +1182,51 @@ Where the design stands
 -----------------------
 
 Both levels are routed to GDS and signed off by the sign-off command in its
-release mode (run release-1.2, a clean clone of commit 113080c), and every
-project check passes there, the clock slew judged at TT and SS. Release 1.0
+release mode (run release-1.3, a clean clone of commit 8c6afac), and every
+project check passes there, the clock slew judged at TT and SS. Release 1.3
+takes the tile's outline to 87,868 um² (section Tile outline). Release 1.0
 (commit c68b0a9) read the tile's clock slew as 62.8 ps at TT at one leaf
 clock buffer's input against 60 ps; release 1.1 (commit fbe7a49) met it at
-TT but read 60.4 ps (bank) and 69.5 ps (tile) at SS, which the tree
-builder's slew targets of 40 and 30 ps and the tile's ICGx2 clock gates
-bring to 54.9 and 57.2 ps (run clock-slew-1). Each figure below names
-its run record under runs/. Figures marked as estimates rest on the SRAMs' typical-only views or
+TT but read 60.4 ps (bank) and 69.5 ps (tile) at SS, which release 1.2
+(commit 113080c) closed. Each figure below names its run record under
+runs/. Figures marked as estimates rest on the SRAMs' typical-only views or
 their stated power.
 
 =================================== ================= ========================== ====================
 figure                              target            measured                   run
 =================================== ================= ========================== ====================
-bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,219  release-1.2
+bank cells (PENDING_DEPTH 16)       10,000 (planned)  9,181 synthesized, 12,219  release-1.3
                                                       placed
-bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.2
+bank core, die                      56%, 1.5:1        6,763.5 um2 core, 102.762  release-1.3
                                                       x 69.39 um (1.48), 60.5%
                                                       after repair
-bank setup at SS, hold at FF        >= 0, >= 5 ps     +112.6 ps, +9.4 ps         release-1.2
-bank static drop                    <= 1%             0.57% (estimate)           release-1.2
-bank power on its workload          —                 48.1 mW (estimate)         release-1.2
-bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 49.6 ps (54.9 at SS) release-1.2
-top cells                           65,000 (planned)  64,079 synthesized,        release-1.2
-                                                      78,853 placed
-all placed cells                    about 192,000     176,605 (8 x 12,219 +      release-1.2
-                                                      78,853)
-tile die, spine                     —                 320.706 x 294.30 um,       release-1.2
-                                                      113.02 um
-plain channels                      <= 10 um          4.866 um                   release-1.2
-top setup at SS, hold at FF         >= 0, >= 5 ps     +7.5 ps, +10.0 ps          release-1.2
-flat timing, both levels            >= 0              setup +8.2 ps, hold        release-1.2
-                                                      +8.9 ps
-top static drop                     <= 2%             1.30% VDD, 1.51% VSS       release-1.2
+bank setup at SS, hold at FF        >= 0, >= 5 ps     +112.6 ps, +9.4 ps         release-1.3
+bank static drop                    <= 1%             0.57% (estimate)           release-1.3
+bank power on its workload          —                 48.1 mW (estimate)         release-1.3
+bank SLVT share, clock slew at TT   <= 35%, <= 60 ps  1.3%, 49.6 ps (54.9 at SS) release-1.3
+top cells                           65,000 (planned)  64,079 synthesized,        release-1.3
+                                                      79,489 placed
+all placed cells                    about 192,000     177,241 (8 x 12,219 +      release-1.3
+                                                      79,489)
+tile die, spine                     <= 88,000 um2     313.524 x 280.26 um,       release-1.3
+                                                      87,868 um2, 105.84 um
+plain channels                      <= 10 um          0.114 um                   release-1.3
+top setup at SS, hold at FF         >= 0, >= 5 ps     +11.8 ps, +10.0 ps         release-1.3
+flat timing, both levels            >= 0              setup +17.6 ps, hold       release-1.3
+                                                      +8.6 ps
+top static drop                     <= 2%             1.28% VDD, 1.37% VSS       release-1.3
                                                       (estimate)
-tile power, shard-local workload    —                 427.7 mW (estimate)        release-1.2
-top SLVT share                      <= 35%            3.4%                       release-1.2
-top clock slew at TT, SS            <= 60 ps          49.4 ps, 57.2 ps           release-1.2
-farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.2
-sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.2
-shard-local search                  <= 130,000        123,042 cycles             release-1.2
-10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.2
+tile power, shard-local workload    —                 428.0 mW (estimate)        release-1.3
+top SLVT share                      <= 35%            3.3%                       release-1.3
+top clock slew at TT, SS            <= 60 ps          45.6 ps, 54.9 ps           release-1.3
+farthest-bank round trip            <= 12 cycles      9 cycles, every bank       release-1.3
+sustained rate, shard-local         >= 5.5            5.96 probes a cycle        release-1.3
+shard-local search                  <= 130,000        123,042 cycles             release-1.3
+10% remote-share search             <= 285,000        272,868 cycles, 2.41       release-1.3
                                                       probes a cycle
-bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.2
+bank mutants caught                 26 of 30, 14 of   29 of 30, 19 of 20         release-1.3
                                     20 control
-tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.2
+tile mutants caught                 26 of 30, 14 of   26 of 30, 18 of 20         release-1.3
                                     20 control
 =================================== ================= ========================== ====================
 
@@ -1178,6 +1235,6 @@ far below it; the placed total is 8% under the specification's 192,000.
 The paragraph on planned sizes near the start of this plan gives the
 synthesized breakdown.
 
-The tile's clock trees, at TT, reach the registers 222.8 to 356.4 ps after
-the ``clk`` port (133.6 ps of skew, the banks' own trees included) and
-285.8 to 331.0 ps after the ``axi_clk`` port (run release-1.2).
+The tile's clock trees, at TT, reach the registers 236.1 to 366.1 ps after
+the ``clk`` port (130.0 ps of skew, the banks' own trees included) and
+311.2 to 367.7 ps after the ``axi_clk`` port (run release-1.3).
