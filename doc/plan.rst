@@ -250,9 +250,13 @@ them, and the merged GDS passes DRC, because the bank's own shapes stay
 so they must keep the 0.072 um spacing of M4 to M6 (0.018 um left 18
 spacing markers in a trial route), and the pins' snap to the 48 nm M4
 tracks turns that into 0.114 um. The spine's rows are filled to 50%, which
-gives 105.84 um. With the crossbar at the centre that routes with no
-marker, although the spine is more used than before (table below, run
-tile-outline-1). The die is 313.524 x 280.26 um, 87,868 um², 6.9% less,
+gives 105.84 um. The outline meets 88,000 um² only from 49.4%, so 50% is
+the least share that meets it, and the congestion map of that placement at
+the tree decides whether it can stand: the spine is used 53.7% on average
+and 81.1% at the 90th percentile, against 47.2% and 77.8% before, with
+fewer gcells at their capacity than before (0.17% against 0.22%), none over
+it in the router's final global route, and no marker after detailed
+routing (table below, run tile-outline-1). The die is 313.524 x 280.26 um, 87,868 um², 6.9% less,
 and both end pairs now reach the crossbar over about 160 um. The crossbar's
 band split the offset walk's registers north and south of it, and one net
 of that gated clock tree reached 64.8 ps of slew at SS, so the tree
