@@ -6,12 +6,16 @@ OWN_BUILD := $(BUILD)/own_checks
 OWN_THREADS := 4
 OWN_TIMER ?= sta -no_splash -exit
 OWN_MODES := func shift
-OWN_LEVELS := bank tile
-SIGNED_bank := $(BUILD)/signoff/$(DESIGN_bank)
-SIGNED_tile := $(BUILD)/signoff/$(DESIGN_tile)
+OWN_LEVELS := bank tile eco1
+CONFIG_bank := $(DESIGN_bank)
+CONFIG_tile := $(DESIGN_tile)
+CONFIG_eco1 := $(DESIGN_tile)_eco1
+SIGNED_bank := $(BUILD)/signoff/$(CONFIG_bank)
+SIGNED_tile := $(BUILD)/signoff/$(CONFIG_tile)
+SIGNED_eco1 := $(BUILD)/signoff/$(CONFIG_eco1)
 
 .PHONY: $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
-        flat-timing crossing-skew own-checks signoff own-faults
+        flat-timing flat-timing-eco1 crossing-skew crossing-skew-eco1 own-checks signoff own-faults
 
 # LIBERTY FOR TIMING
 # OpenSTA passes no rising edge through the clock gate while its SE is held
@@ -42,6 +46,8 @@ SCAN_MODELS_bank := tb/cells/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS_bank)
 SCAN_MODELS_tile := $(SCAN_MODELS_bank) tb/cells/ICGx2_ASAP7_75t_R.sv tb/macros/fakeram7_64x256.sv
 SCAN_BLOCKS_tile := --netlist-blocks $(DIR_bank)/final/$(DESIGN_bank).v \
                     --block-log $(DIR_bank)/scan_stitch/scan_stitch.log --block-copies 8
+SCAN_MODELS_eco1 := $(SCAN_MODELS_tile)
+SCAN_BLOCKS_eco1 := $(SCAN_BLOCKS_tile)
 
 $(foreach level,$(OWN_LEVELS),scan-chains-$(level)): scan-chains-%:
 	@python3 scripts/check_scan_chains.py --label "scan chains $*" --top $(DESIGN_$*) \
@@ -111,25 +117,31 @@ $(foreach level,$(OWN_LEVELS),vt-share-$(level)): vt-share-%:
 FLAT_CHECKS_SS := setup hold
 FLAT_CHECKS_FF := hold
 flat_libs = $(call timing_cells,$(1)) $(filter-out %/$(DESIGN_bank)_SS.lib,$(MACRO_LIBS_tile)) $(MACRO_LIBS_bank)
+# The top level is the frozen tile or, with level eco1, the ECO'd one.
 flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CHECKS='$(FLAT_CHECKS_$(2))' CHECK_LIBS='$(call flat_libs,$(2))' \
-  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_tile)/layout/final.v $(SIGNED_bank)/layout/final.v' \
-  CHECK_SPEF=$(SIGNED_tile)/parasitics/$(2).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
+  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_$(3))/layout/final.v $(SIGNED_bank)/layout/final.v' \
+  CHECK_SPEF=$(SIGNED_$(3))/parasitics/$(2).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
   CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(2).spef CHECK_SDC=constraints/$(DESIGN_tile).$(1).sdc \
   CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' \
-  $(OWN_TIMER) scripts/flat_timing.tcl > $(OWN_BUILD)/tile/flat_timing_$(1)_$(2).log 2>&1
+  $(OWN_TIMER) scripts/flat_timing.tcl > $(OWN_BUILD)/$(3)/flat_timing_$(1)_$(2).log 2>&1
 
-flat-timing: $(TIMING_CELLS)
-	@mkdir -p $(OWN_BUILD)/tile
-	@$(call signed_off,tile,flat timing)
-	@$(call signed_off,bank,flat timing)
+define flat_timing_target
+$(1): $$(TIMING_CELLS)
+	@mkdir -p $$(OWN_BUILD)/$(2)
+	@$$(call signed_off,$(2),$(3))
+	@$$(call signed_off,bank,$(3))
 	@failed=0; \
-	$(foreach mode,$(OWN_MODES),$(foreach corner,SS FF,\
-	  $(call judged,$(OWN_BUILD)/tile/flat_timing_$(mode)_$(corner).log,$(call flat_timing,$(mode),$(corner)),flat timing $(mode) $(corner));)) \
-	worst=$$(awk '/^flat timing/ { for (i = 1; i < NF; i++) if ($$(i + 1) == "WNS") { \
-	    value = $$(i + 2) + 0; if (!($$i in least) || value < least[$$i]) least[$$i] = value } } \
+	$$(foreach mode,$$(OWN_MODES),$$(foreach corner,SS FF,\
+	  $$(call judged,$$(OWN_BUILD)/$(2)/flat_timing_$$(mode)_$$(corner).log,$$(call flat_timing,$$(mode),$$(corner),$(2)),$(3) $$(mode) $$(corner));)) \
+	worst=$$$$(awk '/^flat timing/ { for (i = 1; i < NF; i++) if ($$$$(i + 1) == "WNS") { \
+	    value = $$$$(i + 2) + 0; if (!($$$$i in least) || value < least[$$$$i]) least[$$$$i] = value } } \
 	  END { printf "setup WNS %s ps, hold WNS %s ps", least["setup"], least["hold"] }' \
-	  $(OWN_BUILD)/tile/flat_timing_*.log); \
-	if [ $$failed = 0 ]; then echo "flat timing: PASS, $$worst"; else echo "flat timing: FAIL, $$worst"; exit 1; fi
+	  $$(OWN_BUILD)/$(2)/flat_timing_*.log); \
+	if [ $$$$failed = 0 ]; then echo "$(3): PASS, $$$$worst"; else echo "$(3): FAIL, $$$$worst"; exit 1; fi
+endef
+
+$(eval $(call flat_timing_target,flat-timing,tile,flat timing))
+$(eval $(call flat_timing_target,flat-timing-eco1,eco1,flat timing))
 
 # CROSSING SKEW
 # Clock latency at both registers of each path through a bank's ports, in the
@@ -140,33 +152,39 @@ CROSSING_CORNERS := SS TT
 CROSSING_PATHS := 100
 CROSSING_SKEW_PS := 30
 crossing_skew = CHECK_MODE=func CHECK_CORNER=$(1) CHECK_LIBS='$(call flat_libs,$(1))' \
-  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_tile)/layout/final.v $(SIGNED_bank)/layout/final.v' \
-  CHECK_SPEF=$(SIGNED_tile)/parasitics/$(1).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
+  CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_$(2))/layout/final.v $(SIGNED_bank)/layout/final.v' \
+  CHECK_SPEF=$(SIGNED_$(2))/parasitics/$(1).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
   CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(1).spef CHECK_SDC=constraints/$(DESIGN_tile).func.sdc \
   CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' CHECK_ENDPOINT_PATHS=$(CROSSING_PATHS) \
   CHECK_SKEW_PS=$(CROSSING_SKEW_PS) CHECK_THREADS=$(OWN_THREADS) \
-  $(OWN_TIMER) scripts/crossing_skew.tcl > $(OWN_BUILD)/tile/crossing_skew_$(1).log 2>&1
+  $(OWN_TIMER) scripts/crossing_skew.tcl > $(OWN_BUILD)/$(2)/crossing_skew_$(1).log 2>&1
 
-crossing-skew: $(TIMING_CELLS)
-	@mkdir -p $(OWN_BUILD)/tile
-	@$(call signed_off,tile,crossing skew)
-	@$(call signed_off,bank,crossing skew)
+define crossing_skew_target
+$(1): $$(TIMING_CELLS)
+	@mkdir -p $$(OWN_BUILD)/$(2)
+	@$$(call signed_off,$(2),crossing skew)
+	@$$(call signed_off,bank,crossing skew)
 	@failed=0; \
-	$(foreach corner,$(CROSSING_CORNERS),\
-	  $(call judged,$(OWN_BUILD)/tile/crossing_skew_$(corner).log,$(call crossing_skew,$(corner)),crossing skew func $(corner));) \
-	worst=$$(awk '/^crossing skew func [A-Z][A-Z]: / { corner = $$4; sub(":", "", corner); \
-	    if ($$5 != "PASS,") { text = text sep "none at " corner; sep = ", "; next } \
-	    for (i = 1; i < NF; i++) { if ($$i == "skew" && $$(i - 1) == "worst") skew = $$(i + 1); if ($$i == "banks") over = $$(i - 3) } \
-	    text = text sprintf("%s%s ps at %s (%s banks over $(CROSSING_SKEW_PS) ps)", sep, skew, corner, over); sep = ", " } \
+	$$(foreach corner,$$(CROSSING_CORNERS),\
+	  $$(call judged,$$(OWN_BUILD)/$(2)/crossing_skew_$$(corner).log,$$(call crossing_skew,$$(corner),$(2)),crossing skew func $$(corner));) \
+	worst=$$$$(awk '/^crossing skew func [A-Z][A-Z]: / { corner = $$$$4; sub(":", "", corner); \
+	    if ($$$$5 != "PASS,") { text = text sep "none at " corner; sep = ", "; next } \
+	    for (i = 1; i < NF; i++) { if ($$$$i == "skew" && $$$$(i - 1) == "worst") skew = $$$$(i + 1); if ($$$$i == "banks") over = $$$$(i - 3) } \
+	    text = text sprintf("%s%s ps at %s (%s banks over $$(CROSSING_SKEW_PS) ps)", sep, skew, corner, over); sep = ", " } \
 	  END { printf "worst skew %s", text }' \
-	  $(foreach corner,$(CROSSING_CORNERS),$(OWN_BUILD)/tile/crossing_skew_$(corner).log)); \
-	if [ $$failed = 0 ]; then echo "crossing skew: PASS, $$worst"; else echo "crossing skew: FAIL, $$worst"; exit 1; fi
+	  $$(foreach corner,$$(CROSSING_CORNERS),$$(OWN_BUILD)/$(2)/crossing_skew_$$(corner).log)); \
+	if [ $$$$failed = 0 ]; then echo "crossing skew: PASS, $$$$worst"; else echo "crossing skew: FAIL, $$$$worst"; exit 1; fi
+endef
+
+$(eval $(call crossing_skew_target,crossing-skew,tile))
+$(eval $(call crossing_skew_target,crossing-skew-eco1,eco1))
 
 # ALL CHECKS
 # Every check runs, each into a log of its own, and a summary line is printed
 # for each. The target fails if any check fails.
 OWN_CHECKS := $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
-              flat-timing crossing-skew roundtrip xcheck check-floorplan check-floorplan-tile
+              flat-timing crossing-skew roundtrip xcheck check-floorplan check-floorplan-tile \
+              flat-timing-eco1 crossing-skew-eco1 roundtrip-eco1 xcheck-eco1 check-floorplan-eco1
 
 # Records $(2) as PASS or FAIL in the summary, with the last line of its log $(1).
 define summarize
@@ -182,17 +200,18 @@ own-checks:
 
 # SIGN-OFF
 # Each level is built and signed off, the bank first, since the tile reads its
-# views. Only SIGNOFF PASS counts: an open item fails here too. The tile's
+# views, and the ECO'd tile last, since it starts from the tile's layout. Only SIGNOFF PASS counts: an open item fails here too. The tile's
 # back end names its last target in SIGNOFF_BUILD_tile. SIGNOFF_ARGS adds
 # options to each level's run, such as --release or --record.
 SIGNOFF_BUILD_bank ?= gds-bank views-final-bank
 SIGNOFF_BUILD_tile ?= gds-tile
+SIGNOFF_BUILD_eco1 ?= gds-eco1
 SIGNOFF_ARGS ?=
 
 define signoff_level
-$(call summarize,$(OWN_BUILD)/build-$(1).log,build $(DESIGN_$(1)),$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1))); \
-$(call summarize,$(OWN_BUILD)/signoff-$(1).log,signoff $(DESIGN_$(1)),\
-  signoff run signoff/$(DESIGN_$(1)).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN_$(1)) && grep -q '^SIGNOFF PASS' $(OWN_BUILD)/signoff-$(1).log)
+$(call summarize,$(OWN_BUILD)/build-$(1).log,build $(CONFIG_$(1)),$(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1))); \
+$(call summarize,$(OWN_BUILD)/signoff-$(1).log,signoff $(CONFIG_$(1)),\
+  signoff run signoff/$(CONFIG_$(1)).toml $(SIGNOFF_ARGS) --out build/signoff/$(CONFIG_$(1)) && grep -q '^SIGNOFF PASS' $(OWN_BUILD)/signoff-$(1).log)
 endef
 
 signoff:
