@@ -13,6 +13,8 @@ PNR_VERSION = laypnr -version
 EQ_THREADS ?= 8
 EQ_RUN = tools/eqcheck.sh
 EQ_VERSION = eqcheck --version
+# a changed layout's netlist against the resynthesized one, register by register
+ECO_EQ_RUN = tools/eqcheck_netlists.sh
 
 # SIMULATION
 SIM_RUN = poppy sim
