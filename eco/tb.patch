@@ -1,6 +1,6 @@
 diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
 --- a/tb/bfs_tile_tb.sv	2026-12-25 10:01:15.210771785 +0000
-+++ b/tb/bfs_tile_tb.sv	2026-12-25 10:30:09.504174467 +0000
++++ b/tb/bfs_tile_tb.sv	2026-12-25 11:39:21.361915611 +0000
 @@ -341,6 +341,14 @@
              end
            end
@@ -50,7 +50,21 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
        write_ok(REG_ALPHA, plan.alpha);
        write_ok(REG_BETA, plan.beta);
        write_ok(REG_DIR_CTRL, plan.dir_ctrl);
-@@ -1029,6 +1043,7 @@
+@@ -981,6 +995,13 @@
+ 
+       for (int level = 0; level < graph.levels; level++) begin
+         hardware_level = plan.level_offset + level;
++        if (level < plan.level_dirs.size()) begin
++          bottom_up = plan.level_dirs[level] == DIR_BOTTOM_UP;
++          write_ok(REG_DIR_CTRL, plan.level_dirs[level]);
++        end
++        if (level == graph.limit_level) begin
++          write_ok(REG_VERTEX_COUNT, graph.limit_count);
++        end
+         board.prepare_level(level);
+         board.pending_level = hardware_level;
+         offer_messages(messages, early_swap, early_start);
+@@ -1029,6 +1050,7 @@
          level_use.records = record_beats;
          level_use.messages_out = remote_out_received;
          level_use.messages_in = remote_in_accepted;
@@ -58,7 +72,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
          issue(CMD_START, access);
          start_cycle = access.address_cycle > access.data_cycle ? access.address_cycle : access.data_cycle;
          if (plan.hold_level >= 0 && plan.hold_level <= level) begin
-@@ -1075,12 +1090,22 @@
+@@ -1075,12 +1097,22 @@
  
          offer_messages(messages, early_start, messages.size());
  
@@ -83,7 +97,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
              reset_search(plan.reset_with_axi);
            end
            return;
-@@ -1132,7 +1157,9 @@
+@@ -1132,7 +1164,9 @@
          level_use.records = record_beats - level_use.records;
          level_use.messages_out = remote_out_received - level_use.messages_out;
          level_use.messages_in = remote_in_accepted - level_use.messages_in;
@@ -93,7 +107,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
          if (!hammer && status[ST_DIRECTION] != bottom_up) begin
            fail($sformatf("level %0d runs %s, expected %s (STATUS %h)", level, direction_word(status[ST_DIRECTION]),
                           direction_word(bottom_up), status));
-@@ -2379,7 +2406,7 @@
+@@ -2379,7 +2413,7 @@
  
        // ports by level
        foreach (level_uses[i]) begin
@@ -102,7 +116,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
                   level_uses[i].level, direction_word(level_uses[i].bottom_up), level_uses[i].cycles,
                   real'(level_uses[i].probes) / real'(level_uses[i].cycles),
                   real'(level_uses[i].beats) / real'(level_uses[i].cycles),
-@@ -2387,6 +2414,7 @@
+@@ -2387,6 +2421,7 @@
                   real'(level_uses[i].records) / real'(level_uses[i].cycles),
                   real'(level_uses[i].messages_out) / real'(level_uses[i].cycles),
                   real'(level_uses[i].messages_in) / real'(level_uses[i].cycles),
@@ -110,7 +124,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
                   binding_resource(level_uses[i]));
        end
  
-@@ -2408,6 +2436,471 @@
+@@ -2408,6 +2443,558 @@
        $display("FIGURE %ssearch_cycles %0d", prefix, level_cycles_total);
      endtask
  
@@ -252,6 +266,11 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
 +      int members[$];
 +      int partner;
 +      int dirs[3];
++      int chosen;
++      int group;
++      int lowered;
++      int first;
++      int second;
 +
 +      // REGISTER
 +      expect_register(REG_REMOTE_MAP, 0, "after reset");
@@ -492,6 +511,88 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
 +      plan.root = rng.below(graph.count);
 +      set_traffic(90, 90, 80, 60, 80, 10, 40, 0);
 +      map_search(graph, plan, "after rst_n");
++
++      // PARTIAL WINDOW AT EVERY POSITION
++      // VERTEX_COUNT is 512g + 32k + r for each window k. A vertex of the partial window with remote neighbors is
++      // found in a bottom-up level and expanded in the top-down level after it, so both lists must take its window
++      // in both directions. Top-down levels come before and bottom-up ones after, where each costs least.
++      for (int k = 0; k < 16; k++) begin
++        count = 512 * (k < 2 ? 1 : 0) + 32 * k + rng.range(1, 31);
++        window_first = count - count % 32;
++        graph = new(44, count, 1, 200, k % 2);
++        graph.random_arcs(rng, 6 * count, 0, 0);
++        chosen = window_first + rng.below(count % 32);
++        for (int i = 0; i < 2; i++) begin
++          graph.link(chosen, rng.below(window_first));
++          graph.link(chosen, graph.peer_vertex(0, rng.below(200)));
++        end
++        graph.build();
++        graph.lay_map(map_place(), 1);
++        plan = new();
++        plan.dir_ctrl = DIR_TOP_DOWN;
++        for (int tries = 0; tries < 50; tries++) begin
++          plan.root = rng.below(window_first);
++          graph.search(plan.root);
++          if (graph.depth[chosen] >= 2) begin
++            break;
++          end
++        end
++        if (graph.depth[chosen] < 2) begin
++          fatal($sformatf("no root of 50 puts vertex %0d of the partial window at depth 2 or more", chosen));
++        end
++        for (int level = 0; level < graph.levels; level++) begin
++          plan.level_dirs.push_back(level == graph.depth[chosen] || level < graph.depth[chosen] - 1 ? DIR_TOP_DOWN :
++                                    DIR_BOTTOM_UP);
++        end
++        set_traffic(rng.range(60, 100), 100, rng.range(60, 100), rng.range(60, 100), 100, 10, 40, 0);
++        axi_delay_max = 1;
++        map_search(graph, plan, $sformatf("VERTEX_COUNT %0d, vertex %0d of partial window %0d at depth %0d", count,
++                                          chosen, k, graph.depth[chosen]));
++      end
++
++      // VERTEX_COUNT LOWERED BETWEEN LEVELS
++      // Level 0 finds vertices at and above the count that level 1 runs with: in the rest of its partial window, in
++      // each later window of its group and in the next group. Each has map bit 1 and remote neighbors of its own that
++      // nothing else reaches. From level 1 on they lie beyond VERTEX_COUNT, so they send no VISIT and no message.
++      group = rng.below(3);
++      lowered = 512 * group + 32 * rng.range(2, 14) + rng.range(1, 31);
++      graph = new(46, 512 * group + 576, 1, 256, 0);
++      for (int i = 0; i < 2 * lowered; i++) begin
++        first = rng.below(lowered);
++        second = rng.below(lowered - 1);
++        if (second >= first) begin
++          second++;
++        end
++        graph.link(first, second);
++      end
++      for (int i = 0; i < lowered / 8; i++) begin
++        graph.link(rng.below(lowered), graph.peer_vertex(0, rng.below(128)));
++      end
++      plan = new();
++      plan.root = rng.below(lowered);
++      plan.dir_ctrl = DIR_TOP_DOWN;
++      members = '{lowered + rng.below(32 - lowered % 32)};
++      for (int k = lowered % 512 / 32 + 1; k < 16; k++) begin
++        members.push_back(512 * group + 32 * k + rng.below(32));
++      end
++      members.push_back(512 * group + 512 + rng.below(64));
++      foreach (members[i]) begin
++        graph.link(plan.root, members[i]);
++        graph.link(members[i], graph.peer_vertex(0, 128 + i));
++      end
++      graph.build();
++      graph.lay_map(map_place(), 1);
++      graph.limit_level = 1;
++      graph.limit_count = lowered;
++      set_traffic(100, 100, 100, 100, 100, 10, 40, 0);
++      map_search(graph, plan, $sformatf("VERTEX_COUNT %0d, lowered to %0d for level 1", graph.count, lowered));
++      expect_register(REG_VERTEX_COUNT, lowered, "after the search that lowered it");
++      foreach (members[i]) begin
++        if (graph.depth[members[i]] != 1 || graph.depth[graph.peer_vertex(0, 128 + i)] >= 0) begin
++          fail($sformatf("the graph misses its aim: vertex %0d above the lowered VERTEX_COUNT %0d at depth %0d, its own remote neighbor at depth %0d",
++                         members[i], lowered, graph.depth[members[i]], graph.depth[graph.peer_vertex(0, 128 + i)]));
++        end
++      end
 +    endtask
 +
 +    // WORKLOADS OF THE REMOTE MAP
@@ -524,13 +625,13 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
 +      measure_map(graph, root, "map_remote_");
 +      bar_line("10% share, map on", 285000);
 +
-+      // a 1% share, against the plan's bound of about 135,000 cycles from the remote output port
++      // a 1% share, measured against the plan's floors level by level
 +      rng = new(run_seed);
 +      graph = workload_graph(rng, rng.below(64), count, 16, 1, 16);
 +      root = graph.count + rng.below(graph.count / 8);
 +      graph.lay_map(32'h0C00_0000, 1);
 +      measure_map(graph, root, "share1_map_");
-+      $display("workload_map: 1%% share, map on: %0d search cycles against the plan's bound of about 135,000 (measured only)",
++      $display("workload_map: 1%% share, map on: %0d search cycles (measured only; the plan derives its floors level by level)",
 +               level_cycles_total);
 +    endtask
 +
@@ -582,12 +683,12 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
    endclass
  
    // MAIN
-@@ -2423,6 +2916,12 @@
+@@ -2423,6 +3010,12 @@
      end
      if (!$value$plusargs("cycles=%d", cycle_limit)) begin
        cycle_limit = test.substr(0, 7) == "workload" ? 1_000_000 : 400_000;
 +      if (test == "map") begin
-+        cycle_limit = 600_000;
++        cycle_limit = 800_000;
 +      end
 +      if (test == "workload_map") begin
 +        cycle_limit = 2_000_000;
@@ -595,7 +696,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
      end
      if ($value$plusargs("error_lines=%d", error_lines)) begin
        $display("printing up to %0d errors", error_lines);
-@@ -2447,6 +2946,8 @@
+@@ -2447,6 +3040,8 @@
        "axi": software.test_axi();
        "workload": software.test_workload();
        "workload_remote": software.test_workload_remote();
@@ -606,7 +707,7 @@ diff -ruN a/tb/bfs_tile_tb.sv b/tb/bfs_tile_tb.sv
      repeat (20) @(posedge clk);
 diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
 --- a/tb/tile_model.sv	2026-12-25 10:01:15.211336402 +0000
-+++ b/tb/tile_model.sv	2026-12-25 10:30:09.496106957 +0000
++++ b/tb/tile_model.sv	2026-12-25 11:39:21.360646445 +0000
 @@ -21,6 +21,7 @@
    localparam logic [11:0] REG_IN_EDGE = 12'h054;
    localparam logic [11:0] REG_REMOTE_OFFSET = 12'h058;
@@ -633,7 +734,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
  
    localparam logic [31:0] EMPTY_SLOT = 32'hFFFF_FFFF;
  
-@@ -184,6 +189,14 @@
+@@ -184,12 +189,25 @@
      logic [31:0] base[REGIONS];
      int first_vertex;
  
@@ -648,7 +749,29 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
      // One vertex may carry long_extra more out-edges in memory than the reference holds, all to long_fill
      // and placed after its own, so that its range reaches offsets no real array of this bench could fill.
      int long_vertex = -1;
-@@ -421,7 +434,9 @@
+     int long_extra;
+     int long_fill;
+ 
++    // VERTEX_COUNT lowered to limit_count before the START of level limit_level, which software may do between
++    // levels. From that level on the vertices at or above it are not expanded.
++    int limit_level = -1;
++    int limit_count;
++
+     function new(int tile, int count, int peers, int peer_count, bit directed);
+       this.tile = tile;
+       this.count = count;
+@@ -407,6 +425,10 @@
+       return 0;
+     endfunction
+ 
++    function int count_at(int level);
++      return limit_level >= 0 && level >= limit_level ? limit_count : count;
++    endfunction
++
+     function int local_degree(int v);
+       return out_start[v + 1] - out_start[v];
+     endfunction
+@@ -421,7 +443,9 @@
        int tail;
        int v;
        int u;
@@ -658,8 +781,13 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        depth = new[total];
        order = new[total];
        foreach (depth[i]) begin
-@@ -437,6 +452,9 @@
+@@ -435,8 +459,14 @@
+       while (head < tail) begin
+         v = order[head];
          head++;
++        if (v < count && v >= count_at(depth[v])) begin
++          continue;
++        end
          for (int e = start[v]; e < start[v + 1]; e++) begin
            u = target[e];
 +          if (mapped && v < count && u >= count && !map_bit[v]) begin
@@ -668,12 +796,21 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
            if (depth[u] < 0) begin
              depth[u] = depth[v] + 1;
              order[tail] = u;
-@@ -491,13 +509,41 @@
+@@ -479,7 +509,7 @@
+       sum = 0;
+       for (int i = level_start[level]; i < level_start[level + 1]; i++) begin
+         v = order[i];
+-        if (v < count) begin
++        if (v < count_at(level)) begin
+           sum += local_degree(v);
+         end
+       end
+@@ -491,13 +521,41 @@
        int sum;
        sum = 0;
        for (int v = 0; v < count; v++) begin
 -        if (depth[v] >= 0) begin
-+        if (depth[v] >= 0 && remote_listed(v)) begin
++        if (depth[v] >= 0 && v < count_at(depth[v]) && remote_listed(v)) begin
            sum += remote_start[v + 1] - remote_start[v];
          end
        end
@@ -711,7 +848,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
      // Messages that the peer tiles send in level L: one for every arc from a peer vertex at depth L into the tile.
      function void peer_messages(int level, int message_depth, ref logic [63:0] list[$]);
        int v;
-@@ -552,6 +598,10 @@
+@@ -552,6 +610,10 @@
            return r;
          end
        end
@@ -722,7 +859,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        index = 0;
        return -1;
      endfunction
-@@ -593,6 +643,12 @@
+@@ -593,6 +655,12 @@
  
      function logic [255:0] beat(int region, int index);
        logic [255:0] data;
@@ -735,16 +872,17 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        for (int k = 0; k < 8; k++) begin
          if (region == REGION_OUT_HEAD || region == REGION_IN_HEAD) begin
            data[32 * k +: 32] = head_word(region == REGION_IN_HEAD, index, k);
-@@ -901,6 +957,8 @@
+@@ -901,6 +969,9 @@
      int hammer_level;         // first level whose SWAP is written while busy until taken, -1 for none
      bit clear_after;          // CLEAR issued as soon as the last swap done is read
      bit cleared;              // the search before issued CLEAR, so only clear done is awaited
 +    int map_requests_before;  // map requests since START that the drain or reset waits for, 0 for a random time
 +    int map_write_level;      // level in which REMOTE_MAP is written while busy, -1 for none
++    int level_dirs[$];        // DIR_CTRL written before the START of each level, top-down or bottom-up, if given
  
      function new();
        alpha = ALPHA_RESET;
-@@ -911,6 +969,7 @@
+@@ -911,6 +982,7 @@
        axi_reset_level = -1;
        hold_level = -1;
        hammer_level = -1;
@@ -752,7 +890,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        check_probes = 1;
      endfunction
    endclass
-@@ -959,6 +1018,8 @@
+@@ -959,6 +1031,8 @@
    longint unsigned remote_in_waits;        // cycles with a message offered and not taken
    longint unsigned response_waits;         // cycles with a beat offered and not taken
    longint unsigned rin_accept_cycles[$];   // cycles of the messages taken since the last SWAP was issued
@@ -761,7 +899,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
  
    // No page request, record or remote message may leave the tile from a CLEAR, SEED or SWAP seen done
    // until the next COMMAND write is taken, because nothing runs then and messages wait undecided.
-@@ -994,8 +1055,18 @@
+@@ -994,8 +1068,19 @@
      int early_taken;           // taken before they can be decided: at most the port's queue of two
      logic [31:0] remote_edges; // REMOTE_EDGES as written, all ones after rst_n
      bit remote_none;           // REMOTE_EDGES was 0 at the last START
@@ -776,21 +914,23 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
 +    bit map_requested[MAP_GROUPS];
 +    int map_requests;
 +    bit map_seen[MAP_GROUPS];  // requested in any level of the search
++    int level_count;           // VERTEX_COUNT of the running level
 +
      function new();
        started = -1;
        port_closed = 1;
-@@ -1021,6 +1092,9 @@
+@@ -1021,6 +1106,10 @@
        level_open = 0;
        expected_out.delete();
        expected_out_count = 0;
++      level_count = graph.count;
 +      foreach (map_seen[g]) begin
 +        map_seen[g] = 0;
 +      end
      endfunction
  
      function int hardware_depth(int reference);
-@@ -1030,18 +1104,33 @@
+@@ -1030,18 +1119,38 @@
      function void prepare_level(int level);
        int v;
        longint key;
@@ -799,6 +939,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        expected_out_count = 0;
        out_received = 0;
        record_level = level + 1;
++      level_count = graph.count_at(level);
 +      foreach (frontier_group[g]) begin
 +        frontier_group[g] = 0;
 +        map_requested[g] = 0;
@@ -814,9 +955,13 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          if (v >= graph.count) begin
            continue;
          end
-+        if (!frontier_group[v / 512]) begin
++        // A group below VERTEX_COUNT has its map read even when its only frontier vertices lie at or above it.
++        if (!frontier_group[v / 512] && 512 * (v / 512) < level_count) begin
 +          frontier_group[v / 512] = 1;
 +          frontier_groups++;
++        end
++        if (v >= level_count) begin
++          continue;
 +        end
 +        if (mapped && !(graph.map_set && graph.map_bit[v])) begin
 +          continue;
@@ -824,7 +969,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          for (int e = graph.remote_start[v]; e < graph.remote_start[v + 1]; e++) begin
            key = {18'd0, graph.vertex_id(v), graph.vertex_id(graph.remote_edge[e])};
            if (expected_out.exists(key)) begin
-@@ -1063,10 +1152,12 @@
+@@ -1063,10 +1172,12 @@
            port_closed = 1;
            draining = 0;
            drained = 0;
@@ -837,7 +982,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
            port_closed = 0;
            level_open = 1;
            in_accepted = early_taken;
-@@ -1076,7 +1167,10 @@
+@@ -1076,7 +1187,10 @@
            early_taken = 0;
          end
          CMD_SWAP: port_closed = 1;
@@ -849,7 +994,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          default: ;
        endcase
      endfunction
-@@ -1178,6 +1272,7 @@
+@@ -1178,6 +1292,7 @@
      function void remote_out(logic [63:0] data);
        longint key;
        int message_depth;
@@ -857,7 +1002,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
        message_depth = int'(data[61:46]);
        out_received++;
        out_total++;
-@@ -1193,7 +1288,12 @@
+@@ -1193,7 +1308,12 @@
        end
        key = {18'd0, data[45:0]};
        if (!expected_out.exists(key)) begin
@@ -871,7 +1016,7 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
          return;
        end
        expected_out[key]--;
-@@ -1203,6 +1303,47 @@
+@@ -1203,6 +1323,47 @@
        end
      endfunction
  
@@ -896,8 +1041,8 @@ diff -ruN a/tb/tile_model.sv b/tb/tile_model.sv
 +      end
 +      group = index / 2;
 +      map_seen[group] = 1;
-+      if (512 * group >= graph.count) begin
-+        fail($sformatf("map beats of group %0d requested, beyond VERTEX_COUNT %0d", group, graph.count));
++      if (512 * group >= level_count) begin
++        fail($sformatf("map beats of group %0d requested, beyond VERTEX_COUNT %0d", group, level_count));
 +      end else if (!frontier_group[group]) begin
 +        fail($sformatf("map beats of group %0d requested in level %0d, which has no frontier vertex in it", group,
 +                       started));

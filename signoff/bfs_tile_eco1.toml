@@ -103,49 +103,10 @@ reason = "ECO 1 adds the remote map in place: dead gates of the replaced logic a
 
 # MUTANTS
 # Mutants are drawn in the units that the ECO changes. The others are
-# unchanged since release 1.3, where the tile's configuration draws them.
+# unchanged since release 1.3, where the tile's configuration draws them. A
+# kept module keeps the modules inside it.
 [[mutants.keep]]
 module = "axi_regs"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_bitmaps"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_claim_queue"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_input"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_issue"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_pending_table"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_pipeline"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_probe_queue"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_record_fifo"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_scanner"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "bank_sequencer"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
@@ -165,14 +126,6 @@ module = "edge_stream"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
-module = "edge_stream_claims"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "edge_stream_remote"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
 module = "fifo_flops"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
@@ -181,35 +134,11 @@ module = "offset_fetch"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
-module = "offset_fetch_beats"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "offset_fetch_ranges"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "offset_fetch_tails"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "offset_fetch_walk"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
 module = "probe_feeder"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
 module = "probe_xbar"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "probe_xbar_claim"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "probe_xbar_queue"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
@@ -222,22 +151,6 @@ reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuratio
 
 [[mutants.keep]]
 module = "remote_out"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "sram_bitmap"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "sram_frontier"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "sram_page"
-reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
-
-[[mutants.keep]]
-module = "sram_record"
 reason = "unchanged by ECO 1; its mutants are drawn in the bfs_tile configuration"
 
 [[mutants.keep]]
