@@ -1,6 +1,6 @@
 diff -ruN a/rtl/axi_regs_file.sv b/rtl/axi_regs_file.sv
---- a/rtl/axi_regs_file.sv	2026-12-25 09:56:58.785637507 +0000
-+++ b/rtl/axi_regs_file.sv	2026-12-25 09:57:57.977612062 +0000
+--- a/rtl/axi_regs_file.sv	2026-12-25 13:21:04.036795141 +0000
++++ b/rtl/axi_regs_file.sv	2026-12-25 13:21:04.051434192 +0000
 @@ -31,6 +31,8 @@
    output logic [31:0] in_edge_base,
    output logic [31:0] remote_offset_base,
@@ -50,8 +50,8 @@ diff -ruN a/rtl/axi_regs_file.sv b/rtl/axi_regs_file.sv
          end
        endcase
 diff -ruN a/rtl/bfs_tile.sv b/rtl/bfs_tile.sv
---- a/rtl/bfs_tile.sv	2026-12-25 09:56:58.786723480 +0000
-+++ b/rtl/bfs_tile.sv	2026-12-25 09:58:14.326894761 +0000
+--- a/rtl/bfs_tile.sv	2026-12-25 13:21:04.037303763 +0000
++++ b/rtl/bfs_tile.sv	2026-12-25 13:21:04.049801686 +0000
 @@ -113,6 +113,8 @@
    logic [31:0]                          in_edge_base;
    logic [31:0]                          remote_offset_base;
@@ -114,8 +114,8 @@ diff -ruN a/rtl/bfs_tile.sv b/rtl/bfs_tile.sv
      .local_free            (local_free),
      .remote_free           (remote_free),
 diff -ruN a/rtl/page_req.sv b/rtl/page_req.sv
---- a/rtl/page_req.sv	2026-12-25 09:56:58.787507297 +0000
-+++ b/rtl/page_req.sv	2026-12-25 09:57:52.045125005 +0000
+--- a/rtl/page_req.sv	2026-12-25 13:21:04.037812375 +0000
++++ b/rtl/page_req.sv	2026-12-25 13:21:04.050358348 +0000
 @@ -33,6 +33,11 @@
    input  logic [REQ_ADDR_W-1:0]    offset_request_address,
    input  logic [REQ_BEATS_W-1:0]   offset_request_beats,
@@ -263,8 +263,8 @@ diff -ruN a/rtl/page_req.sv b/rtl/page_req.sv
    // CHECKS
    local_room_kept : assert property (@(posedge clk) disable iff (!rst_n)
 diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
---- a/rtl/work_queue.sv	2026-12-25 09:56:58.788300332 +0000
-+++ b/rtl/work_queue.sv	2026-12-25 09:58:14.326308754 +0000
+--- a/rtl/work_queue.sv	2026-12-25 13:21:04.038306580 +0000
++++ b/rtl/work_queue.sv	2026-12-25 13:21:04.050867912 +0000
 @@ -15,6 +15,15 @@
    input  logic                         drain,
    input  logic [17:0]                  vertex_count,
@@ -281,7 +281,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
  
    // SCANNED WORDS OF THE BANKS
    input  logic [BANKS-1:0]             wrk_valid,
-@@ -41,32 +50,79 @@
+@@ -41,32 +50,82 @@
    logic [BANKS-1:0][ENTRIES-1:0][63:0] frontier_word;
    logic [BANKS-1:0][ENTRIES-1:0][63:0] unvisited_word;
    logic [BANKS-1:0][1:0]               write_pointer;
@@ -292,7 +292,8 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
  
    logic [BANKS-1:0][63:0]              head_frontier;
    logic [BANKS-1:0][63:0]              head_unvisited;
-+  logic [BANKS-1:0][63:0]              remote_frontier;
++  logic [BANKS-1:0][ENTRIES-1:0]       entry_frontier;   // the entry holds a frontier vertex, a cycle after its write
++  logic [BANKS-1:0]                    written;          // the bank wrote an entry at the last edge
  
    logic                                remote_off;
 +  logic                                map_active;
@@ -345,6 +346,8 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +  // MAP BEATS
 +  logic [ENTRIES-1:0][1:0][255:0]      map_half;
 +  logic [ENTRIES-1:0]                  map_ready;
++  logic [ENTRIES-1:0]                  map_filled;       // the entry's map beats came, rather than none being asked for
++  logic [255:0]                        fill_frontier;    // frontier bits of the half that the next map beat covers
 +  logic [ENTRIES-1:0][1:0]             fill_entry;       // entries whose beats are awaited, in request order
 +  logic [1:0]                          fill_write;
 +  logic [1:0]                          fill_read;
@@ -365,7 +368,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
    logic [31:0]                         partial_mask;
  
    // WORD QUEUES, ONE A BANK
-@@ -102,12 +158,12 @@
+@@ -102,12 +161,12 @@
          if (wrk_valid[b]) begin
            write_pointer[b] <= write_pointer[b] + 2'd1;
          end
@@ -381,11 +384,26 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
            count[b] <= count[b] - 3'd1;
          end
        end
-@@ -115,12 +171,14 @@
+@@ -115,12 +174,29 @@
  
      assign head_frontier[b] = frontier_word[b][read_pointer[b]];
      assign head_unvisited[b] = unvisited_word[b][read_pointer[b]];
-+    assign remote_frontier[b] = frontier_word[b][remote_pointer];
++
++    // The flags are registered to keep the wide OR off the request path, so an entry counts for a request
++    // only from the cycle after its write.
++    for (genvar e = 0; e < ENTRIES; e++) begin : g_flag
++      always_ff @(posedge clk) begin
++        entry_frontier[b][e] <= frontier_word[b][e] != '0;
++      end
++    end
++
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        written[b] <= 1'b0;
++      end else begin
++        written[b] <= wrk_valid[b];
++      end
++    end
    end
  
    // GROUP SEQUENCE
@@ -396,7 +414,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -132,7 +190,7 @@
+@@ -132,7 +208,7 @@
        wrk_credit <= '0;
        remote_off <= 1'b0;
      end else begin
@@ -405,7 +423,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
        if (level_start) begin
          remote_off <= remote_none;
          scanning <= 1'b1;
-@@ -140,7 +198,7 @@
+@@ -140,7 +216,7 @@
          group_below <= vertex_count[17:9] != '0;
          group_at <= vertex_count[17:9] == '0;
          scan_finished <= 1'b0;
@@ -414,7 +432,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
          group <= next_group[7:0];
          group_below <= next_group < vertex_count[17:9];
          group_at <= next_group == vertex_count[17:9];
-@@ -152,24 +210,179 @@
+@@ -152,24 +228,199 @@
      end
    end
  
@@ -453,15 +471,18 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +  // Both lists take a group once every bank has written it. With the map off they leave it together,
 +  // exactly as without a map. With it on, the remote list also waits for the group's map beats, and a
 +  // drain passes its groups without them.
-+  always_comb begin
+   always_comb begin
+-    group_valid = scanning;
 +    local_group_valid = scanning;
 +    remote_group_valid = remote_scanning && (!map_active || map_ready[remote_pointer] || drain);
-+    for (int b = 0; b < BANKS; b++) begin
+     for (int b = 0; b < BANKS; b++) begin
+-      group_valid = group_valid && count[b] != '0;
 +      local_group_valid = local_group_valid && count[b] > local_offset;
 +      remote_group_valid = remote_group_valid && count[b] > remote_offset;
-+    end
-+  end
-+
+     end
+   end
+ 
+-  assign group_pop = group_valid && local_done && remote_done;
 +  assign local_pop = map_active ? local_group_valid && local_done : local_group_valid && local_done && remote_done;
 +  assign remote_pop = map_active ? remote_group_valid && remote_done : local_pop;
 +
@@ -484,14 +505,13 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +  // MAP REQUESTS
 +  // Map beats 2g and 2g + 1 are asked for as soon as every bank has written group g, and only when the group
 +  // holds a frontier vertex below VERTEX_COUNT. A group without one is marked ready at once.
-   always_comb begin
--    group_valid = scanning;
++  always_comb begin
 +    request_group_valid = map_active && request_scanning && !drain;
 +    request_frontier = 1'b0;
-     for (int b = 0; b < BANKS; b++) begin
--      group_valid = group_valid && count[b] != '0;
-+      request_group_valid = request_group_valid && count[b] > request_offset;
-+      request_frontier = request_frontier || frontier_word[b][request_pointer] != '0;
++    for (int b = 0; b < BANKS; b++) begin
++      request_group_valid = request_group_valid && count[b] > request_offset
++                         && !(written[b] && request_pointer == write_pointer[b] - 2'd1);
++      request_frontier = request_frontier || entry_frontier[b][request_pointer];
 +    end
 +  end
 +
@@ -548,10 +568,17 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +  always_ff @(posedge clk) begin
 +    if (map_request_push) begin
 +      fill_entry[fill_write] <= request_pointer;
-     end
-   end
- 
--  assign group_pop = group_valid && local_done && remote_done;
++    end
++  end
++
++  // A map half is kept ANDed with its group's frontier bits, which the group's entry holds from before the
++  // request, so the remote list reads its windows from one place.
++  always_comb begin
++    for (int i = 0; i < 256; i++) begin
++      fill_frontier[i] = frontier_word[(i % 32) % 8][fill_entry[fill_read]][4 * (8 * int'(fill_second) + i / 32) + (i % 32) / 8];
++    end
++  end
++
 +  for (genvar e = 0; e < ENTRIES; e++) begin : g_map
 +    for (genvar h = 0; h < 2; h++) begin : g_half
 +      logic         map_clk;
@@ -565,7 +592,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +      );
 +
 +      always_ff @(posedge map_clk) begin
-+        bits <= fill_data;
++        bits <= fill_data & fill_frontier;
 +      end
 +
 +      assign map_half[e][h] = bits;
@@ -581,24 +608,35 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
 +        map_ready[e] <= 1'b0;
 +      end
 +    end
++
++    always_ff @(posedge clk) begin
++      if (!rst_n || level_start) begin
++        map_filled[e] <= 1'b0;
++      end else if (fill_done && fill_entry[fill_read] == 2'(e)) begin
++        map_filled[e] <= 1'b1;
++      end else if (request_step && !request_needed && request_pointer == 2'(e)) begin
++        map_filled[e] <= 1'b0;
++      end
++    end
 +  end
  
    // WINDOWS
    // Bit j of bank b's word is shard index (64w + j) * 8 + b, so window k of the group (32
    // indices) is bits 4k to 4k + 3 of every bank's word, and its bit m is bank m mod 8, bit
 -  // 4k + m / 8.
-+  // 4k + m / 8. Map bit i of beat 2g + h is shard index 512g + 256h + i.
++  // 4k + m / 8. Map bit i of beat 2g + h is shard index 512g + 256h + i. With the map off the remote
++  // list reads the local list's frontier windows, as both stand on the same entry.
    always_comb begin
      for (int k = 0; k < 16; k++) begin
        for (int m = 0; m < 32; m++) begin
          frontier_window[k][m] = head_frontier[m % 8][4 * k + m / 8];
          unvisited_window[k][m] = head_unvisited[m % 8][4 * k + m / 8];
-+        map_window[k][m] = map_half[remote_pointer][k / 8][32 * (k % 8) + m];
-+        remote_window_bits[k][m] = remote_frontier[m % 8][4 * k + m / 8] && (!map_active || map_window[k][m]);
++        map_window[k][m] = map_half[remote_pointer][k / 8][32 * (k % 8) + m] && map_filled[remote_pointer];
++        remote_window_bits[k][m] = map_active ? map_window[k][m] : frontier_window[k][m];
        end
      end
    end
-@@ -184,6 +397,9 @@
+@@ -184,6 +435,9 @@
        window_partial[k] = group_at && 4'(k) == vertex_count[8:5] && vertex_count[4:0] != '0;
        frontier_live[k] = frontier_window[k] != '0 && (window_full[k] || window_partial[k]);
        unvisited_live[k] = unvisited_window[k] != '0 && (window_full[k] || window_partial[k]);
@@ -608,7 +646,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
      end
    end
  
-@@ -193,13 +409,13 @@
+@@ -193,13 +447,13 @@
      .rst_n         (rst_n),
      .level_start   (level_start),
      .discard       (drain),
@@ -624,7 +662,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
      .scan_finished (scan_finished),
      .group_done    (local_done),
      .list_valid    (local_valid),
-@@ -217,14 +433,14 @@
+@@ -217,14 +471,14 @@
      .rst_n         (rst_n),
      .level_start   (level_start),
      .discard       (drain || remote_off),
@@ -646,7 +684,7 @@ diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
      .group_done    (remote_done),
      .list_valid    (remote_valid),
      .list_ready    (remote_ready),
-@@ -247,4 +463,7 @@
+@@ -247,4 +501,7 @@
      credit_kept : assert property (@(posedge clk) disable iff (!rst_n) wrk_valid[b] |-> count[b] != 3'(ENTRIES));
    end
  
