@@ -8,7 +8,12 @@
 # Left empty, the views are taken as they stand, and the stage fails where
 # a level's GDS, views or final layout is older than its inputs.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := gds-bank views-final-bank gds-tile
+HANDOFF_LEVELS := gds-bank views-final-bank eco1-gds
+# The tile's views are those of the ECO'd tile.
+HANDOFF_DIR_bank := $(DIR_bank)
+HANDOFF_DIR_tile := $(DIR_eco1)
+HANDOFF_CONFIG_bank := $(DESIGN_bank)
+HANDOFF_CONFIG_tile := $(DESIGN_tile)_eco1
 HANDOFF_BUILD ?= $(HANDOFF_LEVELS)
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
@@ -33,11 +38,11 @@ HANDOFF_VIEWS := $(call handoff_level_views,bank) \
 # Stages whose outputs the hand-off takes, as make stamps them.
 HANDOFF_CURRENT = $(DIR_bank)/final/stamp.$(HASH_bank_final) $(DIR_bank)/final/gds.$(HASH_bank_gds) \
   $(DIR_bank)/views_final/stamp.$(HASH_bank_views_final) \
-  $(DIR_tile)/final/stamp.$(HASH_tile_final) $(DIR_tile)/final/gds.$(HASH_tile_gds)
+  $(DIR_eco1)/final/stamp.$(HASH_eco1_final) $(DIR_eco1)/final/gds.$(HASH_eco1_gds)
 
 HASH_handoff = $(call content_hash,$(DIR_bank)/final/$(DESIGN_bank).def $(DIR_bank)/final/$(DESIGN_bank).gds \
   $(DIR_bank)/final/$(DESIGN_bank).v $(wildcard $(DIR_bank)/views_final/$(DESIGN_bank)*) \
-  $(DIR_tile)/final/$(DESIGN_tile).def $(DIR_tile)/final/$(DESIGN_tile).gds $(DIR_tile)/final/$(DESIGN_tile).v \
+  $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).def $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).gds $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).v \
   $(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_$(level)).$(mode).sdc)) \
   flow/open.tcl $(wildcard scripts/handoff_*) mk/handoff.mk,$(CORNERS) $(HANDOFF_MODES) $(PNR_RUN) $(GDS_EMPTY))
 
@@ -62,12 +67,12 @@ $(HANDOFF)/stamp.%:
 	  --allow-empty '$(GDS_EMPTY)'
 
 # tile: the GDS with the bank in it, the netlist and the parasitics
-	@python3 scripts/handoff_gds.py merge --top $(DIR_tile)/final/$(DESIGN_tile).gds \
+	@python3 scripts/handoff_gds.py merge --top $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).gds \
 	  --block $(HANDOFF_bank)/$(DESIGN_bank).gds --out $(HANDOFF_tile)/$(DESIGN_tile).gds
 	@python3 scripts/handoff_gds.py check --top $(HANDOFF_tile)/$(DESIGN_tile).gds --top-cell $(DESIGN_tile) \
 	  --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)'
-	@cp $(DIR_tile)/final/$(DESIGN_tile).v $(HANDOFF_tile)/
-	@cp $(foreach level,bank tile,$(DIR_$(level))/final/$(DESIGN_$(level)).odb) $(HANDOFF_LOGS)/
+	@cp $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).v $(HANDOFF_tile)/
+	@cp $(foreach level,bank tile,$(HANDOFF_DIR_$(level))/final/$(DESIGN_$(level)).odb) $(HANDOFF_LOGS)/
 	@$(call flow_env,tile) FLOW_IN=$(HANDOFF_LOGS)/$(DESIGN_tile).odb HANDOFF_SPEF=$(HANDOFF_tile)/$(DESIGN_tile).spef \
 	  $(PNR_RUN) scripts/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_tile.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/spef_tile.log; exit 1; }
@@ -92,7 +97,7 @@ $(HANDOFF)/stamp.%:
 	  grep "^floorplan figure:" $(HANDOFF_LOGS)/floorplan_$(level).log | cut -d' ' -f3- > $(HANDOFF_$(level))/floorplan.txt;)
 
 	@python3 scripts/handoff_manifest.py write --root $(HANDOFF) --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
-	  --signoff $(foreach level,bank tile,$(DESIGN_$(level))=$(BUILD)/signoff/$(DESIGN_$(level))/report.json=$(DIR_$(level))/final/$(DESIGN_$(level)).def) \
+	  --signoff $(foreach level,bank tile,$(HANDOFF_CONFIG_$(level))=$(BUILD)/signoff/$(HANDOFF_CONFIG_$(level))/report.json=$(HANDOFF_DIR_$(level))/final/$(DESIGN_$(level)).def) \
 	  --note "parasitics: one extraction corner, as the kit's rules have one; each SPEF serves SS, TT and FF" \
 	  --note "empty cells: the SRAM macros ($(GDS_EMPTY)), which have abstract views only" \
 	  $(HANDOFF_VIEWS)
@@ -144,10 +149,10 @@ handoff-faults:
 
 # PICTURE
 # The placed tile for the README, of the layouts that the hand-off takes:
-# banks, SRAMs and the top's cells coloured by unit, without routing or
-# power grid.
+# banks, SRAMs and the top's cells coloured by unit, with the ECO's cells in
+# black, without routing or power grid.
 picture-units: $(HANDOFF_BUILD)
 	@mkdir -p $(HANDOFF)
-	@python3 scripts/layout_picture_units.py --def $(DIR_tile)/final/$(DESIGN_tile).def \
+	@python3 scripts/layout_picture_units.py --def $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).def \
 	  --block-def $(DIR_bank)/final/$(DESIGN_bank).def --lefs $(PICTURE_LEFS_tile) $(MACRO_LEFS_bank) \
-	  --png $(HANDOFF)/$(DESIGN_tile)_units.png
+	  --eco-cells $(DIR_eco1)/netlist/added.txt --png $(HANDOFF)/$(DESIGN_tile)_units.png

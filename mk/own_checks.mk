@@ -205,7 +205,7 @@ own-checks:
 # options to each level's run, such as --release or --record.
 SIGNOFF_BUILD_bank ?= gds-bank views-final-bank
 SIGNOFF_BUILD_tile ?= gds-tile
-SIGNOFF_BUILD_eco1 ?= gds-eco1
+SIGNOFF_BUILD_eco1 ?= eco1-gds
 SIGNOFF_ARGS ?=
 
 define signoff_level

@@ -21,6 +21,7 @@ UNITS = [
     ("remote ports", "#e377c2", ["u_remote_in", "u_remote_out"]),
     ("AXI", "#1f5fbf", ["u_axi_regs", "u_axi_regs_file"]),
     ("control", "#b5b51f", ["u_tile_ctrl", "u_density_est"]),
+    ("ECO", "#000000", []),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -84,7 +85,19 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--eco-cells", help="list of an ECO's added instances, one a line, name first; "
+                        "these and every cell named with --eco-prefix are drawn black")
+    parser.add_argument("--eco-prefix", default="eco1_")
     args = parser.parse_args()
+
+    eco_cells = set()
+    if args.eco_cells:
+        with open(args.eco_cells) as file:
+            for line in file:
+                if line.strip() and not line.startswith("#"):
+                    eco_cells.add(line.split()[0].replace("\\", ""))
+        if not eco_cells:
+            fail(f"no instance in {args.eco_cells}")
 
     sizes = read_sizes(args.lefs)
     units, die, components = read_def(args.def_file)
@@ -127,6 +140,8 @@ def main():
             continue
         if master.startswith("fake"):
             unit = "page buffer"
+        elif args.eco_cells and (name in eco_cells or name.startswith(args.eco_prefix)):
+            unit = "ECO"
         else:
             prefix = re.match(r"[^.\[/]*", name).group(0)
             unit = unit_of.get(prefix, "other logic")
@@ -135,6 +150,8 @@ def main():
     for unit, _, prefixes in UNITS:
         if prefixes and not counts[unit]:
             fail(f"no cell of {unit} ({' '.join(prefixes)}) in {args.def_file}")
+    if args.eco_cells and not counts["ECO"]:
+        fail(f"no cell of {args.eco_cells} placed in {args.def_file}")
 
     outline = layout.layer(100, 0)
     top.shapes(outline).insert(db.Box(*die))
