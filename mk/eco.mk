@@ -51,3 +51,10 @@ xcheck-eco1: eco-sources
 check-floorplan-eco1:
 	@test -f $(DIR_eco1)/final/$(DESIGN_eco1).odb || { echo "check floorplan: FAIL, cannot run: no $(DIR_eco1)/final/$(DESIGN_eco1).odb"; exit 1; }
 	@$(MAKE) --no-print-directory check-floorplan-tile CHECK_TILE_DB=$(DIR_eco1)/final/$(DESIGN_eco1).odb
+
+# FROZEN TABLE
+# The except list of the configuration's [frozen] table, written again from
+# the gates that the netlist stage swept. Commit the configuration after.
+.PHONY: eco1-frozen-except
+eco1-frozen-except: eco1-netlist
+	@python3 scripts/eco_frozen_except.py --removed $(DIR_eco1)/netlist/removed.txt --config signoff/bfs_tile_eco1.toml
