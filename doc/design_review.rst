@@ -400,9 +400,10 @@ the case, or says that none does.
      - One remote edge in the shard brings the remote offset walk back on
        every dense level, about 3.6 probes a cycle.
      - medium
-     - Listed as a weakness in the plan and the README. A map of the
-       vertices with remote edges is not built.
-     - not covered: no run of a shard-local graph with one remote edge
+     - Listed as a weakness in the plan and the README. ECO 1 adds a map of
+       the vertices with remote edges (section Review of ECO 1).
+     - tile ``test=workload_map``, the shard-local graph with one remote
+       edge, with the map off and on
    * - P8
      - The sign-off, power and drop figures came from the RTL before the
        change and from the 10% workload's activity; the rated run does about
@@ -491,6 +492,117 @@ brought to the new outline. Rows O1 to O4 are its faults.
        release-1.3, crossing skew report). The bank's port budgets stay as
        they were derived.
      - ``make flat-timing`` and ``make crossing-skew`` (run release-1.3)
+
+Review of ECO 1
+---------------
+
+ECO 1, the remote map (Mohaka-BFS plan, section ECO 1: remote map), was
+reviewed once on paper by a reviewer who had only the specification and the
+plan and who worked out the level sizes of a degree-16 random graph. Rows E1 to E5 are its faults. The tile tests named
+here are runs of the ECO's testbench, the patch in eco/: ``test=map`` holds
+the map's function tests and ``test=workload_map`` four searches (one remote
+edge with the map off and on, the 10% share with the map on and the 1%
+share with the map on). Run eco1-bench-1 is that testbench in Verilator at
+seed 1. The other runs are sign-off runs of the ECO's configuration
+``bfs_tile_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The plan held the map of two groups. With a 26-cycle map round trip
+       two slots let the remote list take a group every 13 cycles. In the
+       one-remote-edge search with the map on, the last bottom-up level has a
+       frontier vertex in all 256 groups and under 1,000 cycles of local
+       work, yet it would last at least 3,328 cycles, and a level of 256
+       frontier vertices 2,106 cycles instead of about 1,100. The search
+       comes to about 127,900 cycles, and a map round trip of 34 cycles puts
+       it over the 130,000 cap.
+     - high
+     - A map entry sits beside each of the work queue's four scanned words
+       of a bank, the bank's four credits, and an entry goes back to the bank
+       only when both lists have passed its group. The remote list waits for
+       its map while the local list goes on, up to four groups ahead. The
+       plan derives the 30-cycle round trip and the 37-cycle entry loop, one
+       requested group every 9.25 cycles, and expects the search at 125,750
+       to 129,270 cycles. A level started with REMOTE_EDGES at zero requests
+       no map beat.
+     - tile ``test=workload_map`` (run eco1-bench-1): with the map on the
+       one-remote-edge search takes 125,852 cycles at 5.82 probes a cycle
+       against the limits of 130,000 and 5.5 (200,862 and 3.63 with the map
+       off). Its last bottom-up level takes 3,006 cycles and its 242-vertex
+       level 2,386, within the plan's estimates. Tile ``test=map`` covers
+       the function.
+   * - E2
+     - At a 1% remote share a level's messages leave at one a cycle while
+       its frontier holds their sources. The level whose frontier is 59% of
+       the shard sends about 12,500 of the search's 21,200 messages with
+       under 1,000 cycles of local work, so the search needs about 135,000
+       cycles whatever the map saves, and that level still reads about 56%
+       of its offset beats. The 130,000 cap then holds only up to about a
+       0.5% share.
+     - medium
+     - The plan sets floors for each level of the 1% search from the
+       remote ports, the response channel and the remote offset beats still
+       read, at most 0.4 beats a cycle for the offset walk. The level sizes
+       come from the run, because the split of the dense frontier between
+       the two bottom-up levels sets the cycles and the mean graph does not
+       give it. The 1% run is compared with those floors, not with the
+       shard-local cap.
+     - tile ``test=workload_map`` (run eco1-bench-1): the 1% search takes
+       130,434 cycles at 4.30 probes a cycle against floors of 121,260, 434
+       cycles over the shard-local cap, which does not apply to it. No 59%
+       level occurs. The dense frontier splits into 54% and 41%, level 6 is
+       bound inside the tile, level 7 by the offset walk (19,236 cycles
+       against 17,719), and the remote output port is at most 44% busy.
+       Offset beats are derived, not counted.
+   * - E3
+     - An ECO that copies only the data cones of the changed registers
+       leaves out the clock gates of the new map storage. A map flop on an
+       ungated leaf then takes every response beat, one behind another
+       unit's gate misses map beats, and equivalence fails. Hanging the new
+       flops on leaves sized for release 1.3 also moves the clock latency of
+       the frozen flops already there.
+     - medium
+     - The ECO copies each new clock gate with the cone of its enable,
+       places it beside its flops and drives it from a new leaf buffer off
+       the nearest trunk. A new sink goes onto an existing leaf only after
+       that leaf's load and the hold at FF of its frozen flops are checked
+       again. The slew at every new clock pin is read at SS.
+     - run eco1-layout-1: equivalence of the final netlist with the
+       synthesized patched RTL passes, the 2,236 new register clock pins
+       read at most 30.4 ps at SS, hold at FF +10.2 ps. Each new gate hangs
+       on the frozen tree net whose arrival best matches its flops', within
+       40 um, rather than the nearest trunk. The project's slew check fails
+       at two frozen pins (65.7 ps at SS) after the whole reroute
+   * - E4
+     - The REMOTE_MAP flops are placed in the register file beside the AXI
+       slave, and the nearest scan chain there runs on ``axi_clk``. Stitched
+       into it, the ``clk`` flops put two clocks in one chain, and a shift
+       path becomes a hold path between the two trees.
+     - low
+     - Every new flop joins the nearest chain of its own clock. No port is
+       added, so the tile keeps its 36 chains and their ports.
+     - run eco1-layout-1: the scan shift simulation passes through all 36
+       chains; the clk chains are no longer balanced (8,351, 8,969 and
+       7,610 flops), which the floorplan check fails
+   * - E5
+     - The frozen routed database is filled. With every frozen cell locked
+       no site is left for a new cell, and taking filler out breaks the
+       [frozen] rule on placement.
+     - low
+     - Filler is taken out only in the spine rows chosen for the ECO and put
+       back after routing. The [frozen] table lists the swept dead gates
+       with their reason; the sign-off command's placement rule does not
+       count filler.
+     - run eco1-layout-1: the frozen check failed only on the 1,453 swept
+       gates, which the table now lists
 
 Surviving mutants
 -----------------

@@ -57,12 +57,27 @@ in arrays       in head, in offset and in edge: the same three arrays for local
 remote arrays   remote offset and remote edge: a plain CSR of the neighbors in other
                 tiles (no head array), used in both directions while REMOTE_EDGES is
                 not zero
+remote map      512 beats, one bit for each shard index: bit v mod 256 of beat
+                base + v/256 is 1 when v has at least one remote neighbor. The base
+                is a multiple of 512 beats. Read only while the map is on (section
+                Registers).
 =============== ===================================================================
 
 For an undirected graph software points the in registers at the out arrays.
 Every vertex in a local array lies in this tile, and every vertex in the
 remote array lies in another tile. Neighbors of shard indices at or above
 VERTEX_COUNT are never read.
+
+The remote map tells the tile which vertices need their remote offsets.
+Software writes it beside the remote arrays and keeps it true to them: a
+vertex with a remote neighbor must have its map bit set. This is the
+software's contract, and the tile does not check it. While the map is on, a
+frontier vertex whose map bit is 0 sends no remote message in either
+direction, whatever the remote arrays hold for it, so a missing bit loses
+that vertex's remote VISITs without an error. A bit set for a vertex with no
+remote neighbor costs only the read of its offsets. The map takes 512 beats
+whatever VERTEX_COUNT is, and its bits of shard indices at or above
+VERTEX_COUNT are never used.
 
 Levels and directions
 ---------------------
@@ -76,7 +91,8 @@ a parent in F(L). A level runs two streams at the same time:
   in-neighbors v in order, head beat first, and stop reading once u has been
   claimed. u is claimed by the first neighbor found in F(L).
 * Remote stream, both directions: for each v in F(L), send the message
-  (u, v, L + 1) on ``rout_`` for every remote neighbor u.
+  (u, v, L + 1) on ``rout_`` for every remote neighbor u. While the remote map
+  is on, only the vertices of F(L) whose map bit is 1 are walked.
 
 Incoming remote messages of depth L + 1 are VISITs like local ones. A
 message is received at the port into a queue of two, and it is decided
@@ -146,6 +162,25 @@ only for a request whose beats it has room for, so ``page_rsp_ready`` is 1 in
 every cycle out of reset and never waits on another port. A beat that
 arrives while no request is outstanding is taken and discarded.
 
+The tile makes four kinds of page request. When more than one kind waits
+and has room for its beats, the request port takes them in this order:
+
+1. offset beats of the out, in or remote offset array;
+2. remote map beats;
+3. remote edge pages;
+4. head beats and local edge pages.
+
+A map request asks for two beats, 2g and 2g + 1 of the map, for group g
+(shard indices 512g to 512g + 511): address REMOTE_MAP[31:9] x 512 + 2g,
+``page_req_data[37:32]`` = 1. The tile makes one, in increasing g, for each
+group that holds at least one vertex of the current frontier and lies below
+VERTEX_COUNT (g < ceil(VERTEX_COUNT / 512)), once its banks have scanned
+it. A group with no frontier vertex gets no request. Map requests are made
+only in a level started with the map on and REMOTE_EDGES not zero, so a
+level reads at most 2 x ceil(VERTEX_COUNT / 512) map beats, 512 at a full
+shard. Map beats come back in request order with every other beat
+and always have room reserved.
+
 The record port sends a beat when its four slots are full, and a partial
 beat when no record has arrived for 8 cycles and before level done, seed
 done, swap done, clear done and drain done. Remote messages of one level
@@ -205,6 +240,9 @@ offset name            type  contents
 0x054  IN_EDGE         RW    beat address of the in edge array
 0x058  REMOTE_OFFSET   RW    beat address of the remote offset array
 0x05C  REMOTE_EDGE     RW    beat address of the remote edge array
+0x064  REMOTE_MAP      RW    [31:9] beat address of the remote map divided by 512,
+                             [8:1] read zero, [0] on (1 uses the map); sampled at
+                             START
 0x080  REMOTE_SENT     RO    messages sent since the last CLEAR
 0x084  REMOTE_RECEIVED RO    messages decided since the last CLEAR, drain included
 0x088  FOUND           RO    [17:0] vertices found since the last START, SEED or CLEAR
@@ -225,6 +263,23 @@ offsets. The tile does not check the value. A zero on a shard that has
 remote edges drops their VISITs without an error, and a zero written between
 two levels drops them from the next level on. Incoming messages on ``rin_``
 are taken and decided whatever the register holds.
+
+REMOTE_MAP turns the remote map on and gives its place in memory. It is a
+configuration register like the base registers: it resets to zero (map
+off) with ``rst_n``, a write while busy is ignored and answers SLVERR, and
+a write takes the bytes that ``wstrb`` enables, with bits [8:1] of the
+written value dropped. START samples it as it samples REMOTE_EDGES, so a
+value written between two levels applies from the next START. Software
+writes it before the first START of a search and keeps it for the whole
+search.
+
+* With bit 0 at 1 and REMOTE_EDGES not zero, a level reads the map beats of
+  the groups that hold a frontier vertex (section Ports) and walks the remote
+  arrays only for frontier vertices whose map bit is 1.
+* With REMOTE_EDGES at zero no map beat is read, whatever REMOTE_MAP holds.
+* With bit 0 at 0 no map beat is read, and every port behaves as in release
+  1.3, cycle for cycle. The one difference is an access to 0x064 itself,
+  which release 1.3 answered as an unmapped address.
 
 Commands
 --------
@@ -263,12 +318,12 @@ SWAP    stops deciding remote messages at once and drops ``rin_ready`` within tw
         there.
 DRAIN   ends the command in progress, whose done bit is then never set, and stops new
         page requests. The requests already offered on ``page_req_`` (two at most) stay
-        offered. Every response beat that arrives from then on is taken and discarded.
-        Records already decided and messages already queued are still sent. Drain done is
-        set when no request is outstanding, every record and message has left and no
-        output valid is open. From DRAIN until CLEAR every remote message is taken,
-        counted in REMOTE_RECEIVED and discarded. After DRAIN, SEED, START and SWAP answer
-        SLVERR and set command error until a CLEAR or a reset.
+        offered. Every response beat that arrives from then on is taken and discarded,
+        map beats included. Records already decided and messages already queued are
+        still sent. Drain done is set when no request is outstanding, every record and
+        message has left and no output valid is open. From DRAIN until CLEAR every
+        remote message is taken, counted in REMOTE_RECEIVED and discarded. After DRAIN,
+        SEED, START and SWAP answer SLVERR and set command error until a CLEAR or a reset.
 ======= ===================================================================================
 
 A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
@@ -327,6 +382,15 @@ messages on ``rin_`` and on ``rout_``              independent: ``rin_ready`` do
 page responses and record writes                   independent: ``page_rsp_ready`` stays 1 while
                                                    ``rec_ready`` is low; a stalled record port
                                                    stops the banks and then new page requests
+page requests of several kinds waiting together    offset, then map, then remote edge, then local
+                                                   (section Ports)
+DRAIN with map requests issued                     their beats are taken and discarded, and drain
+                                                   done waits until both beats of each have
+                                                   arrived; map requests not yet offered are never
+                                                   offered
+frontier vertex, remote neighbors, map bit 0       no remote message from it while the map is on
+                                                   (the software's contract, section Graph in
+                                                   memory)
 AXI read and write waiting together                both are done, the kind other than the last
                                                    access taken first (section Registers)
 AXI write to a configuration register while busy   ignored, SLVERR, also while a level runs
@@ -340,7 +404,7 @@ TILE_ID write while a search runs                  records and messages formed a
                                                    new value
 VERTEX_COUNT or LOCAL_EDGES write                  taken while not busy; the next SWAP waits until
                                                    the mean degree is computed again
-REMOTE_EDGES write between levels                  taken while not busy; it applies from the next
+REMOTE_EDGES or REMOTE_MAP write between levels    taken while not busy; it applies from the next
                                                    START
 ================================================== ================================================
 
@@ -362,11 +426,12 @@ ports).
 
 * ``rst_n`` alone resets the whole ``clk`` domain: registers, counters, queues
   and the banks' pipelines. Bitmap contents are undefined after it, so a
-  CLEAR must follow. The AXI slave samples ``rst_n`` at each rising edge of
-  ``axi_clk``. From the first edge at which it sees ``rst_n`` low until the
-  first at which it sees it high, it accepts no address, and it answers an
-  access that it had accepted with SLVERR (a read returns zero). Its minimum
-  length is 4 cycles of ``clk``.
+  CLEAR must follow. Map beats in flight are dropped with every other beat,
+  and REMOTE_MAP returns to zero, which turns the map off. The AXI slave
+  samples ``rst_n`` at each rising edge of ``axi_clk``. From the first edge
+  at which it sees ``rst_n`` low until the first at which it sees it high,
+  it accepts no address, and it answers an access that it had accepted with
+  SLVERR (a read returns zero). Its minimum length is 4 cycles of ``clk``.
 * ``axi_rst_n`` alone resets the AXI4-Lite slave. A transfer in flight is
   dropped, its response never given, and the ``clk`` domain keeps running and
   keeps its registers. A register write already passed to the ``clk`` domain

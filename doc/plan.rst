@@ -512,7 +512,8 @@ Weakness: the gain needs a shard with no remote edge at all. A shard with
 even one remote edge reads the remote offsets of every frontier vertex again,
 about 16,400 beats for each dense level, and falls back towards the first
 figure. A map of the vertices that have remote edges, read ahead of their
-offsets, would make the cost follow the remote share; it is not built.
+offsets, makes the cost follow the remote share. ECO 1 adds it (section
+ECO 1: remote map).
 
 CHECKs per unvisited vertex
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1180,7 +1181,8 @@ edge total (commits dea3bb6, 1c1b73e and 77e0317, for the sustained-rate
 goal that run tile-signoff-7 failed, the last for review row P2) and the
 response track and remote message queue resized to the latency they cover
 (commits 7b8afd2 and ef38695, for the plan's sizes). The bank's RTL is
-unchanged since the freeze.
+unchanged since the freeze. ECO 1 changes no frozen file: its RTL is a patch
+that make applies to a copy (section ECO 1: remote map).
 
 Where the design stands
 -----------------------
@@ -1242,3 +1244,398 @@ synthesized breakdown.
 The tile's clock trees, at TT, reach the registers 236.1 to 366.1 ps after
 the ``clk`` port (130.0 ps of skew, the banks' own trees included) and
 311.2 to 367.7 ps after the ``axi_clk`` port (run release-1.3).
+
+ECO 1: remote map
+-----------------
+
+Release 1.3 meets the rate only on a shard with no remote edge (section The
+remote edge total). With one remote edge the remote stream reads the remote
+offsets of every frontier vertex again, about 16,400 beats in each dense
+level, and the search falls back towards 3.6 probes a cycle. ECO 1 adds a
+remote map, one bit for each shard index that is 1 when the vertex has a
+remote neighbor, so that the remote stream walks only the flagged vertices
+of the frontier. The register REMOTE_MAP, the map's layout and the map
+requests are specified in the Mohaka-BFS tile interface (sections Graph in
+memory, Ports and Registers). The change is a functional ECO on release
+1.3's routed tile. The frozen RTL, testbench and flow stay as they are, and
+the RTL change is a patch in eco/ that make applies to a copy.
+
+The change stays within the work queue, the page requests and the register
+file:
+
+* The work queue asks for map beats 2g and 2g + 1 once its banks have
+  scanned group g, if the group holds a frontier vertex below VERTEX_COUNT.
+  The beats land in a 512-bit map entry beside the group's scanned words.
+* The remote list takes a group once its map entry is full, ANDs each
+  window's frontier bits with its 32 map bits, and lists no window that this
+  leaves empty. It runs up to four groups behind the local list.
+* An entry of the work queue goes back to its bank only when both lists
+  have passed its group.
+* The page requests get a fourth request queue for map requests, chosen
+  after offsets and before remote and local pages, and steer map beats to
+  the work queue. A map request needs no room in the rings, because the
+  group's map entry is its room.
+* The register file gets REMOTE_MAP at 0x064.
+
+The local list, the banks, the crossbar and the direction rule do not
+change. With the map off, or with REMOTE_EDGES at zero, no map request is
+made and both lists leave every group together, so the tile runs as release
+1.3, cycle for cycle.
+
+Map round trip
+~~~~~~~~~~~~~~
+
+Clock edges are counted from the one at which the last bank's word of
+group g is in the work queue, with the testbench's memory (24 cycles from
+taking a request to its first beat, then a beat a cycle):
+
+====== ======================================================================
+edge   stage done
+====== ======================================================================
+1      work queue: the group's frontier bits checked, map request pushed
+2      page requests: map queue, choice (offsets first), port queue
+3      ``page_req_valid``, request taken by the memory
+4-27   the memory's latency, 24 cycles
+28     the memory's output register, beat 2g in the response register
+29     beat 2g in the map entry, beat 2g + 1 in the response register
+30     beat 2g + 1 in the map entry, entry marked ready
+====== ======================================================================
+
+Without the map both lists can take the group in the cycle after edge 0.
+With it the remote list can take the group in the cycle after edge 30, so
+the map's round trip is 30 cycles. Beats queued at the response channel
+ahead of the map's lengthen it, which happens only in levels whose own work
+takes far longer than the map.
+
+Groups in flight
+~~~~~~~~~~~~~~~~
+
+The map entries sit beside the work queue's four scanned words of each
+bank, one entry for each, so the groups in flight are the bank's four
+credits (section Work queue). An entry goes back to its bank only when both
+lists have passed its group, and the word that its credit allows is in the
+queue 7 cycles after the pop. Without the map an entry of a group with
+little work turns in those 7 cycles, one group every 1.75 cycles, 448
+cycles for the 256 groups, which with the start is the 486-cycle floor of
+every level. With the map a requested group also holds its entry for the
+30-cycle round trip, 37 cycles in all, and the four entries pass one
+requested group every 37 / 4 = 9.25 cycles. A group with no frontier vertex
+is marked ready the cycle after its scan and takes 8 cycles.
+
+Four is what the frozen bank gives, and the levels below show that it is
+enough. Two entries would pass a requested group every 18.5 cycles. The
+design review's row E1 counted 13 for two, with a 26-cycle trip and no
+credit loop.
+
+The cost falls on the sparse levels. We modelled the entry loop in a few
+lines of Python (four entries released in order, one pop a cycle, the
+7-cycle credit loop and the 30-cycle map trip), with the requested groups
+drawn at random for each level's frontier, 200 draws a level. The levels
+are those of the shard-local search with one of its edges made remote, at
+the sizes and cycles of the table for commit dea3bb6 in section The remote
+edge total (seed 1):
+
+===== === ======== ========= ============ ======== =================
+level dir frontier requested scan cycles, level    level cycles,
+                   groups    1.3 / map on cycles,  map on
+                                          1.3      (estimate)
+===== === ======== ========= ============ ======== =================
+0     TD  1        1         451 / 544    486      579
+1     TD  15       15        451 / 865    546      900 to 960
+2     TD  241      156       451 / 2,111  1,356    2,146 to 3,016
+3     TD  3,831    256       hidden       15,826   16,338
+4     BU  47,437   256       hidden       100,016  100,016
+5     BU  79,323   256       451 / 2,371  2,716    2,716 to 4,636
+6     TD  224      149       451 / 2,082  1,156    2,117 to 2,787
+all                                       122,102  124,812 to 128,332
+===== === ======== ========= ============ ======== =================
+
+The low estimate lets the level's other work overlap the slower scan, so a
+level takes the longer of its release 1.3 cycles and the scan plus the 35
+cycles of start and drain that level 0 shows. The high estimate adds the
+scan's increase in full. Levels 3 and 4 spend 62 and 390 cycles on each
+group, so their scan is hidden, and only their map beats count (section Map
+beats on the response channel). Release 1.3 runs the shard-local search in
+123,042 cycles, 940 more than the table, so we expect 125,750 to 129,270
+cycles, 5.83 to 5.67 probes a cycle, against the limits of 130,000 and 5.5.
+The high end leaves 730 cycles. Row E1 gave 3,328 cycles for the last
+bottom-up level and 2,106 for a 256-vertex level with two entries. Counted
+as above, two entries take 4,225 and 3,474 cycles and four take 2,371 and
+2,131.
+
+Storage and flops
+~~~~~~~~~~~~~~~~~
+
+Counted from the RTL of the patch:
+
+============= ================================================ ===== ======
+unit          what                                             flops clock
+                                                                     gates
+============= ================================================ ===== ======
+work_queue    map entries, 4 x 512 bits in halves of 256       2,048 8
+work_queue    remote list and request positions, fill order,   52    0
+              ready flags, held-entry offsets, map on
+page_req      map request queue (2 x 31 bits) and map steering 68    2
+axi_regs_file REMOTE_MAP                                       24    0
+total                                                          2,192 10
+============= ================================================ ===== ======
+
+At the scan flop's size (``SDFHx1``, 0.3645 um²) the flops take 799 um²,
+before the window muxes. The synthesized patch of the second attempt
+(below) adds 6,412 cells and 1,136 um² to the top (70,501 cells and
+47,521 um² against 64,089 and 46,385, by synthesis's own count).
+
+Map beats on the response channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A level reads at most 512 map beats, two for each group that holds a
+frontier vertex. In the search above that is 2, 29, 312, 512, 512, 512 and
+298 beats by level, 2,177 of its 105,561 response beats (2.1%). Only a level
+that the channel binds pays for them, a cycle a beat. Level 3, with the
+channel 97% busy, should take 512 cycles more (3.2%), and took 200 in run
+eco1-bench-1 (section ECO 1 results). Level 4 takes them in the 12% of its
+cycles in which the crossbar holds the channel idle. Map requests are issued
+ahead of waiting pages, so the remote list does not wait on them longer than
+it must. Offset requests still go first, because the tails of their batch
+wait on them.
+
+The 1% search
+~~~~~~~~~~~~~
+
+The 1% graph is the 10% graph with 21,183 remote edges (131,072 x 16 / 99),
+0.162 a vertex, so 1 - e^-0.162 = 14.9% of the shard is flagged. The
+testbench builds it from three random graphs: this tile, peer 0 (an eighth
+of a shard, which holds the root) and peer 1 (a shard like this one, which
+takes most of the remote edges).
+
+Each level of the tile has these floors:
+
+* Messages out leave at one a cycle in the level whose frontier holds their
+  source, and messages in are taken at one a cycle.
+* An offset beat is still read when one of the nine vertices that need it
+  (its own eight and the one before) is a flagged frontier vertex, so a
+  level whose frontier holds n of the N vertices reads 16,385 (1 - (1 -
+  0.149 n / N)^9) remote offset beats.
+* The offset walk has 12 beats of room, which turn in 30 cycles at best
+  (section Offset fetcher), so it reads at most 0.4 beats a cycle. The
+  first-built design's dense walk read 0.31.
+* The response channel carries one beat a cycle.
+
+The search's cycles depend on how its dense frontier splits between the two
+bottom-up levels, and the mean of a random graph does not give that split.
+We therefore take the level sizes from run eco1-bench-1 and hold its cycles
+against the floors. The testbench does not count offset beats by kind, so
+the offset beats below are derived with the formula above.
+
+====== === ============ ======== ======= ======= ============== ======= =====================
+level  dir frontier     messages remote  floor   floor set by   cycles  binding
+                        out      offset
+                        (about)  beats
+====== === ============ ======== ======= ======= ============== ======= =====================
+0 to 3 TD  0 to 21      10       4       2,764   the run        2,764   start and drain
+4      TD  421 (0.3%)   170      71      2,443   response beats 2,806   inside the tile
+5      TD  6,821 (5.2%) 1,200    1,110   29,657  response beats 29,766  response channel
+6      BU  70,206 (54%) 11,300   8,643   67,831  response beats 75,016  inside the tile
+7      BU  53,592 (41%) 8,500    7,087   17,719  offset walk    19,236  offset walk (derived)
+8      TD  10           0        2       846     the run        846     start and drain
+all                     21,183   16,917  121,260                130,434
+====== === ============ ======== ======= ======= ============== ======= =====================
+
+The floors come to 121,260 cycles and the run takes 130,434, 7% more. Level
+5 is bound by the response channel. Level 6, the first bottom-up level, is
+bound inside the tile (crossbar and banks) at 5.64 probes a cycle with the
+channel 90% busy, and its 11,300 messages leave at 0.15 a cycle within that
+work. Level 7 has ten unvisited vertices and little local work. Its 7,087
+offset beats need at least 17,719 cycles, the highest of its floors (its
+13,575 messages in come next), so the offset walk binds it at about 0.37
+beats a cycle. The testbench names only ports and calls this level bound
+inside the tile. A message of level 7 needs 0.84 offset beats, so the walk
+lets messages leave at 0.48 a cycle at most, and the run sends 0.44. The
+remote output port binds only where a level needs fewer than 0.4 offset
+beats a message, as in the last bottom-up level of the 10% search (0.15 by
+the same count), where it is 99% busy. Without the map level 7 would read
+all 16,385 remote offset beats, at least 41,000 cycles.
+
+We first expected about 135,000 cycles (design review, row E2), bound by the
+remote output port in a level whose frontier is 59% of the shard and which
+sends about 12,500 messages at one a cycle. The run has no such level, and
+the port binds in none. A second derivation kept the 59% level but bound it
+by the offset walk (9,244 beats, 23,110 cycles), which is the right
+resource, and came to 146,700 to 147,900 cycles. It took the tile's level
+sizes from a search from one root, and the local cycles from the shard-local
+search, whose first bottom-up level has 79,810 unvisited vertices and takes
+100,016 cycles. In the 1% graph the peers keep sending into the tile's early
+levels (6, 87 and 274 messages in levels 2 to 4), so the tile's frontier
+runs 21, 421 and 6,821 rather than 16, 256 and 4,020. The top-down level 5
+then reaches 54% of the shard, the first bottom-up level has 53,602
+unvisited vertices and takes 75,016 cycles, and the last holds 41%. That
+derivation was an estimate for another split, not a bound, and the run came
+in about 16,300 cycles under it.
+
+The 130,000-cycle cap is the shard-local search's and does not apply here.
+The 1% search is 434 cycles (0.3%) above it. At that derivation's split
+(38% and 59%) the last bottom-up level would read about 9,200 offset beats,
+at least 23,000 cycles, and the search would come near 147,000.
+
+The 10% search with the map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the 10% share 1 - e^-1.78 = 83% of the shard is flagged, so the map
+removes few offset beats, and the long levels stay bound by the remote
+ports. The map costs the 512 beats of the channel-bound level 4 and the
+slower scan of the short levels 0 to 3 and 7. We expect 275,000 to 278,000
+cycles against the cap of 285,000, and under 283,000 even if each short
+level paid the 1,920 cycles of a level whose every group is requested.
+
+Run eco1-bench-1 took 273,678 cycles, 810 more than release 1.3 and below
+that range. The short levels took 1,390 cycles more, and levels 4 and 5 took
+580 fewer. Level 4 moved about as many response beats as in release 1.3,
+with the channel 98% busy against 96%. Verilator, which the sign-off command
+uses, gives these figures, and they meet the cap. The project's simulator
+gives 287,088 cycles for the frozen 10% search and 288,398 for this one, so
+there the cap is missed.
+
+Method
+~~~~~~
+
+The ECO is a scripted stage on release 1.3's routed database, which make
+rebuilds from the frozen sources:
+
+1. The patched RTL is synthesized with the frozen settings. The fan-in cones
+   of the changed and new registers are copied into the database, matched by
+   register name (gate and net names differ), with the clock gates of the
+   new registers and the cones of their enables. Gates left without a load
+   are swept.
+2. Filler is removed only in the spine rows chosen for the ECO, beside the
+   work queue and the page requests, and the new cells are placed there with
+   every frozen cell locked. The spine's rows are 50% used on average.
+3. Each new clock gate is placed beside its flops and driven from a new leaf
+   buffer off the nearest trunk. A new sink goes onto an existing leaf only
+   after that leaf's load and the hold at FF of its frozen flops are checked
+   again. The slew at every new clock pin is read at SS.
+4. New flops are stitched into the nearest scan chain of their own clock, so
+   the REMOTE_MAP flops in the register file, which are on ``clk``, stay out
+   of the ``axi_clk`` chain beside them. No port is added, and the tile keeps
+   its 36 chains and their ports.
+5. Touched nets are routed incrementally, timing and hold are repaired, and
+   the rows are filled again and written out.
+
+The sign-off configuration ``bfs_tile_eco1`` has the limits of ``bfs_tile``,
+a [frozen] table against release 1.3's routed database (pins, pin order and
+outline kept, no frozen cell moved or removed beyond the swept dead gates
+and the filler of the ECO's rows, which it lists with their reason) and
+goals of its own for the new workloads. Equivalence compares the final
+netlist with the synthesized patched RTL. ``make signoff`` builds and signs
+off ``bfs_bank``, ``bfs_tile`` and ``bfs_tile_eco1``, and the hand-off views
+become the ECO'd tile's.
+
+ECO 1 results
+~~~~~~~~~~~~~
+
+The ECO's testbench adds ``test=map``, the map's function, and
+``test=workload_map``, four searches with DIR_CTRL automatic, ALPHA 14 and
+BETA 24 as in every workload run. Each search prints figures of its own
+names, so that no goal reads another search's figure. Run eco1-bench-1 is
+the ECO's testbench in Verilator at seed 1, with ``test=workload`` and
+``test=workload_remote`` (map off) and ``test=workload_map``. With the map
+off the patched RTL gives release 1.3's figures exactly.
+
+==================================== === =========================== ======= ====== =====
+search                               map limit or comparison         search  probes map
+                                                                     cycles  a      beats
+                                                                             cycle
+==================================== === =========================== ======= ====== =====
+shard-local (``test=workload``)      off 123,042 exactly             123,042 5.96
+10% share (``test=workload_remote``) off 272,868 exactly             272,868 2.41
+one remote edge                      off none: the cost that the map 200,862 3.63   0
+                                         removes
+one remote edge                      on  at most 130,000, at least   125,852 5.82   2,188
+                                         5.5; estimate 125,750 to
+                                         129,270
+10% share                            on  at most 285,000; estimate   273,678 2.39   1,844
+                                         275,000 to 278,000
+1% share                             on  floors of 121,260 (section  130,434 4.30   2,014
+                                         The 1% search)
+==================================== === =========================== ======= ====== =====
+
+The one-remote-edge search with the map on, by level and in cycles, beside
+the shard-local search of release 1.3 (``test=workload``, whose levels have
+the same sizes) and the estimates of section Groups in flight:
+
+===== === ======= ================== ======= ================
+level dir release estimate           map on  binding, map on
+          1.3
+===== === ======= ================== ======= ================
+0     TD  486     579                576     start and drain
+1     TD  586     900 to 960         966     start and drain
+2     TD  1,346   2,146 to 3,016     2,386   inside the tile
+3     TD  15,856  16,338             16,056  response channel
+4     BU  100,686 100,016            100,636 inside the tile
+5     BU  2,886   2,716 to 4,636     3,006   inside the tile
+6     TD  1,196   2,117 to 2,787     2,226   inside the tile
+all       123,042 125,750 to 129,270 125,852
+===== === ======= ================== ======= ================
+
+The map costs this search 2,810 cycles over release 1.3, and the run lies
+102 cycles above the low end of the estimate. The entry loop's model (four
+entries, one requested group every 9.25 cycles) held for the sparse levels.
+Levels 0, 2 and 6 fall within their estimates, nearer the low end, so the
+slower scan overlapped much of their other work, and level 1 is 6 cycles
+over its high estimate. The model was also right that the scan of level 5,
+whose 256 groups are all requested, hides under the level's own work, which
+grew by 120 cycles. It was wrong for level 3. It charged that channel-bound
+level a cycle for each of its 512 map beats, but the channel, 96% busy in
+release 1.3, took most of them in idle cycles, and the level grew by 200
+cycles at 98%. Level 4 took its map beats in the crossbar's idle cycles, as
+expected. The testbench names a port only when it is busy in 95% of a
+level's cycles and calls any other level of 2,000 cycles or more bound
+inside the tile, so in levels 2 and 6 that label stands for the map scan.
+The search read 2,188 map beats (2, 30, 312, 512, 512, 512 and 308 by level)
+against the 2,177 derived.
+
+The 1% search is set out level by level in section The 1% search. It has no
+59% level, and its last bottom-up level (41%) takes 19,236 cycles against
+the offset walk's floor of 17,719.
+
+Layout of the ECO
+~~~~~~~~~~~~~~~~~
+
+The first layout (RTL of commit 2e0954a) missed setup at SS by 145.8 ps.
+The bank-word flops of the work queue, which the ECO may not size, drove a
+second 512-bit entry mux for the remote list, the AND with the map and a
+64-bit OR per bank for each map request, and their clock to output reached
+193 ps. The second attempt (commit a17eba7) stores each map half already
+ANDed with its group's frontier bits, so the remote list reads its windows
+from the map entry, and with the map off from the local list's windows,
+and decides requests from a registered flag per entry. A request then
+starts a cycle after the scan, and the one-remote-edge search takes 126,202
+cycles (5.81 probes a cycle) against 125,852. The layout of the second
+attempt, from its own stages and the sign-off command's run of
+``bfs_tile_eco1`` (run eco1-layout-1):
+
+======================================= ==========================================
+figure                                  ECO 1, second attempt
+======================================= ==========================================
+ECO rows                                1,080 row segments of the spine, y 16.2 to
+                                        249.5 um, filled to at most 75%
+filler cells removed, dead gates swept  281,762 (7,915 um²), 1,453
+new cells placed                        14,069: 7,702 of the netlist, 351 clock,
+                                        122 scan enable, 5,894 route and repair
+new clock gates, new leaf buffers       10 gates, 29 new leaves
+worst slew at a new clock pin, SS       30.4 ps at a new register's clock pin
+flops stitched, longest chain           2,236 new flops, longest chain 8,969
+top setup at SS, hold at FF             -87.4 ps (166 endpoints), +10.2 ps
+flat timing, setup and hold             see run eco1-layout-1
+equivalence, frozen check               equivalent; placement kept but for the
+                                        1,453 swept gates
+DRC, LVS                                pass, pass
+======================================= ==========================================
+
+Setup does not close. What is left is the frozen path of the local list,
+from its entry pointer through the entry mux and the window choice to the
+entries' count, which the held-entry release lengthens, and the offset
+walk's ``pair_start`` registers, whose cones the patched synthesis resolves
+anew at an out-of-range read of the offset beat buffer. Both run through
+frozen cells that the ECO may not size or move. The route did not converge
+incrementally, so every signal net was routed again, and the wire length
+rose from 1,004,410 to 1,375,036 um.

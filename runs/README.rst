@@ -41,6 +41,8 @@ release-1.2         tile  GDS, whole sign-off   +7.5 ps          0            +1
 tile-outline-1      tile  GDS, whole sign-off   +17.8 ps         0            +9.3 ps   0          0          87,868 um2 die
 release-1.3         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.3         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
+eco1-bench-1        eco1  bench and mutants     —                —            —         —          —          5.82 probes a cycle
+eco1-layout-1       eco1  GDS, whole sign-off   -87.4 ps         -4.27 ns     +10.2 ps  0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -88,3 +90,10 @@ tree builder's slew target at 25 ps: both levels pass in release mode, and
 every project check. The command's ``--record`` run on the same layout
 (commit cfc6418, in a build folder of its own) wrote the tile's figures
 before it.
+
+eco1-bench-1 is the sign-off command's bench, coverage and mutant checks of
+``bfs_tile_eco1`` on the ECO's first RTL (commit b22aa64): the map's
+function and its workloads. eco1-layout-1 is the ECO's layout stages in two
+attempts and the command's whole run on the second (RTL of commit a17eba7),
+in a working copy whose build linked the frozen levels' folders: setup at
+SS misses, every other timing check passes.
