@@ -686,3 +686,34 @@ With the runs named below, the check on commit 9f53baa leaves the same six
      - bank ``test=directed``, ``test=evict``, ``test=reset`` and
        ``test=random`` (all four seeds) fail on this change with the bank
        idle beside a record valid; no port of the tile changes in any run
+
+The check on ECO 1's configuration ``bfs_tile_eco1`` draws its mutants in
+the units that the ECO changes (the work queue, the page requests, the
+register file and the tile's wiring). Its first draw, on the testbench of
+commit b22aa64, left five survivors. Three of them, the partial window's
+guards of the local and the remote list (14, 28 and 18), fail the tests
+that commit 2e0954a added to ``test=map``: a partial last window at each of
+the 16 positions, top-down and bottom-up, and a search whose VERTEX_COUNT is
+lowered between levels. Each was shown on a mutated copy of the RTL. The
+check on the second attempt's RTL catches 27 of 30 and 19 of 20. Two stand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - mutant
+     - why no test can see it
+     - runs
+   * - ``unvisited_window[307]`` stuck at 1 in the reduction of
+       ``unvisited_live`` (work queue)
+     - The same as release 1.3's mutant 7: a window whose unvisited bits are
+       all zero is listed with an empty mask, which the offset fetcher
+       passes over. Only the cycle count moves.
+     - every run passes; ``test=map`` takes 410,915 cycles against 401,499
+   * - ``request_group == 8'(GROUPS - 1)`` stuck at 0, so the map request
+       side never stops at group 255 (work queue)
+     - Each scanner writes words 0 to 255 once a level, so once the request
+       side has stepped past group 255 it has passed every entry still held
+       and cannot step again before the next level start, which sets it back
+       to scanning. During a drain the request side is stopped throughout.
+     - every run passes, cycle for cycle
