@@ -710,6 +710,7 @@ check on the second attempt's RTL catches 27 of 30 and 19 of 20. Two stand:
        all zero is listed with an empty mask, which the offset fetcher
        passes over. Only the cycle count moves.
      - every run passes; ``test=map`` takes 410,915 cycles against 401,499
+       on the first attempt's RTL
    * - ``request_group == 8'(GROUPS - 1)`` stuck at 0, so the map request
        side never stops at group 255 (work queue)
      - Each scanner writes words 0 to 255 once a level, so once the request
