@@ -1625,7 +1625,7 @@ new clock gates, new leaf buffers       10 gates, 29 new leaves
 worst slew at a new clock pin, SS       30.4 ps at a new register's clock pin
 flops stitched, longest chain           2,236 new flops, longest chain 8,969
 top setup at SS, hold at FF             -87.4 ps (166 endpoints), +10.2 ps
-flat timing, setup and hold             see run eco1-layout-1
+flat timing, setup and hold             -87.4 ps at SS, +8.6 ps at FF
 equivalence, frozen check               equivalent; placement kept but for the
                                         1,453 swept gates
 DRC, LVS                                pass, pass
