@@ -40,6 +40,11 @@ set placed_hold_margin 8
 set setup_margin 5
 set hold_margin 11
 set port_hold_extra 8
+set slew_target 270                 ;# ps at SS on any signal net, under the 320 ps limit
+set slew_rounds 2                   ;# rounds of buffering, each on newly extracted wires
+set slew_near 10                    ;# um from the driver within which loads stay on its net
+set slew_reach 6                    ;# um above and below the driver searched for filler to take out
+set slew_buffer BUFx2_ASAP7_75t_L   ;# the smallest buffer finds filler nearest to the drivers
 
 # ROUTE
 set route_calls 4
