@@ -404,8 +404,9 @@ the case, or says that none does.
        the vertices with remote edges (section Review of ECO 1).
      - tile ``test=workload_map``, the shard-local graph with one remote
        edge: 200,862 cycles at 3.63 probes a cycle with the map off,
-       126,202 cycles at 5.81 with it on (run release-1.4, on the ECO'd
-       tile, which does not sign off: setup at SS and the slew limit miss)
+       126,202 cycles at 5.81 with it on (runs release-1.4 and
+       release-1.4.1, on the ECO'd tile, which does not sign off: setup at
+       SS misses)
    * - P8
      - The sign-off, power and drop figures came from the RTL before the
        change and from the 10% workload's activity; the rated run does about
@@ -499,8 +500,9 @@ Review of ECO 1
 ---------------
 
 ECO 1, the remote map (Mohaka-BFS plan, section ECO 1: remote map), was
-reviewed once on paper by a reviewer who had only the specification and the
-plan and who worked out the level sizes of a degree-16 random graph. Rows E1 to E5 are its faults. The tile tests named
+reviewed on paper against the specification and the plan, with the level
+sizes of a degree-16 random graph worked out. Rows E1 to E5 are that
+review's faults; row E6 was found in the layout of release 1.4. The tile tests named
 here are runs of the ECO's testbench, the patch in eco/: ``test=map`` holds
 the map's function tests and ``test=workload_map`` four searches (one remote
 edge with the map off and on, the 10% share with the map on and the 1%
@@ -606,13 +608,29 @@ seed 1. The other runs are sign-off runs of the ECO's configuration
        no site is left for a new cell, and taking filler out breaks the
        [frozen] rule on placement.
      - low
-     - Filler is taken out only in the spine rows chosen for the ECO and put
-       back after routing. The [frozen] table lists the swept dead gates
+     - Filler is taken out only in the spine rows chosen for the ECO, and
+       in the rows where a buffer beside a slow net's driver takes a filler
+       run (row E6), and put back after routing. The [frozen] table lists the swept dead gates
        with their reason; the sign-off command's placement rule does not
        count filler.
      - run eco1-layout-1: the frozen check failed only on the 1,453 swept
        gates, which the table then listed; run release-1.4: the frozen
        check passes, with the third attempt's 1,482 swept gates listed
+   * - E6
+     - New loads on frozen nets of the weakest flops (``SDFHx1``, QN only)
+       stand in the ECO rows far below them, and the whole reroute
+       lengthens those nets further. The flops may not be sized, and the
+       rows around them are full, so the repair's buffers land 35 um off.
+     - medium
+     - The final stage of the ECO's layout reads the slew of every signal
+       net at SS on extracted wires and, over 270 ps, puts a buffer beside
+       the driver in the nearest filler run for the loads more than 10 um
+       off; that filler's row joins the ECO rows, and both nets are routed
+       again. A second round reads the new wires.
+     - run release-1.4: 30 pins over the 320 ps limit at SS (374 ps), on
+       the offset buffer's entries and the page requests' fill registers.
+       Run eco1-layout-3: 19 buffers, and the sign-off command's
+       electrical check passes at SS in both modes
 
 Surviving mutants
 -----------------
@@ -711,7 +729,8 @@ survivors. The remote list's window-1 limit stuck at 1 (``4'(k) <
 vertex_count[8:5]`` in ``remote_window_full``, mutant 17) fails the
 searches that commit 5c9cd5c added to ``test=map``, which lower
 VERTEX_COUNT into the first two windows of a group (6 errors on a mutated
-copy of the RTL). Three stand:
+copy of the RTL). The check on the layout of run eco1-layout-3 (the same
+RTL, with that testbench) catches 28 of 30 and 19 of 20. Three stand:
 
 .. list-table::
    :header-rows: 1

@@ -1654,3 +1654,18 @@ the sign-off command reads setup at SS -81.1 ps on 81 endpoints, the worst
 32 on the offset walk's paths and 41 in the work queue (at worst -45.9 ps),
 and 30 pins over the slew limit at SS on frozen
 offset-buffer nets that the reroute lengthened (run release-1.4).
+
+The slew misses (commit 2b0acd9, run eco1-layout-3) sat on nets of frozen
+``SDFHx1`` flops, the offset buffer's entries and the page requests' fill
+registers, whose new loads stand 35 to 200 um lower in the spine. The
+rows around those flops are full, so the repair's first buffer stood 35 to
+38 um from them, and the frozen nets were routed 107 to 126 um long. The
+final stage of the ECO's layout now puts a buffer beside the driver of any
+net whose slew at SS exceeds 270 ps, in the nearest filler run, for the
+loads more than 10 um off, and routes both nets again; the row of that
+filler joins the ECO rows. On the third attempt's placement and route it
+placed 19 buffers, and the sign-off command reads no pin over the limit;
+setup at SS then reads -81.0 ps on 67 endpoints (-1.22 ns in all). Moving
+new cells into the sites of the swept gates, or opening rows beside the
+frozen drivers, was tried and dropped: the first left the fill-register
+nets over the limit and cost setup, the second stalled the router.

@@ -47,6 +47,7 @@ eco1-layout-2       eco1  GDS, layout stages    -107.9 ps        —            
 release-1.4         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.4         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
 release-1.4         eco1  GDS, whole sign-off   -81.1 ps         -1.64 ns     +9.6 ps   0          0          87,868 um2 die
+eco1-layout-3       eco1  GDS, whole sign-off   -81.0 ps         -1.22 ns     +9.6 ps   —          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
