@@ -48,6 +48,9 @@ release-1.4         bank  GDS, whole sign-off   +112.6 ps        0            +9
 release-1.4         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
 release-1.4         eco1  GDS, whole sign-off   -81.1 ps         -1.64 ns     +9.6 ps   0          0          87,868 um2 die
 eco1-layout-3       eco1  GDS, whole sign-off   -81.0 ps         -1.22 ns     +9.6 ps   —          0          87,868 um2 die
+release-1.4.1       bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.4.1       tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
+release-1.4.1       eco1  GDS, whole sign-off   -81.0 ps         -1.22 ns     +9.6 ps   0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -110,3 +113,12 @@ SIGNOFF_ARGS=--release`` and ``make handoff`` in a clean clone of commit
 242ac48, which rebuilt eco1-layout-2's layout identically: the bank and
 release 1.3's tile pass in release mode, the ECO'd tile fails setup at SS,
 the slew limit at 30 pins and the record check.
+eco1-layout-3 is the slew repair of the ECO's final stage on the third
+attempt's layout, with the variants tried and the sign-off command's run in
+a working copy whose build held the bank's and the frozen tile's stages of
+release 1.4 but no sign-off run of the bank (so its levels check failed and
+its power left out the banks). release-1.4.1 is ``make signoff
+SIGNOFF_ARGS=--release`` and ``make handoff`` in a clean clone of commit
+8d4e41c, which rebuilt eco1-layout-3's layout identically: the bank and
+release 1.3's tile pass in release mode, the ECO'd tile fails setup at SS
+and the record check only.
