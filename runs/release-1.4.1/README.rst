@@ -37,8 +37,9 @@ stage of the ECO's layout only.
   four-state reset check and the floorplan check. ``make signoff``
   therefore ended with an error (exit 2) after 2 h 56 min.
 * ``make handoff``: all 19 views built, and its check passed (522 MB). It
-  was first run while the ECO'd tile's sign-off ran, and again after the
-  own checks, when it found every view up to date.
+  was first run while the ECO'd tile's sign-off ran, when its MANIFEST
+  found no report of that sign-off, and was built again after the own
+  checks, with its stamp removed, so that the MANIFEST reads the verdict.
   The MANIFEST names commit 8d4e41c, the bank's sign-off as passed and the
   ECO'd tile's as failed on this layout. The tile's views are the ECO'd
   tile's.
