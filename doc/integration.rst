@@ -162,7 +162,10 @@ What the router must do at the tile's ports:
   done waits for them.
 * Deliver remote messages to the tile through DRAIN and until CLEAR. The
   tile keeps ``rin_ready`` high then while its queue has room, and counts
-  and discards each message.
+  and discards each message, except the last two that it takes in CLEAR,
+  which wait undecided for the next START (Mohaka-BFS tile interface,
+  section Commands). After the drain sequence above no message is in
+  flight at CLEAR.
 * Reset its tile-side ports with ``rst_n``. At the first edge of ``clk`` at
   which ``rst_n`` is low it drops ``page_rsp_valid``, ``rin_valid`` and its
   readies, as the tile drops its own, and it discards every beat and message

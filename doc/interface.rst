@@ -13,9 +13,13 @@ Vertices, records and messages
 ------------------------------
 
 A vertex ID is a 32-bit word. Bits [22:17] are the tile and bits [16:0] the
-shard index. A word with any of bits [31:23] set is an empty slot, and pages
-are padded with 0xFFFFFFFF. Shard index bits [2:0] select the bank and bits
-[16:3] are the bank-local index.
+shard index. Shard index bits [2:0] select the bank and bits [16:3] are the
+bank-local index. A word of a head or edge array with any of bits [31:23]
+set is an empty slot, and the tile skips it. Only the head arrays need empty
+slots, in the slots beyond each vertex's degree (section Graph in memory).
+The tile takes each vertex's edges from its two offsets, ignores the other
+words of the beats that it reads, and never reads a beat past an array's
+last entry, so no array needs padding after its end.
 
 A record and a remote message are both 64 bits:
 
@@ -99,20 +103,21 @@ message is received at the port into a queue of two, and it is decided
 (counted, and then processed, dropped or discarded) when it reaches the
 queue's head while a level runs or a drain is in progress. A level runs from
 START until the next SWAP, CLEAR or DRAIN, so messages are still decided
-after level done. ``rin_ready`` is 1 only while a level runs (it falls
-within two cycles after SWAP is taken) or from DRAIN until CLEAR, and only
-while the queue has room and no message of a deeper level waits at its
-head.
+after level done. ``rin_ready`` is 1 only while a level runs or from DRAIN
+into the CLEAR that follows it, and only while the queue has room and no
+message of a deeper level waits at its head. Section Commands gives the last
+edge at which a message can be taken at SWAP and at that CLEAR.
 
 The direction of level L + 1 is chosen at the swap that ends level L. Let n
 be the number of vertices found in level L, E the LOCAL_EDGES register, N the
-VERTEX_COUNT register and d = E / N the mean local degree, computed by the
-tile in 8.8 fixed point and held at 0xFFFF when E / N reaches 256. The
-frontier edges are estimated as f = n x d. The unvisited edges are
-U = E - S - f, where S is the sum of the exact out-degrees
-of all frontiers expanded top-down so far plus the estimates f of the
-frontiers that were not (the root counts as expanded when level 0 runs
-top-down). With ALPHA and BETA from their registers:
+VERTEX_COUNT register and d = E / N the mean local degree, truncated to 8.8
+fixed point and held at 0xFFFF when E >= 256 x N, VERTEX_COUNT 0 included.
+For the frontier that SEED makes, n counts every root that a SEED visited
+since the last SWAP or CLEAR. The frontier edges are estimated as f = n x d.
+The unvisited edges are U = E - S - f, where S is the sum of the exact
+out-degrees of all frontiers expanded top-down so far plus the estimates f
+of the frontiers that were not (the root counts as expanded when level 0
+runs top-down). With ALPHA and BETA from their registers:
 
 * top-down to bottom-up when f x ALPHA > U;
 * bottom-up to top-down when n x BETA < N.
@@ -196,7 +201,8 @@ answer SLVERR, and a read of one returns zero. A write to a configuration
 register (RW in the table) while the tile is busy is ignored and answers
 SLVERR. A write to a read-only register is ignored. Every other access
 answers OKAY. Address bits [1:0] and the protection type (``axi_awprot``,
-``axi_arprot``) are ignored.
+``axi_arprot``) are ignored. Bits outside a register's fields in the table
+read zero, and writes to them are dropped.
 
 The slave holds one read and one write at a time and passes one access at a
 time to the registers. A read waits from the cycle in which its address is
@@ -241,14 +247,15 @@ offset name            type  contents
 0x058  REMOTE_OFFSET   RW    beat address of the remote offset array
 0x05C  REMOTE_EDGE     RW    beat address of the remote edge array
 0x064  REMOTE_MAP      RW    [31:9] beat address of the remote map divided by 512,
-                             [8:1] read zero, [0] on (1 uses the map); sampled at
-                             START
+                             [0] on (1 uses the map); sampled at START
 0x080  REMOTE_SENT     RO    messages sent since the last CLEAR
 0x084  REMOTE_RECEIVED RO    messages decided since the last CLEAR, drain included
 0x088  FOUND           RO    [17:0] vertices found since the last START, SEED or CLEAR
 0x08C  VISITED         RO    [17:0] vertices visited since CLEAR
 0x090  LEVEL_CYCLES    RO    cycles from the last START to its level done
-0x094  PROBES          RO    probes issued to the banks since the last START
+0x094  PROBES          RO    VISITs and CHECKs that the crossbar issued to the banks
+                             since the last START, remote VISITs included (claims and
+                             the root of SEED are not probes)
 ====== =============== ===== ===========================================================
 
 The configuration registers reset to zero except ALPHA, BETA and
@@ -267,11 +274,10 @@ are taken and decided whatever the register holds.
 REMOTE_MAP turns the remote map on and gives its place in memory. It is a
 configuration register like the base registers: it resets to zero (map
 off) with ``rst_n``, a write while busy is ignored and answers SLVERR, and
-a write takes the bytes that ``wstrb`` enables, with bits [8:1] of the
-written value dropped. START samples it as it samples REMOTE_EDGES, so a
-value written between two levels applies from the next START. Software
-writes it before the first START of a search and keeps it for the whole
-search.
+a write takes the bytes that ``wstrb`` enables. START samples it as it
+samples REMOTE_EDGES, so a value written between two levels applies from the
+next START. Software writes it before the first START of a search and keeps
+it for the whole search.
 
 * With bit 0 at 1 and REMOTE_EDGES not zero, a level reads the map beats of
   the groups that hold a frontier vertex (section Ports) and walks the remote
@@ -284,12 +290,13 @@ search.
 Commands
 --------
 
-A write to COMMAND while busy is ignored, answers SLVERR and sets command
-error, except DRAIN, which is taken at any time. A command code of 0, 6 or 7
-answers OKAY and does nothing, and a write with ``wstrb[0]`` at 0 counts as
-code 0. Writing a command clears the done bits and the command error bit, and
-sets busy until the command is done. A command is taken before its write is
-answered, so a STATUS read that follows the answer sees busy or the
+A command written while busy is refused, except DRAIN, which is taken at
+any time. A refused command answers SLVERR and changes only the command
+error bit, which it sets. A command code of 0, 6 or 7 answers OKAY and does
+nothing, also while busy, and a write with ``wstrb[0]`` at 0 counts as code
+0. A command that is taken clears the done bits and the command error bit,
+and sets busy until the command is done. A command is taken before its write
+is answered, so a STATUS read that follows the answer sees busy or the
 command's done bit. A command can be written in the first access after
 either reset.
 
@@ -308,22 +315,29 @@ START   runs level LEVEL. Found vertices get depth LEVEL + 1. With LEVEL = 65,53
         nothing, and sets depth error and level done. Level done is set when both streams
         are finished, every probe and claim has been decided, every record has been
         written (a partial beat included) and every remote message sent.
-SWAP    stops deciding remote messages at once and drops ``rin_ready`` within two cycles
-        of ``clk``, at most one cycle after its write is answered. A message taken in
-        those cycles waits undecided. SWAP then waits until every message already decided
-        has been processed and its records written, makes the next frontier the current
-        one, clears the next frontier, adds one to LEVEL if a level ran since the last
-        SWAP or CLEAR (so the SWAP after SEED leaves LEVEL at 0), chooses the next
-        direction and sets swap done. FOUND keeps its value. LEVEL stays at 65,535 once
-        there.
+SWAP    stops deciding remote messages at once. ``rin_ready`` is 0 from the first rising
+        edge of ``clk`` after the ``axi_clk`` edge at which the master first sees SWAP's
+        ``axi_bvalid``, so a message can still be taken at that ``axi_clk`` edge but at no
+        later one. A message taken after SWAP waits undecided. SWAP then waits until every
+        message already decided has been processed and its records written, makes the
+        next frontier the current one, clears the next frontier, adds one to LEVEL if a
+        level ran since the last SWAP or CLEAR (so the SWAP after SEED leaves LEVEL at 0),
+        chooses the next direction and sets swap done. After a SWAP with no level run
+        since the last SWAP or CLEAR, the automatic rule keeps its choice. FOUND keeps its
+        value. LEVEL stays at 65,535 once there.
 DRAIN   ends the command in progress, whose done bit is then never set, and stops new
         page requests. The requests already offered on ``page_req_`` (two at most) stay
         offered. Every response beat that arrives from then on is taken and discarded,
         map beats included. Records already decided and messages already queued are
         still sent. Drain done is set when no request is outstanding, every record and
-        message has left and no output valid is open. From DRAIN until CLEAR every
-        remote message is taken, counted in REMOTE_RECEIVED and discarded. After DRAIN,
-        SEED, START and SWAP answer SLVERR and set command error until a CLEAR or a reset.
+        message has left and no output valid is open. From DRAIN into the CLEAR that
+        follows, remote messages are taken, counted in REMOTE_RECEIVED and discarded.
+        Let B be the ``axi_clk`` edge at which the master first sees that CLEAR's
+        ``axi_bvalid``. A message can still be taken at the eighth rising edge of ``clk``
+        after B, which comes before clear done, and at no later one. The messages taken
+        at the seventh and eighth edges are not discarded. They wait undecided, and the
+        next START decides them. After DRAIN, SEED, START and SWAP are refused until a
+        CLEAR or a reset.
 ======= ===================================================================================
 
 A search is CLEAR, SEED, SWAP, then START and SWAP for each level until no tile
@@ -370,7 +384,10 @@ a remote message of a deeper level                 waits at the head of the port
 a remote message of depth at most L                decided: counted, dropped, and sets remote error
 a remote message during SWAP                       not taken, or waits undecided, until the next
                                                    START
-a remote message from DRAIN until CLEAR            decided: counted and discarded
+a remote message from DRAIN until CLEAR            decided: counted and discarded, except the
+                                                   last two taken before ``rin_ready`` falls in
+                                                   CLEAR, which wait undecided until START
+                                                   (section Commands)
 a remote message while no level runs               not taken (``rin_ready`` low), or waits
                                                    undecided if already queued: only START lets it
                                                    be decided
@@ -394,7 +411,8 @@ frontier vertex, remote neighbors, map bit 0       no remote message from it whi
 AXI read and write waiting together                both are done, the kind other than the last
                                                    access taken first (section Registers)
 AXI write to a configuration register while busy   ignored, SLVERR, also while a level runs
-COMMAND write while busy                           ignored, SLVERR, command error (DRAIN excepted)
+COMMAND write while busy                           refused: SLVERR and command error only (DRAIN
+                                                   and codes 0, 6 and 7 excepted)
 LEVEL write between level done and SWAP            taken; messages decided after it still give the
                                                    old depth, and SWAP adds one to the value
                                                    written

@@ -3,8 +3,9 @@ Mohaka-BFS microarchitecture
 
 This note fixes the units of the tile, their files and the signals between
 them. The ports of ``bfs_tile`` and ``bfs_bank`` are in ``rtl/bfs_tile.sv``
-and ``rtl/bfs_bank.sv``, the field positions in ``rtl/bfs_pkg.sv``, and what
-is seen at the tile's ports in the interface note. Every unit is one module in
+and ``rtl/bfs_bank.sv``, the fields of the bank's ports in section Bank, the
+other field positions in ``rtl/bfs_pkg.sv``, and what is seen at the tile's
+ports in the Mohaka-BFS tile interface. Every unit is one module in
 ``rtl/NAME.sv``. All logic is on ``clk`` with synchronous active-low
 ``rst_n``, except the AXI4-Lite slave on ``axi_clk``.
 
@@ -83,6 +84,21 @@ cycle with no probe, claim or seed waiting.
   pipeline, R and the claim output queue are empty and no command runs.
   ``sts_found`` counts the vertices that the bank has visited since the last
   SWAP or CLEAR.
+
+The bank's ports carry these fields:
+
+================ ======= ==========================================================
+port             bits    fields
+================ ======= ==========================================================
+``prb_data``     [37:0]  kind [37] (0 VISIT, 1 CHECK), local index of the target
+                         [36:23], parent (VISIT) or unvisited vertex u (CHECK)
+                         [22:0], of which a CHECK uses u's shard index [16:0]
+``clm_in_data``  [36:0]  local index of u [36:23], parent [22:0]
+``clm_out_data`` [30:0]  shard index of u [30:14], local index of v [13:0]
+``rcd_data``     [52:0]  depth [52:37], parent [36:14], local index [13:0]
+``wrk_data``     [135:0] word index [135:128], F word [127:64], inverted V word [63:0]
+``ctl_cmd``      [2:0]   1 CLEAR, 2 SEED, 3 SWAP, 4 SCAN
+================ ======= ==========================================================
 
 Top units
 ---------
