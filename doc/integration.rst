@@ -128,10 +128,12 @@ interface, section Resets.
 
 Every ready and valid output drops from the first clock edge at which its
 reset is low, from a register and never combinationally from the reset
-port. After a reset, ``page_rsp_ready`` rises after the second rising edge
-of ``clk`` at which ``rst_n`` is high, and the AXI4-Lite readies after the
-first rising edge of ``axi_clk`` at which the slave samples both resets
-high. ``rin_ready`` stays low until START, and the tile's valids stay low
+port. The AXI4-Lite readies also drop from the first edge at which the
+slave samples ``rst_n`` low, but a response that it already offers stays
+offered through ``rst_n`` until the master takes it. After a reset,
+``page_rsp_ready`` rises after the second rising edge of ``clk`` at which
+``rst_n`` is high, and the AXI4-Lite readies after the first rising edge of
+``axi_clk`` at which the slave samples both resets high. ``rin_ready`` stays low until START, and the tile's valids stay low
 until a command gives them work. After ``rst_n`` software writes the
 configuration registers again, since they reset with it, and issues CLEAR
 before SEED.

@@ -448,8 +448,11 @@ ports).
   and REMOTE_MAP returns to zero, which turns the map off. The AXI slave
   samples ``rst_n`` at each rising edge of ``axi_clk``. From the first edge
   at which it sees ``rst_n`` low until the first at which it sees it high,
-  it accepts no address, and it answers an access that it had accepted with
-  SLVERR (a read returns zero). Its minimum length is 4 cycles of ``clk``.
+  it accepts no address, and it answers an access that it had accepted and
+  not yet answered with SLVERR (a read returns zero). A response that it
+  already offers stays offered and unchanged, with its data, until the
+  master takes it, as the AXI rule for a valid requires. Its minimum length
+  is 4 cycles of ``clk``.
 * ``axi_rst_n`` alone resets the AXI4-Lite slave. A transfer in flight is
   dropped, its response never given, and the ``clk`` domain keeps running and
   keeps its registers. A register write already passed to the ``clk`` domain

@@ -1,6 +1,65 @@
-diff -ruN a/rtl/axi_regs_file.sv b/rtl/axi_regs_file.sv
---- a/rtl/axi_regs_file.sv	2026-12-25 15:21:55.759097134 +0000
-+++ b/rtl/axi_regs_file.sv	2026-12-25 15:21:55.770782927 +0000
+--- a/rtl/axi_regs.sv
++++ b/rtl/axi_regs.sv
+@@ -66,14 +66,15 @@
+   logic        read_answer;
+ 
+   // CHANNEL HANDSHAKES
+-  // Readies and response valids are gated with a registered copy of both resets, never with the ports,
+-  // because a reset port has no time left to reach an output. They drop after the first edge of either reset.
++  // Readies are gated with a registered copy of both resets, never with the ports, because a reset port has no
++  // time left to reach an output. They drop after the first edge of either reset. A response that is offered
++  // stays offered through rst_n, and axi_rst_n clears it at the same edge as the readies.
+   assign axi_awready = !write_address_full && ports_open;
+   assign axi_wready = !write_data_full && ports_open;
+   assign axi_arready = !read_address_full && ports_open;
+-  assign axi_bvalid = write_response_valid && ports_open;
++  assign axi_bvalid = write_response_valid;
+   assign axi_bresp = write_response_error ? RESP_SLVERR : RESP_OKAY;
+-  assign axi_rvalid = read_response_valid && ports_open;
++  assign axi_rvalid = read_response_valid;
+   assign axi_rresp = read_response_error ? RESP_SLVERR : RESP_OKAY;
+   assign axi_rdata = read_data;
+ 
+@@ -160,19 +161,19 @@
+         in_flight <= 1'b0;
+       end
+ 
+-      // response from the clk side, or SLVERR for a refused access
++      // response from the clk side, or SLVERR with zero data for an access refused or answered under rst_n
+       if (write_answer) begin
+         write_address_full <= 1'b0;
+         write_data_full <= 1'b0;
+         write_response_valid <= 1'b1;
+-        write_response_error <= response_error || write_refused;
++        write_response_error <= response_error || write_refused || !rst_n;
+         write_refused <= 1'b0;
+       end
+       if (read_answer) begin
+         read_address_full <= 1'b0;
+         read_response_valid <= 1'b1;
+-        read_response_error <= response_error || read_refused;
+-        read_data <= read_refused ? 32'd0 : response_data;
++        read_response_error <= response_error || read_refused || !rst_n;
++        read_data <= read_refused || !rst_n ? 32'd0 : response_data;
+         read_refused <= 1'b0;
+       end
+ 
+@@ -183,12 +184,9 @@
+         read_response_valid <= 1'b0;
+       end
+ 
+-      // rst_n undoes every access whose response is not out yet, so those answer SLVERR with zero data.
++      // rst_n undoes every access whose response is not formed yet, so those answer SLVERR with zero data.
+       // The readies fall one edge late, so an address taken at that edge is refused as well.
+       if (!rst_n) begin
+-        write_response_error <= 1'b1;
+-        read_response_error <= 1'b1;
+-        read_data <= '0;
+         write_refused <= (write_address_full && !write_answer) || (axi_awvalid && axi_awready);
+         read_refused <= (read_address_full && !read_answer) || (axi_arvalid && axi_arready);
+       end
+--- a/rtl/axi_regs_file.sv
++++ b/rtl/axi_regs_file.sv
 @@ -31,6 +31,8 @@
    output logic [31:0] in_edge_base,
    output logic [31:0] remote_offset_base,
@@ -49,9 +108,8 @@ diff -ruN a/rtl/axi_regs_file.sv b/rtl/axi_regs_file.sv
          default: begin
          end
        endcase
-diff -ruN a/rtl/bfs_tile.sv b/rtl/bfs_tile.sv
---- a/rtl/bfs_tile.sv	2026-12-25 15:21:55.760019200 +0000
-+++ b/rtl/bfs_tile.sv	2026-12-25 15:21:55.771130568 +0000
+--- a/rtl/bfs_tile.sv
++++ b/rtl/bfs_tile.sv
 @@ -113,6 +113,8 @@
    logic [31:0]                          in_edge_base;
    logic [31:0]                          remote_offset_base;
@@ -113,9 +171,8 @@ diff -ruN a/rtl/bfs_tile.sv b/rtl/bfs_tile.sv
      .fill_data             (fill_data),
      .local_free            (local_free),
      .remote_free           (remote_free),
-diff -ruN a/rtl/page_req.sv b/rtl/page_req.sv
---- a/rtl/page_req.sv	2026-12-25 15:21:55.760868981 +0000
-+++ b/rtl/page_req.sv	2026-12-25 15:21:55.771514918 +0000
+--- a/rtl/page_req.sv
++++ b/rtl/page_req.sv
 @@ -33,6 +33,11 @@
    input  logic [REQ_ADDR_W-1:0]    offset_request_address,
    input  logic [REQ_BEATS_W-1:0]   offset_request_beats,
@@ -262,9 +319,53 @@ diff -ruN a/rtl/page_req.sv b/rtl/page_req.sv
  
    // CHECKS
    local_room_kept : assert property (@(posedge clk) disable iff (!rst_n)
-diff -ruN a/rtl/work_queue.sv b/rtl/work_queue.sv
---- a/rtl/work_queue.sv	2026-12-25 15:21:55.761656184 +0000
-+++ b/rtl/work_queue.sv	2026-12-25 15:23:51.316132411 +0000
+--- a/rtl/tile_ctrl.sv
++++ b/rtl/tile_ctrl.sv
+@@ -316,18 +316,9 @@
+       // COMMAND TAKEN
+       if (command_valid) begin
+         running_command <= command;
+-        clear_done <= 1'b0;
+-        seed_done <= 1'b0;
+-        level_done <= 1'b0;
+-        swap_done <= 1'b0;
+-        drain_complete <= 1'b0;
+         command_error <= 1'b0;
+         if (command == COMMAND_START && level == 16'hFFFF && state == IDLE) begin
+           depth_error <= 1'b1;
+-          level_done <= 1'b1;
+-        end
+-        if (command == COMMAND_SEED && root[VERTEX_W-1:SHARD_W] != tile_id && state == IDLE) begin
+-          seed_done <= 1'b1;
+         end
+         // The front end stays stopped from DRAIN to the next START, whose level start flushes what the drain
+         // left in it. remote_in discards messages only until CLEAR.
+@@ -451,6 +442,23 @@
+         default: begin
+         end
+       endcase
++
++      // DONE BITS OF A NEW COMMAND
++      // These follow the state case, so that a command's clear wins over a done bit that the command in progress
++      // sets in the same cycle, as SEED_FLUSH and LEVEL_FLUSH do when DRAIN meets their end.
++      if (command_valid) begin
++        clear_done <= 1'b0;
++        seed_done <= 1'b0;
++        level_done <= 1'b0;
++        swap_done <= 1'b0;
++        drain_complete <= 1'b0;
++        if (command == COMMAND_START && level == 16'hFFFF && state == IDLE) begin
++          level_done <= 1'b1;
++        end
++        if (command == COMMAND_SEED && root[VERTEX_W-1:SHARD_W] != tile_id && state == IDLE) begin
++          seed_done <= 1'b1;
++        end
++      end
+     end
+   end
+ 
+--- a/rtl/work_queue.sv
++++ b/rtl/work_queue.sv
 @@ -15,6 +15,15 @@
    input  logic                         drain,
    input  logic [17:0]                  vertex_count,
