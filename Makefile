@@ -72,10 +72,11 @@ MACRO_LIBS_tile := $(LIB_DIR)/fakeram7_64x256.lib $(DIR_bank)/views_final/bfs_ba
 MACRO_LEFS_tile := $(LEF_DIR)/fakeram7_64x256.lef $(DIR_bank)/views_final/bfs_bank.lef
 SDC_tile := constraints/bfs_tile.func.sdc
 
-flow_env = FLOW_DESIGN=$(DESIGN_$(1)) FLOW_LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+flow_env = FLOW_DESIGN=$(DESIGN_$(1)) FLOW_LEVEL=$(call flow_of,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_TECH_LEF='$(TECH_LEF)' FLOW_LEFS='$(CELL_LEFS) $(MACRO_LEFS_$(1))' \
-  FLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS_$(1))' FLOW_SDC=$(CURDIR)/$(SDC_$(1)) \
-  FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS)
+  FLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS_$(1))' FLOW_SDC=$(abspath $(SDC_$(1))) \
+  FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) \
+  $(if $(SETTINGS_$(1)),FLOW_SETTINGS=$(CURDIR)/$(SETTINGS_$(1)))
 
 # STAGES
 # A stage runs when the hash of its inputs' contents and settings is new, not
@@ -106,11 +107,14 @@ synth-$(1):
 endef
 
 # layout stage $(2) of level $(1), reading stage $(3); the level's own
-# script wins over the shared one
+# script wins over the shared one. A level laid out by another level's
+# scripts names that level in FLOW_OF_level, and its own settings on top of
+# that level's in SETTINGS_level.
+flow_of = $(or $(FLOW_OF_$(1)),$(1))
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 define layout_stage
 HASH_$(1)_$(2) = $$(call content_hash,$$(DIR_$(1))/$(3)/$(DESIGN_$(1)).$(if $(filter synth,$(3)),v,odb) \
-  flow/open.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/units.tcl) $$(call script_of,$(1),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
+  flow/open.tcl flow/$(call flow_of,$(1))/settings.tcl $$(SETTINGS_$(1)) $$(wildcard flow/$(call flow_of,$(1))/units.tcl) $$(call script_of,$(call flow_of,$(1)),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
   $$(SLOW_LIBS) $$(PNR_DONT_USE) $$(PNR_RUN))
 
 $$(DIR_$(1))/$(2)/stamp.%:
@@ -118,7 +122,7 @@ $$(DIR_$(1))/$(2)/stamp.%:
 	@rm -rf $$(DIR_$(1))/$(2) && mkdir -p $$(DIR_$(1))/$(2)
 	@$$(call flow_env,$(1)) FLOW_OUT=$$(DIR_$(1))/$(2) \
 	  $(if $(filter synth,$(3)),FLOW_NETLIST=$$(DIR_$(1))/synth/$(DESIGN_$(1)).v,FLOW_IN=$$(DIR_$(1))/$(3)/$(DESIGN_$(1)).odb) \
-	  $$(call timed,$(2)-$(1)) $$(PNR_RUN) $$(call script_of,$(1),$(2)) > $$(DIR_$(1))/$(2)/$(2).log 2>&1 \
+	  $$(call timed,$(2)-$(1)) $$(PNR_RUN) $$(call script_of,$(call flow_of,$(1)),$(2)) > $$(DIR_$(1))/$(2)/$(2).log 2>&1 \
 	  || { grep -v "^read \|ODB-0227" $$(DIR_$(1))/$(2)/$(2).log | tail -20; exit 1; }
 	@grep -h "^floorplan:\|^scan \|^global placement:\|^legalized:\|^worst slack\|^tns\|^Design area\|elapsed" $$(DIR_$(1))/$(2)/$(2).log || true
 	@touch $$@

@@ -107,7 +107,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/bfs_tile.func.sdc"
+      "constraints/bfs_tile.func.sdc",
+      "constraints/bfs_tile.clock_offset.sdc"
     ]
   },
   "goal": {

@@ -9,7 +9,7 @@
 # a level's GDS, views or final layout is older than its inputs.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := gds-bank views-final-bank eco1-gds
-# The tile's views are those of the ECO'd tile.
+# The tile's views are those of the delivered tile.
 HANDOFF_DIR_bank := $(DIR_bank)
 HANDOFF_DIR_tile := $(DIR_eco1)
 HANDOFF_CONFIG_bank := $(DESIGN_bank)
@@ -43,7 +43,7 @@ HANDOFF_CURRENT = $(DIR_bank)/final/stamp.$(HASH_bank_final) $(DIR_bank)/final/g
 HASH_handoff = $(call content_hash,$(DIR_bank)/final/$(DESIGN_bank).def $(DIR_bank)/final/$(DESIGN_bank).gds \
   $(DIR_bank)/final/$(DESIGN_bank).v $(wildcard $(DIR_bank)/views_final/$(DESIGN_bank)*) \
   $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).def $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).gds $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).v \
-  $(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_$(level)).$(mode).sdc)) \
+  $(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(level),$(mode)))) \
   flow/open.tcl $(wildcard scripts/handoff_*) mk/handoff.mk,$(CORNERS) $(HANDOFF_MODES) $(PNR_RUN) $(GDS_EMPTY))
 
 handoff: $(HANDOFF_BUILD)
@@ -112,6 +112,9 @@ handoff-unchanged:
 	  || { echo "handoff: FAIL, a layout or view of a level changed while the views were built; make handoff again"; exit 1; }
 
 # CONSTRAINTS
+# The tile's constraints are the delivered tile's joined SDC of each mode.
+handoff_sdc_file = $(if $(filter tile,$(1)),$(call sdc_of,eco1,$(2)),constraints/$(DESIGN_$(1)).$(2).sdc)
+
 # The project's SDC of level $(1) in mode $(2), with its reference registers
 # named from the delivered netlist and parasitics, and for the bank one line
 # a port for the budget table, in timing libraries as the project's own
@@ -119,7 +122,7 @@ handoff-unchanged:
 handoff_sdc = HANDOFF_TOP=$(DESIGN_$(1)) HANDOFF_CORNERS='$(CORNERS)' \
   $(foreach corner,$(CORNERS),HANDOFF_LIBS_$(corner)='$(call timing_libs,$(1),$(corner))') \
   HANDOFF_NETLIST=$(HANDOFF_$(1))/$(DESIGN_$(1)).v HANDOFF_SPEF=$(HANDOFF_$(1))/$(DESIGN_$(1)).spef \
-  HANDOFF_SDC=constraints/$(DESIGN_$(1)).$(2).sdc HANDOFF_OUT=$(HANDOFF_$(1))/$(DESIGN_$(1)).$(2).sdc \
+  HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2)) HANDOFF_OUT=$(HANDOFF_$(1))/$(DESIGN_$(1)).$(2).sdc \
   HANDOFF_PORTS=$(if $(filter bank,$(1)),$(HANDOFF_LOGS)/$(DESIGN_$(1)).$(2).ports.sdc) \
   $(OWN_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1
 
@@ -149,10 +152,10 @@ handoff-faults:
 
 # PICTURE
 # The placed tile for the README, of the layouts that the hand-off takes:
-# banks, SRAMs and the top's cells coloured by unit, with the ECO's cells in
-# black, without routing or power grid.
+# banks, SRAMs and the top's cells coloured by unit, without routing or
+# power grid.
 picture-units: $(HANDOFF_BUILD)
 	@mkdir -p $(HANDOFF)
 	@python3 scripts/layout_picture_units.py --def $(HANDOFF_DIR_tile)/final/$(DESIGN_tile).def \
 	  --block-def $(DIR_bank)/final/$(DESIGN_bank).def --lefs $(PICTURE_LEFS_tile) $(MACRO_LEFS_bank) \
-	  --eco-cells $(DIR_eco1)/netlist/added.txt --png $(HANDOFF)/$(DESIGN_tile)_units.png
+	  --png $(HANDOFF)/$(DESIGN_tile)_units.png

@@ -17,6 +17,10 @@ SIGNED_eco1 := $(BUILD)/signoff/$(CONFIG_eco1)
 .PHONY: $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
         flat-timing flat-timing-eco1 crossing-skew crossing-skew-eco1 own-checks signoff own-faults
 
+# Constraints of level $(1) in mode $(2): the delivered tile's joined SDC
+# holds the clock port offset too.
+sdc_of = $(if $(filter eco1,$(1)),$(ECO_SOURCES)/constraints/$(DESIGN_tile).$(2).sdc,constraints/$(DESIGN_$(1)).$(2).sdc)
+
 # LIBERTY FOR TIMING
 # OpenSTA passes no rising edge through the clock gate while its SE is held
 # at 1 (shift mode), so the gated registers would go untimed. The run-time
@@ -64,7 +68,7 @@ $(foreach level,$(OWN_LEVELS),scan-chains-$(level)): scan-chains-%:
 clock_slew = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIMIT_CORNERS='TT SS' CHECK_LIMIT_PS=$(or $(6),60) \
   CHECK_LIBS='$(call timing_libs,$(1),$(3))' CHECK_TOP=$(DESIGN_$(1)) \
   CHECK_NETLIST=$(SIGNED_$(1))/layout/final.v CHECK_SPEF=$(SIGNED_$(1))/parasitics/$(3).spef \
-  CHECK_SDC=$(or $(4),constraints/$(DESIGN_$(1)).$(2).sdc) \
+  CHECK_SDC=$(or $(4),$(call sdc_of,$(1),$(2))) \
   $(OWN_TIMER) scripts/check_clock_slew.tcl > $(OWN_BUILD)/$(1)/clock_slew_$(2)_$(3)$(5).log 2>&1
 
 # Run $(2) must exit 0 and print PASS on its line starting with $(3); it logs to $(1).
@@ -95,7 +99,7 @@ $(foreach level,$(OWN_LEVELS),clock-slew-$(level)): clock-slew-%: $(TIMING_CELLS
 CLOCK_TREE_CORNERS := TT SS
 clock_tree = CHECK_LABEL='$(1) $(2)' CHECK_OUT=$(OWN_BUILD)/$(1) CHECK_LIBS='$(call timing_libs,$(1),$(2))' \
   CHECK_TOP=$(DESIGN_$(1)) CHECK_NETLIST=$(SIGNED_$(1))/layout/final.v CHECK_SPEF=$(SIGNED_$(1))/parasitics/$(2).spef \
-  CHECK_SDC=$(or $(3),constraints/$(DESIGN_$(1)).func.sdc) \
+  CHECK_SDC=$(or $(3),$(call sdc_of,$(1),func)) \
   $(OWN_TIMER) scripts/clock_tree_report.tcl > $(OWN_BUILD)/$(1)/clock_tree_$(2)$(4).log 2>&1
 
 $(foreach level,$(OWN_LEVELS),clock-tree-$(level)): clock-tree-%: $(TIMING_CELLS)
@@ -117,11 +121,11 @@ $(foreach level,$(OWN_LEVELS),vt-share-$(level)): vt-share-%:
 FLAT_CHECKS_SS := setup hold
 FLAT_CHECKS_FF := hold
 flat_libs = $(call timing_cells,$(1)) $(filter-out %/$(DESIGN_bank)_SS.lib,$(MACRO_LIBS_tile)) $(MACRO_LIBS_bank)
-# The top level is the frozen tile or, with level eco1, the ECO'd one.
+# The top level is the frozen tile or, with level eco1, the delivered one.
 flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CHECKS='$(FLAT_CHECKS_$(2))' CHECK_LIBS='$(call flat_libs,$(2))' \
   CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_$(3))/layout/final.v $(SIGNED_bank)/layout/final.v' \
   CHECK_SPEF=$(SIGNED_$(3))/parasitics/$(2).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
-  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(2).spef CHECK_SDC=constraints/$(DESIGN_tile).$(1).sdc \
+  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(2).spef CHECK_SDC=$(call sdc_of,$(3),$(1)) \
   CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' \
   $(OWN_TIMER) scripts/flat_timing.tcl > $(OWN_BUILD)/$(3)/flat_timing_$(1)_$(2).log 2>&1
 
@@ -154,7 +158,7 @@ CROSSING_SKEW_PS := 30
 crossing_skew = CHECK_MODE=func CHECK_CORNER=$(1) CHECK_LIBS='$(call flat_libs,$(1))' \
   CHECK_TOP=$(DESIGN_tile) CHECK_NETLIST='$(SIGNED_$(2))/layout/final.v $(SIGNED_bank)/layout/final.v' \
   CHECK_SPEF=$(SIGNED_$(2))/parasitics/$(1).spef CHECK_BLOCK=$(DESIGN_bank) CHECK_BLOCK_COPIES=8 \
-  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(1).spef CHECK_SDC=constraints/$(DESIGN_tile).func.sdc \
+  CHECK_BLOCK_SPEF=$(SIGNED_bank)/parasitics/$(1).spef CHECK_SDC=$(call sdc_of,$(2),func) \
   CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' CHECK_ENDPOINT_PATHS=$(CROSSING_PATHS) \
   CHECK_SKEW_PS=$(CROSSING_SKEW_PS) CHECK_THREADS=$(OWN_THREADS) \
   $(OWN_TIMER) scripts/crossing_skew.tcl > $(OWN_BUILD)/$(2)/crossing_skew_$(1).log 2>&1
@@ -179,12 +183,40 @@ endef
 $(eval $(call crossing_skew_target,crossing-skew,tile))
 $(eval $(call crossing_skew_target,crossing-skew-eco1,eco1))
 
+# CLOCK PORT OFFSET
+# The delivered tile's crossings between clk and axi_clk, timed on its own
+# constraints without the offset budget, in both modes at SS and FF. Each
+# crossing's worst slack is the offset that it allows, and the check fails
+# when either direction allows less than the budget that the offset SDC sets.
+OFFSET_BUDGET_PS = $(shell sed -n 's/^set port_offset \([0-9.]*\).*/\1/p' $(ECO_SDC_OFFSET))
+OFFSET_CORNERS := SS FF
+clock_offset = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS='$(call timing_libs,eco1,$(2))' CHECK_TOP=$(DESIGN_tile) \
+  CHECK_NETLIST=$(SIGNED_eco1)/layout/final.v CHECK_SPEF=$(SIGNED_eco1)/parasitics/$(2).spef \
+  CHECK_SDC=constraints/$(DESIGN_tile).$(1).sdc CHECK_TYPICAL_ONLY= CHECK_BUDGET_PS=$(or $(3),$(OFFSET_BUDGET_PS)) \
+  $(OWN_TIMER) scripts/clock_offset.tcl > $(OWN_BUILD)/eco1/clock_offset_$(1)_$(2)$(4).log 2>&1
+
+.PHONY: clock-offset-eco1
+
+clock-offset-eco1: $(TIMING_CELLS)
+	@mkdir -p $(OWN_BUILD)/eco1
+	@$(call signed_off,eco1,clock offset)
+	@test -n "$(OFFSET_BUDGET_PS)" || { echo "clock offset: FAIL, cannot run: no port_offset in $(ECO_SDC_OFFSET)"; exit 1; }
+	@failed=0; \
+	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OFFSET_CORNERS),\
+	  $(call judged,$(OWN_BUILD)/eco1/clock_offset_$(mode)_$(corner).log,$(call clock_offset,$(mode),$(corner)),clock offset $(mode) $(corner));)) \
+	allowed=$$(awk '/^clock offset .*(PASS|FAIL), lead/ { for (i = 1; i < NF; i++) { \
+	    if ($$i == "lead" && (!seen || $$(i + 1) < lead)) lead = $$(i + 1); if ($$i == "lag" && (!seen || $$(i + 1) < lag)) lag = $$(i + 1) } seen = 1 } \
+	  END { if (seen) printf "axi_clk may lead clk by %s ps and lag it by %s ps", lead, lag; else printf "no figure" }' \
+	  $(OWN_BUILD)/eco1/clock_offset_*_??.log); \
+	if [ $$failed = 0 ]; then echo "clock offset: PASS, $$allowed (budget $(OFFSET_BUDGET_PS) ps each way)"; \
+	else echo "clock offset: FAIL, $$allowed (budget $(OFFSET_BUDGET_PS) ps each way)"; exit 1; fi
+
 # ALL CHECKS
 # Every check runs, each into a log of its own, and a summary line is printed
 # for each. The target fails if any check fails.
 OWN_CHECKS := $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
               flat-timing crossing-skew roundtrip xcheck check-floorplan check-floorplan-tile \
-              flat-timing-eco1 crossing-skew-eco1 roundtrip-eco1 xcheck-eco1 check-floorplan-eco1
+              flat-timing-eco1 crossing-skew-eco1 clock-offset-eco1 roundtrip-eco1 xcheck-eco1 check-floorplan-eco1
 
 # Records $(2) as PASS or FAIL in the summary, with the last line of its log $(1).
 define summarize
@@ -200,7 +232,8 @@ own-checks:
 
 # SIGN-OFF
 # Each level is built and signed off, the bank first, since the tile reads its
-# views, and the ECO'd tile last, since it starts from the tile's layout. Only SIGNOFF PASS counts: an open item fails here too. The tile's
+# views, and the delivered tile last, since its frozen table reads the tile's
+# layout. Only SIGNOFF PASS counts: an open item fails here too. The tile's
 # back end names its last target in SIGNOFF_BUILD_tile. SIGNOFF_ARGS adds
 # options to each level's run, such as --release or --record.
 SIGNOFF_BUILD_bank ?= gds-bank views-final-bank
@@ -227,7 +260,8 @@ signoff:
 # SDC, the tree's own limit at SS lowered to 40 ps, an SDC without clocks for
 # the clock tree report, RVT cells turned into SLVT ones, and a clock period
 # of 800 ps. The tile's floorplan check must fail when the crossbar's cells
-# move one pair pitch south, where they stood in release 1.2.
+# move one pair pitch south, where they stood in release 1.2. The clock
+# offset check must fail on the delivered tile against a budget of 500 ps.
 FAULTS := $(OWN_BUILD)/faults
 
 # Passes when the command $(2), a check of $(1), fails.
@@ -270,3 +304,7 @@ own-faults: $(TIMING_CELLS)
 	  CHECK_SDC=$(FAULTS)/bfs_bank.period.sdc CHECK_TYPICAL_ONLY='*/fakeram* */fakeregfile*' \
 	  $(OWN_TIMER) scripts/flat_timing.tcl > $(FAULTS)/flat_timing.log 2>&1 \
 	  ; grep "^flat timing" $(FAULTS)/flat_timing.log; grep -q ": PASS" $(FAULTS)/flat_timing.log)
+	@mkdir -p $(OWN_BUILD)/eco1
+	@$(call must_fail,clock offset,$(call clock_offset,func,SS,500,_budget500) \
+	  ; grep "^clock offset" $(OWN_BUILD)/eco1/clock_offset_func_SS_budget500.log; \
+	  grep -q ": PASS" $(OWN_BUILD)/eco1/clock_offset_func_SS_budget500.log)

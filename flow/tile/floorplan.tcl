@@ -43,9 +43,9 @@ set units [top_cell_units $block]
 
 # SPINE
 # The spine is as planned unless the top's own cells, at their scan twins'
-# size, would fill its rows past the settings' utilization. It then widens,
-# and the page buffer column's side strips count once they are wide enough
-# to hold tapped rows.
+# size, would fill its rows past the settings' utilization and the settings
+# let it widen. It then widens, and the page buffer column's side strips
+# count once they are wide enough to hold tapped rows.
 set db [ord::get_db]
 set cell_area 0.0
 set crossbar_area 0.0
@@ -77,7 +77,7 @@ while 1 {
     } else {
         set rows_area [expr {$rows_area - ($buffer_width + 2 * $macro_halo) * $column_height}]
     }
-    if {$cell_area <= $spine_utilization * $rows_area} {
+    if {$cell_area <= $spine_utilization * $rows_area || !$spine_widens} {
         break
     }
     set spine [expr {$spine + 10 * $site_width}]

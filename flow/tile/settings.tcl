@@ -7,6 +7,7 @@ set macro_halo 1.08                 ;# rows kept clear around each macro
 set channel_least 14.0              ;# shorter row pieces beside a macro get no tap
 set spine_width 105.84              ;# the synthesized top cells at 50% of the spine rows (plan, section Tile outline)
 set spine_utilization 0.50          ;# from the router's congestion map with the crossbar at the centre (plan, section Tile outline); at 0.60 the rows stood 70% full after the tree and detailed routing did not converge
+set spine_widens 1                  ;# the spine widens for cells past that utilization
 set bank_channel 0.072              ;# stacked banks nearly abut: the widest M4 to M6 spacing between their abstracts, whose obstructions reach the edges
 set row_halo_y 1.08
 set pairs 4
@@ -65,3 +66,9 @@ set signal_layers M2-M7
 set supply_top_layer M9
 set clock_layers M4-M7
 set place_density 0.70
+
+# LEVEL
+# A level laid out by these scripts may set its own values after these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}

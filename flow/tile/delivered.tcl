@@ -1,0 +1,2 @@
+# SPINE
+set spine_widens 0                  ;# the delivered tile keeps release 1.3's outline and pins, so its spine rows hold the patched top's cells at 55%
