@@ -216,7 +216,8 @@ clock-offset-eco1: $(TIMING_CELLS)
 # for each. The target fails if any check fails.
 OWN_CHECKS := $(foreach level,$(OWN_LEVELS),scan-chains-$(level) clock-slew-$(level) clock-tree-$(level) vt-share-$(level)) \
               flat-timing crossing-skew roundtrip xcheck check-floorplan check-floorplan-tile \
-              flat-timing-eco1 crossing-skew-eco1 clock-offset-eco1 roundtrip-eco1 xcheck-eco1 check-floorplan-eco1
+              flat-timing-eco1 crossing-skew-eco1 clock-offset-eco1 roundtrip-eco1 xcheck-eco1 check-floorplan-eco1 \
+              workload-draws-eco1
 
 # Records $(2) as PASS or FAIL in the summary, with the last line of its log $(1).
 define summarize

@@ -88,3 +88,34 @@ xcheck-fault:
 	else \
 	  echo "xcheck-fault: the check failed, as it must"; \
 	fi
+
+# WORKLOAD DRAWS
+# The rated search at seeds 1 to 48 on one bench build, DRAWS_JOBS runs side by side. Every draw must reach
+# 5.5 probes a cycle, and a run that fails, times out or prints no figure fails the target. The fault copy of
+# the testbench prints no rate figure, so the target must fail on it.
+DRAWS_RTL ?= rtl
+DRAWS_TB ?= tb
+DRAWS_JOBS ?= 6
+
+.PHONY: workload-draws workload-draws-eco1 workload-draws-fault
+
+workload-draws:
+	BENCH_BUILD='$(VERILATOR_BENCH)' tests/workload_draws/run.sh $(DRAWS_RTL) $(DRAWS_TB) \
+	  $(TEST_BUILD)/workload_draws $(DRAWS_JOBS)
+
+workload-draws-eco1: eco-sources
+	BENCH_BUILD='$(VERILATOR_BENCH)' tests/workload_draws/run.sh $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb \
+	  $(TEST_BUILD)/workload_draws_eco1 $(DRAWS_JOBS)
+
+workload-draws-fault:
+	grep -q 'FIGURE %sprobes_per_cycle' $(DRAWS_TB)/bfs_tile_tb.sv
+	rm -rf $(TEST_BUILD)/workload_draws_fault && mkdir -p $(TEST_BUILD)/workload_draws_fault
+	cp -r $(DRAWS_TB) $(TEST_BUILD)/workload_draws_fault/tb
+	sed -i '/"FIGURE %sprobes_per_cycle/d' $(TEST_BUILD)/workload_draws_fault/tb/bfs_tile_tb.sv
+	! grep -q 'FIGURE %sprobes_per_cycle' $(TEST_BUILD)/workload_draws_fault/tb/bfs_tile_tb.sv
+	if BENCH_BUILD='$(VERILATOR_BENCH)' tests/workload_draws/run.sh $(DRAWS_RTL) $(TEST_BUILD)/workload_draws_fault/tb \
+	  $(TEST_BUILD)/workload_draws_fault $(DRAWS_JOBS); then \
+	  echo "workload-draws-fault: the run passed a bench that prints no rate"; exit 1; \
+	else \
+	  echo "workload-draws-fault: the run failed, as it must"; \
+	fi
