@@ -76,7 +76,7 @@ flow_env = FLOW_DESIGN=$(DESIGN_$(1)) FLOW_LEVEL=$(call flow_of,$(1)) PLATFORM_D
   FLOW_TECH_LEF='$(TECH_LEF)' FLOW_LEFS='$(CELL_LEFS) $(MACRO_LEFS_$(1))' \
   FLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS_$(1))' FLOW_SDC=$(abspath $(SDC_$(1))) \
   FLOW_DONT_USE='$(PNR_DONT_USE)' FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) \
-  $(if $(SETTINGS_$(1)),FLOW_SETTINGS=$(CURDIR)/$(SETTINGS_$(1)))
+  $(if $(SETTINGS_$(1)),FLOW_SETTINGS=$(CURDIR)/$(SETTINGS_$(1))) $(FLOW_ENV_$(1))
 
 # STAGES
 # A stage runs when the hash of its inputs' contents and settings is new, not
@@ -108,13 +108,14 @@ endef
 
 # layout stage $(2) of level $(1), reading stage $(3); the level's own
 # script wins over the shared one. A level laid out by another level's
-# scripts names that level in FLOW_OF_level, and its own settings on top of
-# that level's in SETTINGS_level.
+# scripts names that level in FLOW_OF_level, its own settings on top of
+# that level's in SETTINGS_level, and the files that those settings read in
+# INPUTS_level.
 flow_of = $(or $(FLOW_OF_$(1)),$(1))
 script_of = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 define layout_stage
 HASH_$(1)_$(2) = $$(call content_hash,$$(DIR_$(1))/$(3)/$(DESIGN_$(1)).$(if $(filter synth,$(3)),v,odb) \
-  flow/open.tcl flow/$(call flow_of,$(1))/settings.tcl $$(SETTINGS_$(1)) $$(wildcard flow/$(call flow_of,$(1))/units.tcl) $$(call script_of,$(call flow_of,$(1)),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
+  flow/open.tcl flow/$(call flow_of,$(1))/settings.tcl $$(SETTINGS_$(1)) $$(INPUTS_$(1)) $$(wildcard flow/$(call flow_of,$(1))/units.tcl) $$(call script_of,$(call flow_of,$(1)),$(2)) $$(wildcard $(PNR_HOOKS)/$(2).tcl) $$(SDC_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
   $$(SLOW_LIBS) $$(PNR_DONT_USE) $$(PNR_RUN))
 
 $$(DIR_$(1))/$(2)/stamp.%:

@@ -5,6 +5,26 @@ FLOW_OF_eco1 := tile
 SETTINGS_eco1 := flow/tile/delivered.tcl
 PICTURE_LEFS_eco1 = $(PICTURE_LEFS_tile)
 
+# PINS
+# The frozen tile's pins, as its floorplan placed them, for the delivered
+# tile's floorplan.
+ECO_PINS := $(DIR_eco1)/pins/$(DESIGN_tile).pins
+INPUTS_eco1 = $(ECO_PINS)
+FLOW_ENV_eco1 = FLOW_PIN_FILE=$(ECO_PINS)
+HASH_eco1_pins = $(call content_hash,$(DIR_tile)/floorplan/$(DESIGN_tile).def scripts/def_pins.py,)
+
+.PHONY: eco1-pins
+
+eco1-pins: tile-floorplan
+	$(call stage,$(DIR_eco1)/pins/stamp.$(HASH_eco1_pins))
+
+$(DIR_eco1)/pins/stamp.%:
+	@rm -rf $(DIR_eco1)/pins && mkdir -p $(DIR_eco1)/pins
+	@python3 scripts/def_pins.py $(DIR_tile)/floorplan/$(DESIGN_tile).def --out $(ECO_PINS)
+	@touch $@
+
+eco1-floorplan: eco1-pins
+
 $(eval $(call layout_stage,eco1,floorplan,synth))
 $(eval $(call layout_stage,eco1,pdn,floorplan))
 $(eval $(call layout_stage,eco1,scan_swap,pdn))

@@ -225,11 +225,34 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # PINS
 # The router ports, AXI4-Lite, clocks and resets enter the north edge, the
 # remote ports and scan the south edge, each in a band over the spine. The
-# clock sits at the middle of the north edge.
-set middle [expr {$die_width / 2}]
-set band_low [expr {$middle - $pin_band / 2}]
-set band_high [expr {$middle + $pin_band / 2}]
-place_pin -pin_name clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
+# clock sits at the middle of the north edge. A level whose settings name a
+# pin file takes every pin from it instead, as an earlier layout placed it.
+proc place_pins_from {file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "floorplan: no port or layer for '$line' in $file"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        $pin setPlacementStatus PLACED
+        incr count
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no pin in $file"
+        }
+    }
+    puts "floorplan: $count pins from $file"
+}
+
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {
@@ -240,8 +263,17 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$band_low-$band_high
-place_pins -hor_layers M4 -ver_layers $pin_layers -exclude left:* -exclude right:*
+
+if {$pin_file ne ""} {
+    place_pins_from $pin_file
+} else {
+    set middle [expr {$die_width / 2}]
+    set band_low [expr {$middle - $pin_band / 2}]
+    set band_high [expr {$middle + $pin_band / 2}]
+    place_pin -pin_name clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
+    set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$band_low-$band_high
+    set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$band_low-$band_high
+    place_pins -hor_layers M4 -ver_layers $pin_layers -exclude left:* -exclude right:*
+}
 
 save_stage floorplan

@@ -21,6 +21,7 @@ set north_ports {clk axi_clk rst_n axi_rst_n page_req_* page_rsp_* rec_* axi_*}
 set south_ports {rin_* rout_* scan_*}
 set pin_layers {M5 M7}
 set pin_band 90.0                   ;# width of each band, centred
+set pin_file ""                     ;# pins placed by the script, not taken from a file
 
 # POWER
 set rail_width 0.018
