@@ -62,18 +62,17 @@ report_tns -digits 1
 # whose pins changed or moved are routed again.
 set setup_margin 5
 set hold_margin 11
-if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
+proc eco_round {repairs} {
     set before {}
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental -allow_congestion
-    eco_repair_setup $setup_margin
-    eco_repair_hold $hold_margin
+    uplevel #0 $repairs
 
     set changed {}
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             lappend changed $inst
@@ -82,7 +81,7 @@ if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin
         }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
+    foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
@@ -108,12 +107,19 @@ if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin
         }
     }
     puts "eco: [llength $changed] cells new, resized or moved, [dict size $nets] nets routed again"
-    global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-    detailed_route -output_drc $out/drc.rpt -verbose 1
+    global_route -end_incremental -allow_congestion -congestion_report_file $::out/congestion.rpt
+    detailed_route -output_drc $::out/drc.rpt -verbose 1
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
-    check_antennas -report_file $out/antenna.rpt
+    check_antennas -report_file $::out/antenna.rpt
+}
+
+if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
+    eco_round {
+        eco_repair_setup $setup_margin
+        eco_repair_hold $hold_margin
+    }
 } elseif {$extracted} {
     puts "eco: routed timing meets, nothing to repair"
 } else {
@@ -130,6 +136,24 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
 } else {
     write_spef $out/$design.spef
     read_spef $out/$design.spef
+
+    # SLEW ROUND
+    # A setup repair's new buffer can drive a net that the router made longer
+    # than the repair's estimate. A slew or capacitance miss on the extracted
+    # wires therefore opens one round of design repair.
+    set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$electrical_misses > 0} {
+        puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
+        eco_round {
+            repair_design
+        }
+        write_db $out/$design.odb
+        write_def $out/$design.def
+        write_verilog $out/$design.v
+        extract_parasitics -ext_model_file $rules
+        write_spef $out/$design.spef
+        read_spef $out/$design.spef
+    }
 }
 foreach corner {SS FF} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
