@@ -115,6 +115,77 @@ proc eco_round {repairs} {
     check_antennas -report_file $::out/antenna.rpt
 }
 
+proc dont_use {name} {
+    foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The next stronger cell of an instance's function and threshold: the
+# smallest of at least 1.5 times its area, else the largest above it.
+proc stronger_cell {master} {
+    if {![regexp {^(.+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family flavor]} {
+        error "eco: no drive strength in the cell name $master"
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set best ""
+    set largest ""
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavor] {
+        set name [get_name $cell]
+        if {![regexp "^${family}x\[0-9\]+f?_ASAP7_75t_$flavor\$" $name] || [dont_use $name]} {
+            continue
+        }
+        set size [get_property $cell area]
+        if {$size <= $area} {
+            continue
+        }
+        if {$size >= 1.5 * $area && ($best eq "" || $size < [lindex $best 1])} {
+            set best [list $name $size]
+        }
+        if {$largest eq "" || $size > [lindex $largest 1]} {
+            set largest [list $name $size]
+        }
+    }
+    if {$best ne ""} {
+        return [lindex $best 0]
+    }
+    return [lindex $largest 0]
+}
+
+# Instances that drive a net with a slew or capacitance miss, each with the
+# cell that it is to take.
+proc stronger_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set pairs {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            if {[dict exists $pairs [get_full_name $inst]] || [string match *bfs_bank* $master] || [string match *fakeram* $master]} {
+                continue
+            }
+            set cell [stronger_cell $master]
+            if {$cell ne ""} {
+                dict set pairs [get_full_name $inst] $cell
+            }
+        }
+    }
+    if {[dict size $pairs] == 0} {
+        error "eco: no driver to size up for the misses:\n$text"
+    }
+    return $pairs
+}
+
 if {$extracted && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin)} {
     eco_round {
         eco_repair_setup $setup_margin
@@ -139,13 +210,20 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
 
     # SLEW ROUND
     # A setup repair's new buffer can drive a net that the router made longer
-    # than the repair's estimate. A slew or capacitance miss on the extracted
-    # wires therefore opens one round of design repair.
+    # than the repair's estimate. Each driver of a net with a slew or
+    # capacitance miss on the extracted wires is sized up to a stronger cell of
+    # its function and threshold, and one more round legalizes it and routes
+    # its nets again.
     set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     if {$electrical_misses > 0} {
-        puts "eco: $electrical_misses slew or capacitance misses on extracted wires"
+        set ::stronger [stronger_drivers]
+        puts "eco: $electrical_misses slew or capacitance misses on extracted wires, [expr {[llength $::stronger] / 2}] drivers sized up"
         eco_round {
-            repair_design
+            foreach {inst cell} $::stronger {
+                if {![replace_cell $inst $cell]} {
+                    error "eco: $inst does not take $cell"
+                }
+            }
         }
         write_db $out/$design.odb
         write_def $out/$design.def
