@@ -729,8 +729,20 @@ survivors. The remote list's window-1 limit stuck at 1 (``4'(k) <
 vertex_count[8:5]`` in ``remote_window_full``, mutant 17) fails the
 searches that commit 5c9cd5c added to ``test=map``, which lower
 VERTEX_COUNT into the first two windows of a group (6 errors on a mutated
-copy of the RTL). The check on the layout of run eco1-layout-3 (the same
-RTL, with that testbench) catches 28 of 30 and 19 of 20. Three stand:
+copy of the RTL). Mutant 32, which left the map beats' fill order to the
+level start after a reset, is invisible: ``fill_read`` is read only with
+``map_fill_valid``, no map beat arrives before a map request, and only a
+level start enables the map and clears ``fill_read`` in the same cycle.
+
+The delivered tile's configuration draws in the AXI slave and the sequencer
+too, which its patches change. On the delivered RTL it caught 29 of 30 and
+17 of 20 in run delivered-layout-1. Of the four survivors, the work queue's live flag of window 9
+stuck at 1 (mutant 2, release 1.3's mutant 7) lists a window of visited
+vertices with an empty mask, which the offset fetcher drops, and only
+moves cycles. Commit TBCOMMIT catches it: with the map off every port moves
+as in release 1.3, so ``test=directed`` now holds the LEVEL_CYCLES of each
+level of its undirected search to release 1.3's (on a mutated copy of the
+RTL, level 5 takes 483 cycles against 477). Three stand:
 
 .. list-table::
    :header-rows: 1
@@ -739,25 +751,28 @@ RTL, with that testbench) catches 28 of 30 and 19 of 20. Three stand:
    * - mutant
      - why no test can see it
      - runs
-   * - ``unvisited_window[307]`` stuck at 1 in the reduction of
-       ``unvisited_live`` (work queue)
-     - The same as release 1.3's mutant 7: a window whose unvisited bits are
-       all zero is listed with an empty mask, which the offset fetcher
-       passes over. Only the cycle count moves.
-     - every run passes; ``test=map`` takes 410,915 cycles against 401,499
-       on the first attempt's RTL
-   * - ``!rst_n`` stuck at 0 in the reset of ``fill_read``, so only a level
-       start clears the map beats' fill order (work queue, mutant 32)
-     - ``fill_read`` is read only with ``map_fill_valid``. After a reset no
-       map beat arrives before a map request, a request needs
-       ``map_active``, and only a level start sets that, which clears
-       ``fill_read`` in the same cycle. The value held from a reset to the
-       next level start is never used.
-     - ``test=map`` of commit 5c9cd5c passes on a mutated copy of the RTL
    * - ``request_group == 8'(GROUPS - 1)`` stuck at 0, so the map request
-       side never stops at group 255 (work queue)
-     - Each scanner writes words 0 to 255 once a level, so once the request
-       side has stepped past group 255 it has passed every entry still held
-       and cannot step again before the next level start, which sets it back
+       side never stops at group 255 (work queue, mutant 107)
+     - Each scanner writes words 0 to 255 once a level, on SCAN, so once the
+       request side has stepped past group 255 every entry still held has
+       been stepped and ``held`` equals ``request_offset`` in every bank; no
+       step can follow before the next level start, which sets the side back
        to scanning. During a drain the request side is stopped throughout.
-     - every run passes, cycle for cycle
+     - every run passes on a mutated copy, cycle for cycle
+   * - The default of the sequencer's wait condition is 1 instead of 0
+       (``tile_ctrl.sv``, mutant 100)
+     - The default covers IDLE and the three ISSUE states, and codes 14 and 15,
+       which no transition reaches. There only the quiet count changes (it
+       counts up to 7 instead of staying at 0), and none of those states
+       reads the wait condition, the held condition or the count. Every
+       change of state clears the count, so each state that reads it starts
+       from 0 as before, and the count reaches no port.
+     - every run passes on a mutated copy, cycle for cycle
+   * - FOUND and VISITED thaw in every SETTLE cycle, not only in the one that
+       goes to IDLE (``tile_ctrl.sv``, mutant 109)
+     - SETTLE follows CLEAR_RUN or SWAP_RUN only once every bank is done and
+       the condition has held eight more cycles, longer than the five-stage
+       bank sum, so the sum is already constant. No bank works and no
+       message is decided in SETTLE, so thawing earlier writes the values
+       that the frozen registers already hold.
+     - every run passes on a mutated copy
