@@ -79,7 +79,10 @@ There is one core clock, ``clk`` at 943 ps, on both levels. The AXI4-Lite
 port runs on ``axi_clk`` at 1,886 ps, which is divided by two from ``clk``
 outside the tile and declared as a generated clock on its port, so paths
 between the two are timed as synchronous. There are no asynchronous clocks.
-Setup uncertainty is 28 ps and hold 8 ps. The modes are functional (``func``)
+Setup uncertainty is 28 ps and hold 8 ps. The delivered tile's constraints
+let the two clock ports stand up to 50 ps apart either way, which every
+crossing carries on top of that uncertainty (Mohaka-BFS integration note,
+section Clocks). The modes are functional (``func``)
 and scan shift (``shift``, both clocks at 10 ns with ``scan_en`` at 1), with
 full scan, clock gating and synchronous resets.
 

@@ -100,6 +100,7 @@ $(HANDOFF)/stamp.%:
 	  --signoff $(foreach level,bank tile,$(HANDOFF_CONFIG_$(level))=$(BUILD)/signoff/$(HANDOFF_CONFIG_$(level))/report.json=$(HANDOFF_DIR_$(level))/final/$(DESIGN_$(level)).def) \
 	  --note "parasitics: one extraction corner, as the kit's rules have one; each SPEF serves SS, TT and FF" \
 	  --note "empty cells: the SRAM macros ($(GDS_EMPTY)), which have abstract views only" \
+	  --note "clock ports: each rising edge of axi_clk within $(OFFSET_BUDGET_PS) ps of the rising edge of clk on which it falls, either way; the tile's SDC carries it as inter-clock uncertainty" \
 	  $(HANDOFF_VIEWS)
 	@rm $(foreach level,bank tile,$(HANDOFF_LOGS)/$(DESIGN_$(level)).odb)
 	@+$(MAKE) -s --no-print-directory handoff-unchanged HANDOFF_STAMP=$*
