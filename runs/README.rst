@@ -51,6 +51,13 @@ eco1-layout-3       eco1  GDS, whole sign-off   -81.0 ps         -1.22 ns     +9
 release-1.4.1       bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.4.1       tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
 release-1.4.1       eco1  GDS, whole sign-off   -81.0 ps         -1.22 ns     +9.6 ps   0          0          87,868 um2 die
+delivered-layout-1  eco1  GDS, flow's report    +5.7 ps          0            +11.1 ps  0          0          90,441 um2 die
+delivered-layout-1  eco1  GDS, frozen table     +8.4 ps          0            +10.8 ps  0          0          87,868 um2 die
+delivered-layout-1  eco1  GDS, whole sign-off   +6.7 ps          0            +6.7 ps   0          0          87,868 um2 die
+workload-draws-1    eco1  48 workload draws     —                —            —         —          —          5.12 to 6.00 probes a cycle
+release-1.5         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.5         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
+release-1.5         eco1  GDS, whole sign-off   +6.7 ps          0            +6.7 ps   0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -122,3 +129,16 @@ SIGNOFF_ARGS=--release`` and ``make handoff`` in a clean clone of commit
 8d4e41c, which rebuilt eco1-layout-3's layout identically: the bank and
 release 1.3's tile pass in release mode, the ECO'd tile fails setup at SS
 and the record check only.
+
+delivered-layout-1 is the delivered tile laid out afresh by the tile's
+flow, in working copies: with the spine free to widen (its row gives the
+widened die), with the planned spine but the pin placer's own pins (the
+[frozen] table failed on the pins), and with release 1.3's pins, whose
+sign-off run (the third row) failed only the slew limit on two pins and a
+stale pending row; the slew round that followed is in release-1.5.
+workload-draws-1 is the rated search at seeds 1 to 48 on the delivered
+RTL. release-1.5 is ``make signoff SIGNOFF_ARGS=--record`` and ``make
+handoff`` in a clean clone of commit 7c00d39, brought to 96207fe before the
+delivered tile's stage: the sign-off command passes all three
+configurations, and the project's checks all but the delivered tile's
+clock slew at clock-tree pins and the workload draws.
