@@ -632,6 +632,74 @@ seed 1. The other runs are sign-off runs of the ECO's configuration
        Run eco1-layout-3: 19 buffers, and the sign-off command's
        electrical check passes at SS in both modes
 
+Rows E5 and E6 concern the ECO's layout on release 1.3's routed tile, whose
+stages ran last in release 1.4.1. The delivered tile is now laid out afresh
+by the tile's flow (run delivered-layout-1).
+
+Faults of the delivered tile
+----------------------------
+
+These were found in the delivered tile after release 1.4.1, each with its
+failing case, and mended or listed in one layout round (runs
+delivered-layout-1 and release-1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - A write or read to BETA is answered OKAY while the master holds
+       bready or rready low, and ``rst_n`` is pulsed for 4 cycles of
+       ``clk``. The slave drops ``axi_bvalid`` or ``axi_rvalid`` at the two
+       edges at which it sees the reset and offers the response again after
+       it as SLVERR, with zero data for a read.
+     - high
+     - Only the readies are gated with the registered resets; a response
+       valid drops only with ``axi_rst_n``. SLVERR and zero data are set
+       only on a response formed while the slave sees ``rst_n`` low.
+     - ``test=reset`` (its reset_response part): 80 errors before the mend,
+       none after
+   * - D2
+     - DRAIN taken by the ``clk`` domain in the cycle in which SEED's or a
+       level's final flush condition holds leaves seed done or level done
+       set with drain done (STATUS 0x024 or 0x028).
+     - medium
+     - The done bits' clear and the done bits that a command sets at once
+       follow the state case, so a new command's clear wins.
+     - ``test=drain`` (its drain_done part): 8 errors before the mend, none
+       after
+   * - D3
+     - An ``axi_clk`` that leads or lags ``clk`` at the ports: the
+       constraints timed the crossings with coincident edges, and the worst
+       crossing kept 17.6 ps of setup at SS.
+     - medium
+     - A 50 ps budget either way, as inter-clock uncertainty in both modes;
+       the layout closes with it, and a check times the crossings without
+       it.
+     - ``make clock-offset-eco1``, run release-1.5
+   * - D4
+     - The sustained rate rested on seed 1. At seeds 1 to 48, four draws
+       miss 5.5 probes a cycle (5.12 at worst), three of them with a root of
+       degree 7 or 8 and one of degree 28.
+     - high
+     - None in the RTL: the miss stands in ``signoff/pending`` with its
+       cause, and the rate is now judged on the 48 draws.
+     - ``make workload-draws-eco1``, run workload-draws-1
+   * - D5
+     - The last two remote messages taken before ``rin_ready`` falls in a
+       CLEAR that follows DRAIN wait undecided in the next search instead of
+       being discarded.
+     - low
+     - None in the RTL: the interface note states it, and the integration
+       note's drain sequence leaves no message in flight at CLEAR.
+     - a directed simulation outside the bench (a record of vertex 9 at
+       depth 1 after the next START); no bench run covers it
+
 Surviving mutants
 -----------------
 

@@ -9,18 +9,31 @@ south edge (remote VISIT messages). Here we give what the chip around it
 must provide. What is seen at each port and register is in the Mohaka-BFS
 tile interface, and the outline, pins and channels in the Mohaka-BFS
 floorplan note.
+
+The block that we deliver, the delivered tile, is release 1.3's RTL with
+the patches in ``eco/``: the remote map of ECO 1, an AXI4-Lite response that
+stays offered through ``rst_n``, and a command's clear of the done bits that
+wins over a done bit set in the same cycle. The tile's flow lays it out
+afresh inside release 1.3's outline and with its pins, and its sign-off
+configuration is ``bfs_tile_eco1``. The bank is release 1.3's.
+
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
 netlists, SPEF, SDC for each level and mode, and the port budgets. In run
-release-1.3 it built 19 views, listed with their checksums in
-``build/handoff/MANIFEST``, and its own check of them passed. The kit's
+release-1.5 it built 19 views of the bank and the delivered tile,
+listed with their checksums in ``build/handoff/MANIFEST``, and its own check
+of them passed. The kit's
 extraction rules have one corner, so each level has one SPEF, which serves
 the SS, TT and FF timing corners alike, as it does in sign-off. The SPEF is
 the flow's extraction of the routed database, whose net names match the
 delivered netlist.
 
-Run release-1.3 is the release: ``make signoff`` in release mode and then
-``make handoff``, from a clean checkout of commit 8c6afac. Every figure
+Run release-1.5 is the release: ``make signoff SIGNOFF_ARGS=--record`` and
+then ``make handoff``, in a clean clone of commit 7c00d39 that was brought to
+commit 96207fe before the delivered tile's stage. That step changed only the
+delivered tile's testbench patch, the plan and a note that the hand-off
+writes into its MANIFEST, so the bank and release 1.3's tile were built at
+7c00d39 and the delivered tile at 96207fe. Every figure
 measured on a layout or in simulation names the run that measured it.
 Figures marked as estimates rest on the SRAMs' typical-only views or on
 their stated power.
@@ -39,8 +52,8 @@ port          period    source
 
 The constraints declare ``axi_clk`` as a clock generated from the ``clk``
 port, divided by two, so each rising edge of ``axi_clk`` falls on a rising
-edge of ``clk`` at the ports, with no offset between them. Paths between the
-two domains are timed as synchronous. Register accesses cross by a toggle
+edge of ``clk`` at the ports. Paths between the two domains are timed as
+synchronous, with a budget for the offset between the two ports (below). Register accesses cross by a toggle
 handshake whose every path is timed, and there is no synchronizer. The AXI4-Lite
 ports are timed on ``axi_clk`` itself, so the AXI master launches and
 captures on ``axi_clk`` (or on the ``clk`` edges on which ``axi_clk`` rises).
@@ -49,56 +62,57 @@ The integrator must provide:
 
 * ``clk`` and ``axi_clk`` from one source, with the divider outside the
   tile.
-* Rising edges of both that reach the two ports together. The crossing
-  paths were timed with coincident edges, so any skew between the ports
-  comes out of their slack. In flat timing the tile's worst setup endpoint
-  is the AXI slave's read-data register, which ``clk`` registers feed
-  (section Sign-off). We have not derived the skew that the crossings
-  allow.
+* Each rising edge of ``axi_clk`` at its port within 50 ps of the rising
+  edge of ``clk`` on which it falls, before or after it, in both modes. The
+  tile's constraints carry this offset as inter-clock uncertainty on every
+  crossing, on top of the clocks' own uncertainty, so sign-off and flat
+  timing close with it. Timed without the budget, the crossings of the
+  delivered tile allow ``axi_clk`` to lead ``clk`` by 61.7 ps and to lag it
+  by 59.6 ps (run release-1.5, both modes at SS and FF). The lead is bound by
+  the hold of ``u_axi_regs_file.response_data[29]`` at FF (an ``axi_clk`` to ``clk`` crossing), the lag by the hold of ``u_axi_regs.read_data[13]`` at FF (``clk`` to ``axi_clk``).
 * Clock jitter within the uncertainty that the constraints assume, 28 ps
   for setup and 8 ps for hold on both clocks.
 * In scan shift, ``axi_clk`` at the same 10 ns as ``clk`` and in phase with
   it, not divided (section Scan).
 
-The tile's trees add this insertion delay after each clock port, to every
-register and macro clock pin, the banks' own trees included from their
-timing views (run release-1.3). The skew is the spread between the earliest
-and the latest of those pins. For ``clk`` the earliest are the page
-buffers' clock pins and the latest are crossbar registers. The integrator
-balances its own registers against the mean arrival at the port registers
-(section Port budgets).
+The delivered tile's trees add this insertion delay after each clock port,
+to every register and macro clock pin, the banks' own trees included from
+their timing views (run release-1.5). The skew is the spread between the
+earliest and the latest of those pins. The integrator balances its own
+registers against the mean arrival at the port registers (section Port
+budgets).
 
 ======= ================= ========= ================= =========
 clock   insertion, TT     skew, TT  insertion, SS     skew, SS
 ======= ================= ========= ================= =========
-clk     236.1 to 366.1 ps 130.0 ps  308.8 to 487.2 ps 178.4 ps
-axi_clk 311.2 to 367.7 ps 56.5 ps   410.5 to 485.5 ps 75.0 ps
+clk     291.2 to 368.1 ps 76.8 ps   388.0 to 485.5 ps 97.4 ps
+axi_clk 306.0 to 362.9 ps 57.0 ps   406.8 to 480.8 ps 74.0 ps
 ======= ================= ========= ================= =========
 
 The slew at clock-tree pins is limited to 60 ps at TT. The sign-off command
-holds the register and macro clock pins to it, and reads at most 33.1 ps in
-the bank and 40.3 ps in the tile. ``make own-checks`` reads every pin of
-each tree, buffers included, in both modes at SS, TT and FF, and judges the
-TT and SS figures against the same limit. Both levels pass (run release-1.3):
+holds the register and macro clock pins to it, and reads at most 28.3 ps in
+the bank and 38.3 ps in the delivered tile. ``make own-checks`` reads every
+pin of each tree, buffers included, in both modes at SS, TT and FF, and
+judges the TT and SS figures against the same limit, since the
+specification wants the tree built to meet it at the slow corner. The bank
+passes, and the delivered tile does not (run release-1.5):
 
-========== ======== ======== ======== ================================================
-level      TT       SS       FF       worst pin
-========== ======== ======== ======== ================================================
-bank       49.6 ps  54.9 ps  49.2 ps  input of ``clkbuf_leaf_40_clk``
-tile       45.6 ps  54.9 ps  43.0 ps  clock pin of ``u_offset_fetch.u_walk.degree[22]``
-                                      at SS, input of ``clkbuf_leaf_3__025481_`` at TT
-========== ======== ======== ======== ================================================
+============== ======== ======== ======== ========================================
+level          TT       SS       FF       worst pin
+============== ======== ======== ======== ========================================
+bank           49.6 ps  54.9 ps  49.2 ps  input of ``clkbuf_leaf_40_clk``
+delivered tile 74.4 ps  80.8 ps  73.6 ps  input of ``clkbuf_leaf_4__027652_``
+============== ======== ======== ======== ========================================
 
-The bank's worst pin is a leaf clock buffer's input. The tile's is a
-register clock pin at SS and a leaf clock buffer's input at TT. The tile's
-SDC sets no clock-path transition limit; the sign-off command holds the
-register and macro clock pins to 60 ps at TT, and the project's check holds
-every pin of each tree to it at TT and SS, since the specification wants
-the tree built to meet the limit at the slow corner. The tree builder's
-slew target is 40 ps in the bank and 25 ps in the tile, and each of the
-tile's clock gates that drives a clock buffer is an ICGx2: an ICGx1 there
-reached 62.0 ps at SS at its output (run clock-slew-1). At 30 ps the tile
-of release 1.3's outline read 64.8 ps at SS (run tile-outline-1).
+The delivered tile's slow pins are the inputs of three leaf buffers of one
+gated tree, which their level-3 buffer drives 44 um west over a 133.6 um net
+that it shares with four near leaves; 3 pins are over 60 ps at TT and 8 at
+SS, and every register and macro clock pin is under it (52.9 ps at SS).
+Release 1.3's tile, built by the same tree stage, reads 45.6 ps at TT and
+54.9 ps at SS. The tile's SDC sets no clock-path transition limit. The tree
+builder's slew target is 40 ps in the bank and 25 ps in the tile, and each
+of the tile's clock gates that drives a clock buffer is an ICGx2: an ICGx1
+there reached 62.0 ps at SS at its output (run clock-slew-1).
 
 Resets
 ------
@@ -194,21 +208,21 @@ The tile has full scan with 36 chains, each from ``scan_in[k]`` to
 there are no lockup latches.
 
 =============== ================================= ===================== ==================
-chains          logic                             clock in shift        flops (release-1.3)
+chains          logic                             clock in shift        flops (release-1.5)
 =============== ================================= ===================== ==================
 4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703, 703, 703, 704
                 ``u_bank7``)
-32 to 34        the top's own logic               ``clk``               7,564, 7,565, 7,565
+32 to 34        the top's own logic               ``clk``               8,310, 8,310, 8,311
 35              the AXI4-Lite slave               ``axi_clk``           103
 =============== ================================= ===================== ==================
 
 Every scan flop drives its successor from its inverted output, so a chain of
-odd length delivers its bits inverted. Chains 4b + 3 and 32 deliver their
-bits as shifted in, and every other chain inverts them. The length of each
+odd length delivers its bits inverted. Chains 4b + 3, 32 and 33 deliver
+their bits as shifted in, and every other chain inverts them. The length of each
 chain, and with it its polarity, is printed by the scan stitch step of the
 build (``scan_stitch.log`` of each level). ``make own-checks`` shifts 256
 random bits through every chain of the routed netlist against it, and all
-36 chains passed in run release-1.3.
+36 chains of the delivered tile passed in run release-1.5.
 
 The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
 10 ns from the tester, in phase. Every input and output has 30% of the
@@ -223,7 +237,8 @@ Package bumps and power
 The tile's static drop was analysed with current fed from bumps, never from
 all straps, so its figure holds only if the package gives the tile this
 bump map (Mohaka-BFS plan, section Power). Coordinates are from the lower
-left corner of the die, which is 313.524 x 280.26 um (run release-1.3).
+left corner of the die, which is release 1.3's outline of 313.524 x
+280.26 um.
 
 =========================== ========================================================
 item                        value
@@ -243,20 +258,21 @@ pad                         16 um, landing on the M9 straps of its own net
 
 The drop analysis feeds each bump at three points 6 um apart on every M9
 strap of its net under its pad, 432 points for VDD and 396 for VSS. They
-stand in ``signoff/bfs_tile.toml``, section ``[power]``, written by
-``scripts/bump_sources.py`` from the top's power grid. The command that
-regenerates them after a change of the grid is in that file.
+stand in ``signoff/bfs_tile_eco1.toml``, section ``[power]``, as in
+``signoff/bfs_tile.toml``, written by ``scripts/bump_sources.py`` from the
+top's power grid. The command that regenerates them after a change of the
+grid is in each file.
 
 ============================= ================= ============== ==================
 figure                        limit             measured       run
 ============================= ================= ============== ==================
-top drop, VDD and VSS         2% (the top's     1.28%, 1.37%   release-1.3
+top drop, VDD and VSS         2% (the top's     1.28%, 1.37%   release-1.5
                               share of 3%)      (estimate)
-bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.3
+bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.5
                                                 (estimate)
-tile power, shard-local       —                 428.0 mW       release-1.3
+tile power, shard-local       —                 430.6 mW       release-1.5
 workload                                        (estimate)
-bank power, the bank's        —                 48.1 mW        release-1.3
+bank power, the bank's        —                 48.1 mW        release-1.5
 directed test                                   (estimate)
 ============================= ================= ============== ==================
 
@@ -274,10 +290,10 @@ Port budgets
 Every budget is a delay outside the tile, counted from the clock as it
 reaches the tile's registers (the register nearest the tree's mean
 arrival), so the integrator's registers must be balanced to that arrival.
-In run release-1.3 the mean arrival at the port registers is 434.5 ps at
-SS, 326.4 ps at TT and 265.9 ps at FF for ``clk``, and 447.7, 339.4 and
-278.5 ps for ``axi_clk``. No port register is more than 11.4 ps from that
-mean.
+In run release-1.5 the mean arrival at the delivered tile's port registers
+is 430.6 ps at SS, 323.8 ps at TT and 264.2 ps at FF for ``clk``, and 439.3,
+329.9 and 268.4 ps for ``axi_clk``. No port register is more than 15.0 ps
+from that mean.
 The minimum is the hold budget. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
 
@@ -294,9 +310,11 @@ every other port                                    shift   clk     0 to 3 ns   
 
 The AXI4-Lite budget is half of ``axi_clk`` at each end, and the shift
 budget 30% of the 10 ns period. These come from the specification and stand
-in ``signoff/bfs_tile.limits.toml``, which the sign-off command holds the
-constraints to. ``constraints/bfs_tile.func.sdc`` and
-``constraints/bfs_tile.shift.sdc`` apply them.
+in ``signoff/bfs_tile_eco1.limits.toml``, the same limits as release 1.3's
+tile, which the sign-off command holds the constraints to.
+``constraints/bfs_tile.func.sdc`` and ``constraints/bfs_tile.shift.sdc``
+apply them, and ``constraints/bfs_tile.clock_offset.sdc`` adds the clock
+port offset of section Clocks in both modes.
 
 Inside the tile every bank port is registered in the bank, and the bank's
 budgets are derived in the Mohaka-BFS plan, section Bank port budgets:
@@ -341,23 +359,32 @@ against it.
 Sign-off
 --------
 
-Both levels are signed off in release mode in run release-1.3. The sign-off
-command ended with these verdicts, and each level's ``report.json`` gives
-``PASS`` with ``release`` set:
+Run release-1.5 ran the sign-off command on the bank, on release 1.3's
+tile and on the delivered tile with ``--record`` rather than in release
+mode, so each ``report.json`` gives ``PASS`` with ``release`` false. The
+record check, which compares a run's figures with ``runs/signoff.csv``, is
+not applicable there, because such a run writes its figures into that file.
+The command ended with these verdicts:
 
 ::
 
-    SIGNOFF PASS bfs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS bfs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bfs_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bfs_tile_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's own checks pass on the bank and release 1.3's tile. On the
+delivered tile they pass but for the clock slew at clock-tree pins (section
+Clocks) and the sustained rate over the workload's draws (section What was
+not run, and what rests on estimates), so the design is not signed off.
 
 ============================================ ========================= =========================
-figure                                       bank                      tile
+figure                                       bank                      delivered tile
 ============================================ ========================= =========================
-setup, worst of both modes                   +112.6 ps at SS           +11.8 ps at SS, from
-                                                                       ``rin_data[60]``
-hold, worst of both modes                    +9.4 ps at FF             +10.0 ps at FF
-flat timing across both levels               —                         setup +17.6 ps at SS,
-                                                                       hold +8.6 ps at FF, on
+setup, worst of both modes                   +112.6 ps at SS           +6.7 ps at SS, from
+                                                                       ``rin_data[53]``
+hold, worst of both modes                    +9.4 ps at FF             +6.7 ps at FF
+flat timing across both levels               —                         setup +7.1 ps at SS,
+                                                                       hold +6.7 ps at FF, on
                                                                        ``u_axi_regs``
 sustained rate, shard-local workload         —                         5.96 probes a cycle over
                                                                        123,042 cycles (at least
@@ -365,18 +392,23 @@ sustained rate, shard-local workload         —                         5.96 pr
 10% remote-share workload                    —                         2.41 probes a cycle over
                                                                        272,868 cycles (at most
                                                                        285,000)
-mutants caught, all and in control logic     29 of 30, 19 of 20        26 of 30, 18 of 20
+mutants caught, all and in control logic     29 of 30, 19 of 20        30 of 30, 17 of 20
 ============================================ ========================= =========================
 
-Every figure in the table is of run release-1.3. Flat timing reads the top
-with the netlist and SPEF of each of the eight banks, where the sign-off
-command times the top against the bank's Liberty views.
+Every figure in the table is of run release-1.5. Both workloads run with
+the remote map off, and take exactly the cycles of release 1.3's tile. Flat
+timing reads the top with the netlist and SPEF of each of the eight banks,
+where the sign-off command times the top against the bank's Liberty views.
+The delivered tile's configuration draws its mutants only in the units that
+the patches change. The other units' mutants are drawn in release 1.3's
+tile, which catches 26 of 30, and 18 of the 20 in control logic.
 
 What was not run, and what rests on estimates
 ---------------------------------------------
 
-* The tile's setup margin is +11.8 ps at SS, on an input port path of the
-  remote input (section Sign-off).
+* The delivered tile's setup margin is +6.7 ps at SS, on an input port
+  path of the remote input, and its hold margin +6.7 ps at FF (section
+  Sign-off).
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). Every path through an SRAM is an estimate in both levels and in
   the bank's Liberty views.
@@ -386,20 +418,23 @@ What was not run, and what rests on estimates
 * Power figures rest on the workload's activity in a simulation without
   cell delays, so glitch power is left out, and on the SRAM estimates. Each
   bank's power is that of its own workload, the bank testbench's directed
-  run, and the tile's figure counts every bank with those 48.1 mW rather
-  than with its activity in the tile's search.
-* The sustained rate holds for a shard with no remote edge, for which
-  software writes REMOTE_EDGES as zero (Mohaka-BFS tile interface, section
-  Registers). A shard with remote edges reads the remote offsets of every
-  frontier vertex again and falls back towards 3.6 probes a cycle, the rate
-  before the remote edge total (Mohaka-BFS plan, section Throughput).
-* The skew that the ``clk`` to ``axi_clk`` crossings allow between the two
-  clock ports has not been derived.
+  run, and the delivered tile's figure counts every bank with those
+  48.1 mW rather than with its activity in the tile's search.
+* The sustained rate of section Sign-off is that of one graph, at seed 1.
+  Over the 48 draws of seeds 1 to 48 the shard-local workload misses 5.5
+  probes a cycle on 4, at worst 5.12 at seed 6 (run workload-draws-1).
+* A shard with remote edges keeps the rate only with the remote map on
+  (Mohaka-BFS tile interface, section Registers). With the map on, the
+  shard-local graph with one remote edge keeps 5.81 probes a cycle over
+  126,202 cycles, and the 10% remote-share search takes 273,938 cycles (at
+  most 285,000). With the map off, that one edge makes the tile read the
+  remote offsets of every frontier vertex, and the rate falls to 3.63 probes
+  a cycle over 200,862 cycles (run release-1.5).
 * Scan is checked only by shifting through every chain in simulation. There
   are no capture-mode constraints, no test patterns and no fault coverage
   figure.
 * The kit has no antenna rules, so antennas were not checked.
 * The drain and reset sequence has run only against the testbench's model of
   the router.
-* Four of the tile's 30 drawn mutants, and two of the 20 in control logic,
-  survive the testbench (section Sign-off).
+* Three of the delivered tile's 20 drawn mutants in control logic survive
+  the testbench (section Sign-off).
