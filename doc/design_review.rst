@@ -404,9 +404,8 @@ the case, or says that none does.
        the vertices with remote edges (section Review of ECO 1).
      - tile ``test=workload_map``, the shard-local graph with one remote
        edge: 200,862 cycles at 3.63 probes a cycle with the map off,
-       126,202 cycles at 5.81 with it on (runs release-1.4 and
-       release-1.4.1, on the ECO'd tile, which does not sign off: setup at
-       SS misses)
+       126,202 cycles at 5.81 with it on (run release-1.5, on the
+       delivered tile)
    * - P8
      - The sign-off, power and drop figures came from the RTL before the
        change and from the 10% workload's activity; the rated run does about

@@ -1534,36 +1534,31 @@ there the cap is missed.
 Method
 ~~~~~~
 
-The ECO is a scripted stage on release 1.3's routed database, which make
-rebuilds from the frozen sources:
+The delivered tile is release 1.3's RTL and testbench with the patches in
+``eco/``, which make applies to a copy, laid out by the tile's own stages:
 
-1. The patched RTL is synthesized with the frozen settings. The fan-in cones
-   of the changed and new registers are copied into the database, matched by
-   register name (gate and net names differ), with the clock gates of the
-   new registers and the cones of their enables. Gates left without a load
-   are swept.
-2. Filler is removed only in the spine rows chosen for the ECO, beside the
-   work queue and the page requests, and the new cells are placed there with
-   every frozen cell locked. The spine's rows are 50% used on average.
-3. Each new clock gate is placed beside its flops and driven from a new leaf
-   buffer off the nearest trunk. A new sink goes onto an existing leaf only
-   after that leaf's load and the hold at FF of its frozen flops are checked
-   again. The slew at every new clock pin is read at SS.
-4. New flops are stitched into the nearest scan chain of their own clock, so
-   the REMOTE_MAP flops in the register file, which are on ``clk``, stay out
-   of the ``axi_clk`` chain beside them. No port is added, and the tile keeps
-   its 36 chains and their ports.
-5. Touched nets are routed incrementally, timing and hold are repaired, and
-   the rows are filled again and written out.
+1. The patched RTL is synthesized with the frozen settings and the tile's
+   constraints joined with the clock port offset.
+2. The floorplan keeps release 1.3's outline: the spine stays at its planned
+   105.84 um, whose rows the patched top's cells fill to 54.9%, and every
+   pin is taken from release 1.3's floorplan.
+3. Scan, placement, the clock tree, routing and the ECO stage run as for
+   release 1.3's tile. The ECO stage's slew round sizes up the drivers of
+   nets that miss the slew limit on extracted wires.
 
 The sign-off configuration ``bfs_tile_eco1`` has the limits of ``bfs_tile``,
 a [frozen] table against release 1.3's routed database (pins, pin order and
-outline kept, no frozen cell moved or removed beyond the swept dead gates
-and the filler of the ECO's rows, which it lists with their reason) and
-goals of its own for the new workloads. Equivalence compares the final
-netlist with the synthesized patched RTL. ``make signoff`` builds and signs
-off ``bfs_bank``, ``bfs_tile`` and ``bfs_tile_eco1``, and the hand-off views
-become the ECO'd tile's.
+outline kept) and goals of its own for the new workloads. ``make signoff``
+builds and signs off ``bfs_bank``, ``bfs_tile`` and ``bfs_tile_eco1``, and
+the hand-off views are the delivered tile's (run release-1.5).
+
+ECO 1 was first laid out as a scripted stage on release 1.3's routed
+database, with the changed registers' cones copied in, dead gates swept, the
+new cells placed in chosen spine rows with every frozen cell locked, new
+clock gates on new leaves and new flops stitched into the nearest chain of
+their clock. That layout missed setup at SS on frozen cells that it could
+neither move nor size; section Layout of the ECO records its three
+attempts, and its stages stay in ``flow/eco1`` outside the build.
 
 ECO 1 results
 ~~~~~~~~~~~~~
@@ -1635,6 +1630,9 @@ the offset walk's floor of 17,719.
 
 Layout of the ECO
 ~~~~~~~~~~~~~~~~~
+
+These are the attempts of the first layout, on release 1.3's routed tile,
+which the delivered tile's new layout replaces (run delivered-layout-1).
 
 The first layout (RTL of commit 2e0954a) missed setup at SS by 145.8 ps.
 The bank-word flops of the work queue, which the ECO may not size, drove a
