@@ -58,12 +58,12 @@ an error and the design is not signed off; both stand in
 * ``workload-draws-eco1``: the figures of run workload-draws-1, the same on
   this build (worst 5.121 at seed 6, mean 5.828).
 
-When this record was written, ``make signoff`` had summarized the
-per-level checks of all three and was running the flat checks; the
-delivered tile's flat timing, crossing skew, clock offset, round trip,
-four-state, floorplan and draws checks were also run beside it with their
-own output folders on the same build, and their lines are in
-``report-excerpt.txt``. The other checks of the delivered tile: flat timing across both levels
+When this record was written, ``make signoff`` had summarized every check
+up to the delivered tile's crossing skew and was running its clock offset
+check, with its round trip, four-state, floorplan and draws checks still to
+come. Those were also run beside it with their own output folders on the
+same build, and their lines are in ``report-excerpt.txt``; the checks that
+both runs finished read the same. The other checks of the delivered tile: flat timing across both levels
 (setup +7.1 ps at SS, hold +6.7 ps at FF), the clock port offset
 (``axi_clk`` may lead by 61.7 ps, bound by the hold of
 ``u_axi_regs_file.response_data[29]`` at FF, and lag by 59.6 ps, bound by
