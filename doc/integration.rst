@@ -409,6 +409,10 @@ What was not run, and what rests on estimates
 * The delivered tile's setup margin is +6.7 ps at SS, on an input port
   path of the remote input, and its hold margin +6.7 ps at FF (section
   Sign-off).
+* The tile's SPEF in the hand-off is the flow's extraction. Timed on it,
+  with the hand-off netlist and SDC, the delivered tile reads -1.4 ps of
+  setup at SS in ``func`` and +6.8 ps of hold, against +6.7 ps of setup on
+  the sign-off command's own extraction (run release-1.5).
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). Every path through an SRAM is an estimate in both levels and in
   the bank's Liberty views.
