@@ -417,10 +417,10 @@ of this workload. The 10% search stays as a second run
 (``test=workload_remote``) with figures of its own. The limits' caps of
 130,000 and 285,000 cycles are figures of one draw each, seed 1, and apply
 to the seed-1 draws of the two runs, which the sign-off goals read.
-130,000 is a little over the seed-1 search's probe count at 5.5 (732,911
-probes), so that a longer search of that graph cannot reach the rate, and
-285,000 holds the 10% search so that the remote ports, the feeder's lane
-packing and the remote stream cannot fall back unseen. Other draws of the
+130,000 cycles hold 715,000 probes at 5.5, a little under the seed-1
+search's 732,911, so the cap holds that graph to at least 5.64 probes a
+cycle. 285,000 holds the 10% search so that the remote ports, the feeder's
+lane packing and the remote stream cannot fall back unseen. Other draws of the
 shard-local workload issue 559,868 to 1,083,088 probes (seeds 1 to 48), so
 a draw with more than 715,000 probes takes more than 130,000 cycles even at
 5.5. Section Testbench workload gives both graphs as the testbench builds
