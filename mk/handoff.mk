@@ -52,6 +52,7 @@ handoff: $(HANDOFF_BUILD)
 	done
 	$(call stage,$(HANDOFF)/stamp.$(HASH_handoff))
 	@$(MAKE) --no-print-directory handoff-check
+	@+$(MAKE) --no-print-directory handoff-timing
 
 $(HANDOFF)/stamp.%: PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF)/stamp.%:
@@ -132,11 +133,52 @@ handoff_sdc = HANDOFF_TOP=$(DESIGN_$(1)) HANDOFF_CORNERS='$(CORNERS)' \
 handoff-check:
 	@python3 scripts/handoff_manifest.py check --root $(HANDOFF) $(HANDOFF_VIEWS)
 
+# TIMING OF THE VIEWS
+# Each level is timed as delivered, on its own netlist, SPEF and SDC of each
+# mode, one corner to a session, with the bank's hand-off Liberty under the
+# tile. Setup and hold must not be negative at any corner, every clock must
+# be propagated and every driven net annotated. Sessions run side by side;
+# each leaves its verdict in its log, which the summary reads.
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_TIMING_JOBS := 6
+HANDOFF_TIMING_SESSIONS := $(foreach level,bank tile,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(level)-$(mode)-$(corner))))
+
+# Libraries of level $(1) at corner $(2) under the hand-off: the tile takes
+# the bank's hand-off view of that corner.
+handoff_timing_libs = $(filter-out %/$(DESIGN_bank)_$(2).lib,$(call timing_libs,$(1),$(2))) \
+  $(if $(filter tile,$(1)),$(HANDOFF_bank)/$(DESIGN_bank)_$(2).lib)
+
+# Level $(1) in mode $(2) at corner $(3), its view files under $(4), logged to $(5).
+handoff_timing = HANDOFF_TOP=$(DESIGN_$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+  HANDOFF_LIBS='$(call handoff_timing_libs,$(1),$(3))' \
+  HANDOFF_NETLIST=$(4)/$(DESIGN_$(1)).v HANDOFF_SPEF=$(4)/$(DESIGN_$(1)).spef HANDOFF_SDC=$(4)/$(DESIGN_$(1)).$(2).sdc \
+  $(OWN_TIMER) scripts/handoff_timing.tcl > $(5) 2>&1
+
+.PHONY: handoff-timing $(addprefix handoff-timing-,$(HANDOFF_TIMING_SESSIONS))
+
+handoff-timing:
+	@+$(MAKE) -s --no-print-directory $(TIMING_CELLS)
+	@rm -rf $(HANDOFF_TIMING) && mkdir -p $(HANDOFF_TIMING)
+	@+$(MAKE) -s -j$(HANDOFF_TIMING_JOBS) --no-print-directory $(addprefix handoff-timing-,$(HANDOFF_TIMING_SESSIONS))
+	@failed=0; \
+	for session in $(HANDOFF_TIMING_SESSIONS); do \
+	  log=$(HANDOFF_TIMING)/$$session.log; \
+	  line=$$(grep "^handoff timing " $$log 2>/dev/null | tail -1); \
+	  if [ -z "$$line" ]; then echo "handoff timing $$session: FAIL, cannot run, see $$log"; failed=1; \
+	  else echo "$$line"; case "$$line" in *": PASS, "*) ;; *) failed=1;; esac; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "handoff timing: PASS"; else echo "handoff timing: FAIL"; exit 1; fi
+
+$(addprefix handoff-timing-,$(HANDOFF_TIMING_SESSIONS)): handoff-timing-%:
+	@$(call handoff_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(HANDOFF_$(word 1,$(subst -, ,$*))),$(HANDOFF_TIMING)/$*.log) || true
+
 # Each check must fail on a bad copy of the hand-off: one view missing, one
-# empty, and a tile GDS whose bank cell holds nothing.
+# empty, a tile GDS whose bank cell holds nothing, and a bank SDC that
+# leaves its clock ideal.
 HANDOFF_FAULTS := $(HANDOFF)/faults
 
 handoff-faults:
+	@+$(MAKE) -s --no-print-directory $(TIMING_CELLS)
 	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	@for case in missing empty; do \
 	  mkdir -p $(HANDOFF_FAULTS)/$$case/$(DESIGN_bank) $(HANDOFF_FAULTS)/$$case/$(DESIGN_tile); \
@@ -150,6 +192,11 @@ handoff-faults:
 	  layout.cell('$(DESIGN_bank)').clear(); layout.write('$(HANDOFF_FAULTS)/$(DESIGN_tile).gds')"
 	@$(call must_fail,tile GDS check (empty bank cell),python3 scripts/handoff_gds.py check --top $(HANDOFF_FAULTS)/$(DESIGN_tile).gds \
 	  --top-cell $(DESIGN_tile) --block $(HANDOFF_bank)/$(DESIGN_bank).gds --allow-empty '$(GDS_EMPTY)')
+	@mkdir -p $(HANDOFF_FAULTS)/ideal
+	@ln -s $(HANDOFF_bank)/$(DESIGN_bank).v $(HANDOFF_bank)/$(DESIGN_bank).spef $(HANDOFF_FAULTS)/ideal/
+	@grep -v "^set_propagated_clock" $(HANDOFF_bank)/$(DESIGN_bank).func.sdc > $(HANDOFF_FAULTS)/ideal/$(DESIGN_bank).func.sdc
+	@$(call must_fail,hand-off timing (SDC without propagated clocks),$(call handoff_timing,bank,func,TT,$(HANDOFF_FAULTS)/ideal,$(HANDOFF_FAULTS)/ideal/timing.log) \
+	  ; grep "^handoff timing" $(HANDOFF_FAULTS)/ideal/timing.log; grep -q ": PASS" $(HANDOFF_FAULTS)/ideal/timing.log)
 
 # PICTURE
 # The placed tile for the README, of the layouts that the hand-off takes:

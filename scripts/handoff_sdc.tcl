@@ -76,8 +76,16 @@ foreach line $lines {
     lappend resolved $line
 }
 
+# CLOCKS AFTER THE TREE
+# The views are of a routed layout whose clock trees are built, so the
+# delivered SDC propagates its clocks, as the project's SDC does through
+# sign-off's budget procedure once the tree stands.
+lappend resolved "" "# CLOCKS AFTER THE TREE" \
+    "# The views are of the routed layout, whose clock trees are built." \
+    "set_propagated_clock \[all_clocks\]"
+
 set channel [open $::env(HANDOFF_OUT) w]
-puts -nonewline $channel [join $resolved \n]
+puts $channel [join $resolved \n]
 close $channel
 
 # PORT BUDGETS
