@@ -9,7 +9,7 @@ PICTURE_LEFS_eco1 = $(PICTURE_LEFS_tile)
 # The frozen tile's pins, as its floorplan placed them, for the delivered
 # tile's floorplan.
 ECO_PINS := $(DIR_eco1)/pins/$(DESIGN_tile).pins
-INPUTS_eco1 = $(ECO_PINS)
+INPUTS_eco1 = $(ECO_PINS) $(PNR_HOOKS)/clock_routes.tcl
 FLOW_ENV_eco1 = FLOW_PIN_FILE=$(ECO_PINS)
 HASH_eco1_pins = $(call content_hash,$(DIR_tile)/floorplan/$(DESIGN_tile).def scripts/def_pins.py,)
 

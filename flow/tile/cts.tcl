@@ -184,13 +184,20 @@ foreach inst [$block getInsts] {
 # unbalanced, by up to 400 ps here. The banks' inner latency comes from
 # their Liberty (min and max clock tree path), so the builder clocks their
 # pins that much ahead.
+set tree_options {}
+if {$tree_buffer_distance ne ""} {
+    lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -max_skew $max_skew -max_slew $max_clock_slew
+    -max_skew $max_skew -max_slew $max_clock_slew {*}$tree_options
 
 # PAGE BUFFERS ON THE REGISTER TREE
 # Each page buffer's clock pin joins the nearest leaf buffer of the tap tree
-# below it, which also clocks registers. Only buffers that the taps reach
-# through buffers alone count, since a leaf behind a clock gate stops.
+# below it, which also clocks registers, or, with page_buffer_leaves
+# (settings), a leaf buffer of its own beside that one. Only buffers that the
+# taps reach through buffers alone count, since a leaf behind a clock gate
+# stops.
+set page_leaf 0
 set ungated {}
 set reached $tap_nets
 while {[llength $reached] > 0} {
@@ -238,9 +245,23 @@ foreach buffer $buffers {
     if {$best eq ""} {
         error "cts: no leaf of the register tree for [$buffer getName]"
     }
-    $pin connect [lindex $best 1]
-    puts [format "cts: %s clocked from %s, %.1f um away" [$buffer getName] [[lindex $best 0] getName] \
-              [expr {$best_distance / double($dbu)}]]
+    lassign $best leaf leaf_net
+    if {$page_buffer_leaves} {
+        # A leaf of its own: a clock buffer beside the nearest leaf, driven
+        # by the same net, so that the page buffer stays at the registers'
+        # depth and its 25 fF clock pin loads no register leaf.
+        set own_net [new_net clknet_page_[incr page_leaf]]
+        lassign [centre $leaf] lx ly
+        trunk_buffer clkbuf_page_$page_leaf [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] \
+            [[$leaf findITerm A] getNet] $own_net
+        $pin connect $own_net
+        puts [format "cts: %s clocked from clkbuf_page_%d, beside %s, %.1f um away" [$buffer getName] \
+                  $page_leaf [$leaf getName] [expr {$best_distance / double($dbu)}]]
+    } else {
+        $pin connect $leaf_net
+        puts [format "cts: %s clocked from %s, %.1f um away" [$buffer getName] [$leaf getName] \
+                  [expr {$best_distance / double($dbu)}]]
+    }
 }
 
 # CLOCK GATES THAT DRIVE A TREE

@@ -202,22 +202,35 @@ write_def $out/$design.def
 write_verilog $out/$design.v
 
 # REPORTS
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+proc save_layout {} {
+    write_db $::out/$::design.odb
+    write_def $::out/$::design.def
+    write_verilog $::out/$::design.v
+}
+
+proc extract_layout {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::out/$::design.spef
+    read_spef $::out/$::design.spef
+}
+
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+if {[catch {extract_layout} message]} {
     puts "eco: no extraction: $message"
 } else {
-    write_spef $out/$design.spef
-    read_spef $out/$design.spef
-
     # SLEW ROUND
     # A setup repair's new buffer can drive a net that the router made longer
     # than the repair's estimate. Each driver of a net with a slew or
     # capacitance miss on the extracted wires is sized up to a stronger cell of
     # its function and threshold, and one more round legalizes it and routes
     # its nets again.
-    set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    if {$electrical_misses > 0} {
+    set misses [electrical_misses]
+    if {$misses > 0} {
         set ::stronger [stronger_drivers]
-        puts "eco: $electrical_misses slew or capacitance misses on extracted wires, [expr {[llength $::stronger] / 2}] drivers sized up"
+        puts "eco: $misses slew or capacitance misses on extracted wires, [expr {[llength $::stronger] / 2}] drivers sized up"
         eco_round {
             foreach {inst cell} $::stronger {
                 if {![replace_cell $inst $cell]} {
@@ -225,12 +238,40 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
                 }
             }
         }
-        write_db $out/$design.odb
-        write_def $out/$design.def
-        write_verilog $out/$design.v
-        extract_parasitics -ext_model_file $rules
-        write_spef $out/$design.spef
-        read_spef $out/$design.spef
+        save_layout
+        extract_layout
+    }
+
+    # TIMING ROUNDS
+    # The rounds above judge setup and hold on the route stage's extraction,
+    # and their own new wires can take the margins back. While the final
+    # extraction reads setup or hold under its margin, one more round
+    # repairs them, and sizes up the drivers of any new slew miss, up to
+    # timing_rounds rounds (settings).
+    for {set round 1} {$round <= $timing_rounds} {incr round} {
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set misses [electrical_misses]
+        if {$setup >= $setup_margin && $hold >= $hold_margin && $misses == 0} {
+            break
+        }
+        puts [format "eco: timing round %d on extracted wires: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+                  $round $setup $hold $misses]
+        set ::stronger {}
+        if {$misses > 0} {
+            set ::stronger [stronger_drivers]
+        }
+        eco_round {
+            foreach {inst cell} $::stronger {
+                if {![replace_cell $inst $cell]} {
+                    error "eco: $inst does not take $cell"
+                }
+            }
+            eco_repair_setup $setup_margin
+            eco_repair_hold $hold_margin
+        }
+        save_layout
+        extract_layout
     }
 }
 foreach corner {SS FF} {

@@ -25,6 +25,44 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set out $::env(FLOW_OUT)
 set design $::env(FLOW_DESIGN)
 
+# CLOCK NETS FIRST
+# With clock_route_stretch (settings), each clock net may take at most that
+# many times the half-perimeter of its pins, plus clock_route_slack, so that
+# the global router lays the clock nets first and they give way last, rather
+# than detour round a page buffer in the rounds that clear congestion.
+if {$clock_route_stretch ne ""} {
+    source $::env(FLOW_HOOKS)/clock_routes.tcl
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bounded 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        bound_route_length [$net getName] [format %.1f [expr {$clock_route_stretch * $span + $clock_route_slack}]]
+        incr bounded
+    }
+    puts "route: $bounded clock nets held to $clock_route_stretch times their span plus $clock_route_slack um"
+}
+
 # GLOBAL ROUTE
 # Signals and clocks stay on M2 to M7. M8 and M9 hold the supply mesh, and
 # M1 the rails and cell pins. Overflow is reported, not fatal: the detailed

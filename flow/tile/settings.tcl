@@ -68,6 +68,15 @@ set supply_top_layer M9
 set clock_layers M4-M7
 set place_density 0.70
 
+# CLOCK TREE
+set tree_buffer_distance ""         ;# um between two cells of the tree at most; empty: the tree builder's own choice
+set page_buffer_leaves 0            ;# 1: each page buffer's clock pin gets a leaf buffer of its own; 0: it joins a register leaf
+set clock_route_stretch ""          ;# a clock net's route at most this many times its pins' span, plus clock_route_slack; empty: no bound
+set clock_route_slack 20            ;# um
+
+# ECO STAGE
+set timing_rounds 0                 ;# rounds on the final extraction while setup or hold is under its margin
+
 # LEVEL
 # A level laid out by these scripts may set its own values after these.
 if {[info exists ::env(FLOW_SETTINGS)]} {
