@@ -20,20 +20,18 @@ configuration is ``bfs_tile_eco1``. The bank is release 1.3's.
 ``make handoff`` builds the views that go with this note under
 ``build/handoff/``: GDS, the bank's LEF and Liberty at SS, TT and FF,
 netlists, SPEF, SDC for each level and mode, and the port budgets. In run
-release-1.5 it built 19 views of the bank and the delivered tile,
-listed with their checksums in ``build/handoff/MANIFEST``, and its own check
-of them passed. The kit's
+release-1.6 it built 19 views of the bank and the delivered tile,
+listed with their checksums in ``build/handoff/MANIFEST``, and its own checks
+of them passed: every view present and not empty, and each level timed on
+its own netlist, SPEF and SDC of each mode, one corner to a session, with
+no negative setup or hold slack (section Sign-off). The kit's
 extraction rules have one corner, so each level has one SPEF, which serves
 the SS, TT and FF timing corners alike, as it does in sign-off. The SPEF is
 the flow's extraction of the routed database, whose net names match the
 delivered netlist.
 
-Run release-1.5 is the release: ``make signoff SIGNOFF_ARGS=--record`` and
-then ``make handoff``, in a clean clone of commit 7c00d39 that was brought to
-commit 96207fe before the delivered tile's stage. That step changed only the
-delivered tile's testbench patch, the plan and a note that the hand-off
-writes into its MANIFEST, so the bank and release 1.3's tile were built at
-7c00d39 and the delivered tile at 96207fe. Every figure
+Run release-1.6 is the release: ``make signoff SIGNOFF_ARGS=--record`` and
+then ``make handoff``, in a clean clone of commit 6bb575b. Every figure
 measured on a layout or in simulation names the run that measured it.
 Figures marked as estimates rest on the SRAMs' typical-only views or on
 their stated power.
@@ -67,9 +65,11 @@ The integrator must provide:
   tile's constraints carry this offset as inter-clock uncertainty on every
   crossing, on top of the clocks' own uncertainty, so sign-off and flat
   timing close with it. Timed without the budget, the crossings of the
-  delivered tile allow ``axi_clk`` to lead ``clk`` by 61.7 ps and to lag it
-  by 59.6 ps (run release-1.5, both modes at SS and FF). The lead is bound by
-  the hold of ``u_axi_regs_file.response_data[29]`` at FF (an ``axi_clk`` to ``clk`` crossing), the lag by the hold of ``u_axi_regs.read_data[13]`` at FF (``clk`` to ``axi_clk``).
+  delivered tile allow ``axi_clk`` to lead ``clk`` by 63.4 ps and to lag it
+  by 59.0 ps (run release-1.6, both modes at SS and FF). The lead is bound by
+  the hold of ``u_axi_regs_file.sizes_written`` at FF (an ``axi_clk`` to
+  ``clk`` crossing), the lag by the hold of ``u_axi_regs.read_data[28]`` at
+  FF (``clk`` to ``axi_clk``).
 * Clock jitter within the uncertainty that the constraints assume, 28 ps
   for setup and 8 ps for hold on both clocks.
 * In scan shift, ``axi_clk`` at the same 10 ns as ``clk`` and in phase with
@@ -77,7 +77,7 @@ The integrator must provide:
 
 The delivered tile's trees add this insertion delay after each clock port,
 to every register and macro clock pin, the banks' own trees included from
-their timing views (run release-1.5). The skew is the spread between the
+their timing views (run release-1.6). The skew is the spread between the
 earliest and the latest of those pins. The integrator balances its own
 registers against the mean arrival at the port registers (section Port
 budgets).
@@ -85,34 +85,34 @@ budgets).
 ======= ================= ========= ================= =========
 clock   insertion, TT     skew, TT  insertion, SS     skew, SS
 ======= ================= ========= ================= =========
-clk     291.2 to 368.1 ps 76.8 ps   388.0 to 485.5 ps 97.4 ps
-axi_clk 306.0 to 362.9 ps 57.0 ps   406.8 to 480.8 ps 74.0 ps
+clk     388.3 to 479.4 ps 91.0 ps   517.5 to 636.1 ps 118.7 ps
+axi_clk 409.1 to 478.0 ps 68.9 ps   542.1 to 632.9 ps 90.8 ps
 ======= ================= ========= ================= =========
 
 The slew at clock-tree pins is limited to 60 ps at TT. The sign-off command
 holds the register and macro clock pins to it, and reads at most 28.3 ps in
-the bank and 38.3 ps in the delivered tile. ``make own-checks`` reads every
+the bank and 22.3 ps in the delivered tile. ``make own-checks`` reads every
 pin of each tree, buffers included, in both modes at SS, TT and FF, and
 judges the TT and SS figures against the same limit, since the
-specification wants the tree built to meet it at the slow corner. The bank
-passes, and the delivered tile does not (run release-1.5):
+specification wants the tree built to meet it at the slow corner. Both
+levels pass (run release-1.6):
 
 ============== ======== ======== ======== ========================================
 level          TT       SS       FF       worst pin
 ============== ======== ======== ======== ========================================
 bank           49.6 ps  54.9 ps  49.2 ps  input of ``clkbuf_leaf_40_clk``
-delivered tile 74.4 ps  80.8 ps  73.6 ps  input of ``clkbuf_leaf_4__027652_``
+delivered tile 37.7 ps  49.2 ps  36.3 ps  input of ``clkbuf_leaf_0__027591_``
 ============== ======== ======== ======== ========================================
 
-The delivered tile's slow pins are the inputs of three leaf buffers of one
-gated tree, which their level-3 buffer drives 44 um west over a 133.6 um net
-that it shares with four near leaves; 3 pins are over 60 ps at TT and 8 at
-SS, and every register and macro clock pin is under it (52.9 ps at SS).
-Release 1.3's tile, built by the same tree stage, reads 45.6 ps at TT and
-54.9 ps at SS. The tile's SDC sets no clock-path transition limit. The tree
-builder's slew target is 40 ps in the bank and 25 ps in the tile, and each
-of the tile's clock gates that drives a clock buffer is an ICGx2: an ICGx1
-there reached 62.0 ps at SS at its output (run clock-slew-1).
+The delivered tile's register and macro clock pins read at most 22.3 ps at
+TT and 29.0 ps at SS. Its tree builder keeps its buffers at most 40 um
+apart, each page buffer's clock pin has a leaf buffer of its own beside the
+nearest register leaf, and the router lays the clock nets first, each held
+to 1.5 times the span of its pins plus 20 um, so that no tree net runs
+round a page buffer. The tile's SDC sets no clock-path transition limit.
+The tree builder's slew target is 40 ps in the bank and 25 ps in the tile,
+and each of the tile's clock gates that drives a clock buffer is an ICGx2:
+an ICGx1 there reached 62.0 ps at SS at its output (run clock-slew-1).
 
 Resets
 ------
@@ -266,13 +266,13 @@ grid is in each file.
 ============================= ================= ============== ==================
 figure                        limit             measured       run
 ============================= ================= ============== ==================
-top drop, VDD and VSS         2% (the top's     1.28%, 1.37%   release-1.5
+top drop, VDD and VSS         2% (the top's     1.28%, 1.37%   release-1.6
                               share of 3%)      (estimate)
-bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.5
+bank drop, VDD and VSS        1%                0.47%, 0.57%   release-1.6
                                                 (estimate)
-tile power, shard-local       —                 430.6 mW       release-1.5
+tile power, shard-local       —                 431.1 mW       release-1.6
 workload                                        (estimate)
-bank power, the bank's        —                 48.1 mW        release-1.5
+bank power, the bank's        —                 48.1 mW        release-1.6
 directed test                                   (estimate)
 ============================= ================= ============== ==================
 
@@ -290,9 +290,9 @@ Port budgets
 Every budget is a delay outside the tile, counted from the clock as it
 reaches the tile's registers (the register nearest the tree's mean
 arrival), so the integrator's registers must be balanced to that arrival.
-In run release-1.5 the mean arrival at the delivered tile's port registers
-is 430.6 ps at SS, 323.8 ps at TT and 264.2 ps at FF for ``clk``, and 439.3,
-329.9 and 268.4 ps for ``axi_clk``. No port register is more than 15.0 ps
+In run release-1.6 the mean arrival at the delivered tile's port registers
+is 574.9 ps at SS, 432.7 ps at TT and 352.2 ps at FF for ``clk``, and 586.5,
+442.8 and 361.8 ps for ``axi_clk``. No port register is more than 14.9 ps
 from that mean.
 The minimum is the hold budget. The constraints drive every input from a
 ``BUFx4_ASAP7_75t_R`` and load every output of the tile with 4 fF.
@@ -359,7 +359,7 @@ against it.
 Sign-off
 --------
 
-Run release-1.5 ran the sign-off command on the bank, on release 1.3's
+Run release-1.6 ran the sign-off command on the bank, on release 1.3's
 tile and on the delivered tile with ``--record`` rather than in release
 mode, so each ``report.json`` gives ``PASS`` with ``release`` false. The
 record check, which compares a run's figures with ``runs/signoff.csv``, is
@@ -373,18 +373,28 @@ The command ended with these verdicts:
     SIGNOFF PASS bfs_tile_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The project's own checks pass on the bank and release 1.3's tile. On the
-delivered tile they pass but for the clock slew at clock-tree pins (section
-Clocks) and the sustained rate over the workload's draws (section What was
-not run, and what rests on estimates), so the design is not signed off.
+delivered tile they pass but for the sustained rate over the workload's
+draws (section What was not run, and what rests on estimates), so the
+design is not signed off.
+
+``make handoff-timing`` times each level on the hand-off's own netlist,
+SPEF and SDC of each mode, with one corner's libraries loaded in each
+session, and fails on a negative slack, on a clock left ideal and on a net
+that the SPEF leaves out. In run release-1.6 it passed all twelve sessions.
+Timed so, the delivered tile reads +6.9 ps of setup at SS (at
+``u_offset_fetch.u_walk.pair_start[7]``) and +11.1 ps of hold at FF, and the
+bank +107.7 ps and +10.1 ps. The SPEF is the flow's extraction, which reads
+the delivered tile's worst paths some ps later than the sign-off command's
+own.
 
 ============================================ ========================= =========================
 figure                                       bank                      delivered tile
 ============================================ ========================= =========================
-setup, worst of both modes                   +112.6 ps at SS           +6.7 ps at SS, from
-                                                                       ``rin_data[53]``
-hold, worst of both modes                    +9.4 ps at FF             +6.7 ps at FF
-flat timing across both levels               —                         setup +7.1 ps at SS,
-                                                                       hold +6.7 ps at FF, on
+setup, worst of both modes                   +112.6 ps at SS           +15.9 ps at SS, from
+                                                                       ``rin_data[61]``
+hold, worst of both modes                    +9.4 ps at FF             +8.7 ps at FF
+flat timing across both levels               —                         setup +17.4 ps at SS,
+                                                                       hold +8.7 ps at FF, on
                                                                        ``u_axi_regs``
 sustained rate, shard-local workload         —                         5.96 probes a cycle over
                                                                        123,042 cycles (at least
@@ -395,7 +405,7 @@ sustained rate, shard-local workload         —                         5.96 pr
 mutants caught, all and in control logic     29 of 30, 19 of 20        30 of 30, 17 of 20
 ============================================ ========================= =========================
 
-Every figure in the table is of run release-1.5. Both workloads run with
+Every figure in the table is of run release-1.6. Both workloads run with
 the remote map off, and take exactly the cycles of release 1.3's tile. Flat
 timing reads the top with the netlist and SPEF of each of the eight banks,
 where the sign-off command times the top against the bank's Liberty views.
@@ -406,13 +416,9 @@ tile, which catches 26 of 30, and 18 of the 20 in control logic.
 What was not run, and what rests on estimates
 ---------------------------------------------
 
-* The delivered tile's setup margin is +6.7 ps at SS, on an input port
-  path of the remote input, and its hold margin +6.7 ps at FF (section
-  Sign-off).
-* The tile's SPEF in the hand-off is the flow's extraction. Timed on it,
-  with the hand-off netlist and SDC, the delivered tile reads -1.4 ps of
-  setup at SS in ``func`` and +6.8 ps of hold, against +6.7 ps of setup on
-  the sign-off command's own extraction (run release-1.5).
+* The delivered tile's setup margin is +6.9 ps at SS on the hand-off's
+  own SPEF, the flow's extraction, and +15.9 ps on the sign-off command's;
+  its hold margin is +8.7 ps at FF (section Sign-off).
 * Timing through the SRAMs rests on their typical-only views (section SRAM
   views). Every path through an SRAM is an estimate in both levels and in
   the bank's Liberty views.
@@ -433,7 +439,7 @@ What was not run, and what rests on estimates
   126,202 cycles, and the 10% remote-share search takes 273,938 cycles (at
   most 285,000). With the map off, that one edge makes the tile read the
   remote offsets of every frontier vertex, and the rate falls to 3.63 probes
-  a cycle over 200,862 cycles (run release-1.5).
+  a cycle over 200,862 cycles (run release-1.6).
 * Scan is checked only by shifting through every chain in simulation. There
   are no capture-mode constraints, no test patterns and no fault coverage
   figure.

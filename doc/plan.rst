@@ -1543,14 +1543,22 @@ The delivered tile is release 1.3's RTL and testbench with the patches in
    105.84 um, whose rows the patched top's cells fill to 54.9%, and every
    pin is taken from release 1.3's floorplan.
 3. Scan, placement, the clock tree, routing and the ECO stage run as for
-   release 1.3's tile. The ECO stage's slew round sizes up the drivers of
-   nets that miss the slew limit on extracted wires.
+   release 1.3's tile, with four settings of the delivered tile's own. The
+   tree builder keeps its buffers at most 40 um apart, so that no tree net
+   reaches leaves far round a page buffer. Each page buffer's clock pin, of
+   25 fF, gets a clock buffer of its own beside the nearest register leaf,
+   at the registers' depth. The router lays the clock nets first, each held
+   to 1.5 times the span of its pins plus 20 um. And the ECO stage goes on
+   for up to two timing rounds while the final extraction, which the
+   hand-off's SPEF is, reads setup under 5 ps or hold under 11 ps. Its slew
+   round sizes up the drivers of nets that miss the slew limit on extracted
+   wires (run delivered-layout-2).
 
 The sign-off configuration ``bfs_tile_eco1`` has the limits of ``bfs_tile``,
 a [frozen] table against release 1.3's routed database (pins, pin order and
 outline kept) and goals of its own for the new workloads. ``make signoff``
 builds and signs off ``bfs_bank``, ``bfs_tile`` and ``bfs_tile_eco1``, and
-the hand-off views are the delivered tile's (run release-1.5).
+the hand-off views are the delivered tile's (run release-1.6).
 
 ECO 1 was first laid out as a scripted stage on release 1.3's routed
 database, with the changed registers' cones copied in, dead gates swept, the

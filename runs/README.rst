@@ -58,6 +58,12 @@ workload-draws-1    eco1  48 workload draws     —                —          
 release-1.5         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
 release-1.5         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
 release-1.5         eco1  GDS, whole sign-off   +6.7 ps          0            +6.7 ps   0          0          87,868 um2 die
+delivered-layout-2  eco1  partial sign-off      +8.7 ps          0            +8.2 ps   —          —          60.2 ps SS slew
+delivered-layout-2  eco1  partial sign-off      +16.3 ps         0            +8.7 ps   —          —          97.3 ps SS slew
+delivered-layout-2  eco1  partial sign-off      +15.9 ps         0            +8.7 ps   —          —          49.2 ps SS slew
+release-1.6         bank  GDS, whole sign-off   +112.6 ps        0            +9.4 ps   0          0          7,131 um2 die
+release-1.6         tile  GDS, whole sign-off   +11.8 ps         0            +10.0 ps  0          0          87,868 um2 die
+release-1.6         eco1  GDS, whole sign-off   +15.9 ps         0            +8.7 ps   0          0          87,868 um2 die
 =================== ===== ===================== ================ ============ ========= ========== ========== ===============
 
 tile-place-2 is the floorplan with the spine rows at 40% on the RTL of the
@@ -142,3 +148,13 @@ handoff`` in a clean clone of commit 7c00d39, brought to 96207fe before the
 delivered tile's stage: the sign-off command passes all three
 configurations, and the project's checks all but the delivered tile's
 clock slew at clock-tree pins and the workload draws.
+delivered-layout-2 is the delivered tile laid out three times by the
+tile's flow in a working copy, with the tree builder's buffers at most 40 um
+apart and timing rounds in the ECO stage (first row), then with each page
+buffer on a leaf of its own (second), then with the clock nets routed first
+(third, the layout of release 1.6); the slack rows are the sign-off
+command's slack and electrical checks, the last column the project's clock
+slew check at SS. release-1.6 is ``make signoff SIGNOFF_ARGS=--record`` and
+``make handoff`` in a clean clone of commit 6bb575b: the sign-off command
+passes all three configurations, the project's checks all but the workload
+draws, and the hand-off's views close timed as delivered.
