@@ -63,15 +63,15 @@ bfs_tile_eco1,bench_share1_map_map_beats,2014
 bfs_tile_eco1,bench_share1_map_messages_out,21183
 bfs_tile_eco1,bench_share1_map_probes_per_cycle,4.28
 bfs_tile_eco1,bench_share1_map_search_cycles,130814
-bfs_tile_eco1,cell_area_um2,16266.5
+bfs_tile_eco1,cell_area_um2,16425.3
 bfs_tile_eco1,core_area_um2,28833.4
 bfs_tile_eco1,die_area_um2,87868.2
 bfs_tile_eco1,excepted_endpoints,0
 bfs_tile_eco1,exceptions,2
-bfs_tile_eco1,hold_slack_ns,0.006654
+bfs_tile_eco1,hold_slack_ns,0.008713
 bfs_tile_eco1,period_ns,0.943
-bfs_tile_eco1,power_mw,430.553
-bfs_tile_eco1,setup_slack_ns,0.006663
+bfs_tile_eco1,power_mw,431.053
+bfs_tile_eco1,setup_slack_ns,0.015901
 bfs_tile_eco1,synth_cells,70812
 bfs_tile_eco1,timed_endpoints,104622
-bfs_tile_eco1,wire_length_um,1.17538e+06
+bfs_tile_eco1,wire_length_um,1.18045e+06
