@@ -208,7 +208,7 @@ The tile has full scan with 36 chains, each from ``scan_in[k]`` to
 there are no lockup latches.
 
 =============== ================================= ===================== ==================
-chains          logic                             clock in shift        flops (release-1.5)
+chains          logic                             clock in shift        flops (release-1.6)
 =============== ================================= ===================== ==================
 4b to 4b + 3    bank b (``u_bank0`` to            ``clk``               703, 703, 703, 704
                 ``u_bank7``)
@@ -222,7 +222,7 @@ their bits as shifted in, and every other chain inverts them. The length of each
 chain, and with it its polarity, is printed by the scan stitch step of the
 build (``scan_stitch.log`` of each level). ``make own-checks`` shifts 256
 random bits through every chain of the routed netlist against it, and all
-36 chains of the delivered tile passed in run release-1.5.
+36 chains of the delivered tile passed in run release-1.6.
 
 The shift mode's constraints hold ``scan_en`` at 1 and run both clocks at
 10 ns from the tester, in phase. Every input and output has 30% of the
