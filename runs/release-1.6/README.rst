@@ -47,12 +47,23 @@ SLVT share                      4.0%                             4.2%
 =============================== ================================ ==================================
 
 The project's own checks, as ``make signoff`` summarized them, are in
-``report-excerpt.txt`` under "own checks". All pass on the bank and release
-1.3's tile, and on the delivered tile all but ``workload-draws-eco1``, so
-``make signoff`` ended with an error and the design is not signed off; that
-miss stands in ``signoff/pending`` with the figures of run
-workload-draws-1, which this build gave again (worst 5.121 at seed 6, mean
-5.828).
+``report-excerpt.txt`` under "own checks". When this record was written,
+``make signoff`` had summarized every check up to the delivered tile's SLVT
+share and was running release 1.3's tile's flat timing, with the crossing
+skew, round trip, four-state, floorplan, clock offset and draws checks
+still to come. Those were run beside it on the same build, with the
+release's sign-off outputs and their own output folders, and their lines
+are in ``report-excerpt.txt`` under "the other checks". All pass on the
+bank and release 1.3's tile, and on the delivered tile all but
+``workload-draws-eco1``, so the design is not signed off; that miss stands
+in ``signoff/pending`` with the figures of run workload-draws-1, which this
+build gave again (worst 5.121 at seed 6, mean 5.828). The delivered tile's
+other checks: flat timing (setup +17.4 ps at SS, hold +8.7 ps at FF), the
+clock port offset (``axi_clk`` may lead by 63.4 ps and lag by 59.0 ps, both
+bound by hold at FF, against the 50 ps budget), scan shift through all 36
+chains, clock-tree insertion and skew, the skew across the bank crossings
+(35.1 ps at SS, two banks over 30 ps), SLVT share 4.2%, the floorplan
+check, the round trip and the four-state reset check.
 
 ``make handoff``: 19 views, the check of the manifest passed, and ``make
 handoff-timing`` passed all twelve sessions; the lines are in
